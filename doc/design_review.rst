@@ -1,0 +1,189 @@
+FDE design review
+=================
+
+The plan was reviewed twice before design work by reviewers who had no part in it and saw only the
+requirements and the plan. They worked concrete cases through it and reported only faults that they could
+show. The plan was then fixed. Each table row gives the failing case, its severity, the fix or the reason
+for none, and the test or run that covers it. Case names refer to the testbench cases of the verification
+section of the specification.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With single-port spectrum memories, F0(1) in slot 11 writes spectrum 0 in cycles 1,553 to 1,680
+       while I2(0) in slot 12 reads it in cycles 1,530 to 1,657. B and I1(0) collide the same way on
+       spectrum 1. Any job order that avoids this needs four write-to-read changes of 151 idle cycles,
+       3,932 cycles in all, over the 3,840 of a block.
+     - serious
+     - Both spectra are two-port macros, port A writing and port B reading. The macro area rises to
+       786,960 µm² and the outline to about 2,020 × 1,345 µm.
+     - workload run with ``block_cycles`` at most 3,840; RTL assertions on macro port conflicts and on a
+       spectrum address read in the cycle it is written; floorplan run
+   * - 2
+     - With a transform latency of 143 cycles, the two-slot spacing is one cycle short, and bin 112 is
+       written and read on the same edge (positions 7 and 15).
+     - minor
+     - L is at most 142 cycles, and the specification states what R and w count.
+     - RTL assertion that every bit-reversed read follows the write of its bin; transform unit test that
+       measures L
+   * - 3
+     - A user enabled before its first tap set is processed with weights and taps that nothing has
+       written. 128 chips from power-up contents reach the despreader, and their t_prev is subtracted
+       from the first block with real weights.
+     - serious
+     - A valid bit for each user, cleared by reset and by disable, set when its weights take over. No job
+       runs for a user without it, and its first block uses t_prev of zero.
+     - case users (user 3 silent until block 5, exact from it); four-state simulation of the control
+       outputs after reset
+   * - 4
+     - The configuration toggle handshake depends on parity. After two register writes the toggle is back
+       at 0, so rst_n alone leaves the core at reset values while the register file holds the written
+       ones. hresetn alone fails the same way, and a reset during capture loads a half-cleared word.
+     - serious
+     - The configuration is sent again after either reset, the core asks for it after its own reset, and
+       a register loads only on a completed handshake. The handshake became four-phase (see below).
+     - cases reset_core and reset_fabric; each reset alone after an even and an odd number of writes;
+       resets at the minimum length in each cycle of a transfer
+   * - 5
+     - scan_en held by case analysis in both modes leaves the change from shift to capture untimed, and
+       sign-off accepts a port held at 0 in one mode and at 1 in the other.
+     - minor
+     - In shift mode scan_mode is held at 1 and scan_en is a timed input at 50 ns with a 10 ns budget.
+     - sign-off in both modes; scan shift simulation through every chain
+   * - 6
+     - The plan did not say where H0 waits while T1 produces H1. 128 words of flops would cost about
+       260,000 µm².
+     - minor
+     - T0 and T1 write H0 and H1 with the bit mask into the two halves of the free weight slot, and the
+       weight unit rewrites each word in cycles that the combiner leaves free.
+     - case workload (tap updates under full load) and case taps, checked bit for bit from the first
+       block with new weights
+   * - 7
+     - The locked size ceiling of 64,000 cells is twice the estimate of 32,000, so a netlist of up to
+       96,000 cells would pass.
+     - serious (as reported)
+     - Not taken. 32,000 is an estimate, and synthesis settings alone move the count by half, so a tighter
+       locked ceiling could fail a correct design with no way to mend it. The project's own cell count
+       holds the planned size, with LANES set at the first synthesis to come nearest 32,000.
+     - cell count at every synthesis, in the run table
+   * - 8
+     - The 2.7 ns insertion cap is not a goal in the limits, so a 3.0 ns tree would pass sign-off.
+     - minor
+     - Not taken in the limits, because the sign-off latency figure counts only the level's registers and
+       not the nine macro clock pins, which are the sinks most at risk. A project script measures
+       insertion at every sink at every corner and fails ``make signoff`` above 2.7 ns.
+     - insertion-delay script on the final layout at every corner
+   * - 9
+     - The plan called every SRAM setup time negative and gave the two-port read as 5.4 ns. The enables
+       need 0.3 to 1.0 ns and the two-port read takes up to 5.57 ns, so the weights read path leaves about
+       1.1 ns, not 1.2 ns.
+     - minor
+     - Figures corrected.
+     - routed timing at the slow corner on every SRAM read path
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The despreader holds out_ready low for a few hundred cycles while the transform is busy 3,584 of
+       3,840 cycles. The 8-entry output FIFO overflows at once, and the plan had no rule for the chips
+       that follow, nor any schedule slack to absorb the stall.
+     - serious
+     - A full output FIFO sets ``advance`` to 0 and freezes the whole job pipeline, so no accepted chip is
+       lost. A freeze of up to about 512 cycles a block, less its lateness, is absorbed. Beyond it the
+       input drops the next block that finds its half still held, counts it, and restarts after it.
+     - case backpressure (brief stalls, same output as without them); case backpressure_drop (block 6
+       dropped, DROPS 1, drop interrupt)
+   * - 2
+     - The plan gave no shift for each transform job and no unit for σ². With one antenna and σ² = 0.01,
+       \|H\| = 1 must give a weight of 0.99 and \|H\| = 0.1 a weight of 5.0, but the RTL could not be
+       written to give either, and the reciprocal's range was unknown.
+     - serious
+     - Number formats and exact arithmetic fixed: Y = DFT(r)/8, H = DFT(h)/4 in Q12, W in Q12, σ² in Q24
+       units of \|H\|², scale mask per job type. The two weights come out as 4055 (0.990) and 20480
+       (5.00).
+     - model self-check (both weights, scaling against a floating-point transform); transform unit test;
+       every case checked bit for bit
+   * - 3
+     - After a dropped block or an ALIGN change, the next block's cur job subtracts a t_prev computed from
+       a block that does not precede it, so a spill that is not in the received chips is removed.
+     - serious
+     - Every block carries a restart flag, set after a drop, an ALIGN change and a core reset, and
+       prev_ok is 0 for every user in a restart block.
+     - case backpressure_drop (block 7), case align (block at beat 522), case reset_fabric
+   * - 4
+     - A master writes in the first cycle after hresetn rises. The address-phase registers are still in
+       the synchronized reset, so the write completes with OKAY and is lost.
+     - serious
+     - The address-phase registers have no reset and sample every cycle with hready = 1. hreadyout is held
+       low while the register file is still in reset, then the recorded transfer completes.
+     - testbench access in the first cycle after each reset, among them the ID read after the hresetn pulse
+       of case reset_fabric
+   * - 5
+     - The port budgets were set against an ideal clock at the ports, so the 2.7 ns clock insertion at the
+       port registers was not accounted for, and an input path with a 3.9 ns budget was timed with 2.7 ns
+       that it does not have.
+     - minor
+     - Every port budget counts from the mean clock arrival at the registers (``at_mean_arrival`` in the
+       SDC), so the balanced insertion is part of the budget.
+     - sign-off port budgets and skew at the port registers, at the slow and fast corners
+   * - 6
+     - hresetn asserted while the configuration word is being captured clears part of it, and the core
+       loads ENABLE from the new value with NOISE and ALIGN at 0.
+     - serious
+     - The 45-bit holding register has no reset and is loaded only while no transfer is in flight, and
+       the handshake is four-phase, so it returns to idle from any reset of either side.
+     - resets at the minimum length, alone and together, in each cycle of a configuration transfer; case
+       reset_fabric
+
+Changes to the plan
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 32 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - Four-phase request and acknowledge handshakes for the configuration and the status, in place of
+       toggle handshakes
+     - A toggle's parity after a reset of one side is what first review finding 4 showed. A level
+       handshake returns to idle from any reset.
+     - cases reset_core and reset_fabric; resets in each cycle of a transfer
+   * - Output back-pressure freezes the job pipeline, and the input drops whole blocks beyond the
+       tolerated stall
+     - second review case 1
+     - cases backpressure and backpressure_drop
+   * - Transform scaling, number formats and σ² units fixed
+     - second review case 2
+     - model self-check; every case bit for bit
+   * - t_prev is zero in the first block after a drop, an ALIGN change or a core reset
+     - second review case 3
+     - cases backpressure_drop, align and reset_core
+   * - AHB-Lite address phase sampled by unreset flops, hreadyout held low until the register file is out
+       of reset
+     - second review case 4
+     - access in the first cycle after each reset
+   * - Configuration holding register without reset
+     - second review case 6
+     - resets in each cycle of a configuration transfer

@@ -1,0 +1,599 @@
+FDE chip equalizer specification
+================================
+
+The block ``fde`` equalizes the HSUPA uplink of one sector-carrier. It takes two antennas of 12-bit I/Q
+chips at 3.84 Msps, equalizes up to six users in the frequency domain with per-bin MMSE weights, and sends
+16-bit I/Q chips with a user index to the despreader. The core clock is 115.2 MHz, exactly 30 cycles a chip,
+so one 128-chip block lasts 3,840 cycles. The block is one flat level in IHP SG13G2 with nine kit SRAM
+macros. The AHB-Lite register file runs on its own 76.8 MHz clock.
+
+The ports, registers and protocols are given in the interface specification (``doc/interface.rst``). The
+bit-exact arithmetic is implemented in ``model/fde_arith.py`` and the block-level behaviour in
+``model/fde_model.py``. Where this document and the model disagree, the model is wrong.
+
+Processing of one block
+-----------------------
+
+The uplink has no cyclic prefix, so each block is made circular before it is equalized a second time. One
+transform pipeline runs every job of a block. A job streams 128 samples in and 128 samples out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Job
+     - Input
+     - Output
+   * - A, B
+     - chips of antenna 0 or 1
+     - block spectrum Y0 or Y1
+   * - I1(u)
+     - combined bins W0(u)·Y0 + W1(u)·Y1, inverse
+     - first-pass chips of user u, of which the tail unit keeps chips 113 to 127
+   * - F0(u), F1(u)
+     - chips of antenna 0 or 1 with the correction c(u, a) added to chips 0 to 14
+     - corrected spectra Y0'(u), Y1'(u)
+   * - I2(u)
+     - combined bins W0(u)·Y0'(u) + W1(u)·Y1'(u), inverse
+     - final chips of user u, sent to the output
+   * - T0, T1
+     - 16 taps of antenna 0 or 1 of one tap set, zero-padded
+     - channel spectra H0, H1 for the weight unit
+
+The correction for antenna a is c = t_cur − t_prev. The current tail t_cur is the spill of the user's last 15
+first-pass chips through taps 1 to 15 of antenna a. The previous tail t_prev is the same convolution of the
+previous block's last 15 final chips, computed after I2(u) and kept in the tails memory. The tail unit
+computes both with LANES complex MAC lanes (default 2).
+
+The weights are W_a = conj(H_a) / (\|H0\|² + \|H1\|² + σ²), computed once for every tap set by the weight
+unit, which needs one reciprocal a bin.
+
+Number formats
+--------------
+
+All arithmetic is two's complement. ``sat16`` clamps to [−32768, 32767], ``>>`` is an arithmetic shift, and
+every product is exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Quantity
+     - Bits
+     - Scale
+   * - antenna chip r
+     - 12
+     - integer, one antenna-chip LSB
+   * - time-domain transform samples, first-pass and final chips, tails t and c, out_i and out_q
+     - 16
+     - Q4 chip units, 16 = one antenna-chip LSB
+   * - taps h (tap_i, tap_q)
+     - 16
+     - Q14, 16384 = 1.0
+   * - chip spectra Y, Y', combined bins Z
+     - 16
+     - Y = DFT(r)/8 in antenna-chip LSB
+   * - channel spectra H
+     - 16
+     - Q12, 4096 = 1.0, H = DFT(h)/4 with h in Q14
+   * - σ² (NOISE register)
+     - 32, unsigned
+     - Q24 in units of \|H\|², 2^24 = 1.0
+   * - denominator D
+     - 34, unsigned
+     - Q24
+   * - weights W
+     - 16
+     - Q12, 4096 = 1.0
+
+The transform scales by a 7-bit mask S, one bit a stage. A scaled stage halves its butterfly outputs with
+rounding, an unscaled stage saturates them.
+
+======== ========== ============================== =========================
+Job      Mask S     Gain                           Output
+======== ========== ============================== =========================
+A, B, F  1111111    1/128                          Y = DFT(r << 4)/128 = DFT(r)/8
+T0, T1   0000011    1/4                            H = DFT(h)/4
+I1, I2   0000000    1 (the inverse without 1/128)  Q4 chips
+======== ========== ============================== =========================
+
+Because the inverse has no 1/128, an inverse of a spectrum in Y units with weights of 1.0 returns the chips
+in Q4 units, so no further shift is needed between the jobs.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every rounding adds half an LSB and shifts down (round half up).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Step
+     - Rule
+   * - butterfly, scaled stage
+     - ``sat16((a ± b + 1) >> 1)``. The clamp only acts on a difference of 32767 and −32768, which would
+       otherwise give 32768.
+   * - butterfly, unscaled stage
+     - ``sat16(a ± b)``
+   * - −j rotation in stages 1, 3, 5
+     - (b.im, −b.re), exact on 17 bits before the butterfly
+   * - twiddle multiply
+     - ``sat16((v·w + 8192) >> 14)`` per component, w from a table of rnd(16384·e^(−2πje/128)) with rnd
+       rounding half away from zero
+   * - inverse
+     - input and output conjugated with ``sat16(−im)``
+   * - combiner
+     - ``sat16((W0·Y0 + W1·Y1 + 2048) >> 12)`` per component, both products summed before the rounding
+   * - tails
+     - ``sat16((Σ h[k]·x[128+m−k] + 8192) >> 14)``, k = m+1 to 15, one rounding for each output
+   * - correction and F input
+     - ``c = sat16(t_cur − t_prev)``, F input ``sat16((r << 4) + c[n])`` for n < 15
+   * - weights
+     - see below
+
+Note that the half-up rounding of the seven scaled stages leaves a mean offset of about +0.7 LSB in every
+bin of Y. An inverse gathers it on chips 0 and 1 of a first pass (about +60 and +28 in Q4 units on each
+component). It is part of the arithmetic and must be reproduced exactly.
+
+Weights
+~~~~~~~
+
+For each bin with H0 = (a0, b0), H1 = (a1, b1) and σ² from NOISE:
+
+1. D = a0² + b0² + a1² + b1² + σ² on 34 bits, and D = 1 if it is 0.
+2. z = leading zeros of D in 34 bits, Dn = D << z, so 2^33 ≤ Dn < 2^34.
+3. R = floor(2^50 / Dn), an 18-bit value with 2^16 < R ≤ 2^17.
+4. f(h) = sat16(shift(h·R, z − 26)), where shift(P, n) is P << n for n ≥ 0 and
+   (P + 2^(−n−1)) >> (−n) for n < 0.
+5. W0 = (f(a0), f(−b0)) and W1 = (f(a1), f(−b1)), with −b exact on 17 bits.
+
+The σ² used for a tap set is the value in force in the core when the weight unit starts that set. With one
+antenna and σ² = 0.01 (NOISE = 0x0002_8F5C), \|H\| = 1 (a0 = 4096) gives W0 = 4055, which is 0.990, and
+\|H\| = 0.1 (a0 = 410) gives W0 = 20480, which is 5.00. These are the two values the self-check of the model
+prints.
+
+Transform
+---------
+
+The transform is a 128-point radix-2² single-path delay feedback pipeline, decimation in time. It takes its
+input in bit-reversed order (position p carries x[bitrev7(p)]) and gives its output in natural order. The
+delay lines of 1 to 32 samples are flops, and the 64-sample line of stage 6 is the two-port macro. General
+twiddle multipliers sit before stages 2, 4 and 6 only. The exact order of operations is:
+
+.. code-block:: text
+
+   v[p] = x[bitrev7(p)]
+   for k in 0..6, s = 2^k
+     k = 2 or 4:  v[p] = twmul(v[p], (p mod s) * BR2[(p / s) mod 4] * (32 / s)),  BR2 = [0, 2, 1, 3]
+     k = 6:       v[p] = twmul(v[p], p - 64) for p = 64..127
+     for each p with (p mod 2s) < s:
+       b = v[p+s], rotated by -j if k is odd and (p mod s) >= s/2
+       v[p], v[p+s] = a + b, a - b, scaled or saturated by bit k of S
+   X[k] = v[k]
+
+The latency L from position 0 in to bin 0 out is fixed and at most 142 cycles. Jobs run back to back, and
+each job carries its own inverse flag and scale mask. When ``advance`` is 0 nothing in the pipeline changes
+and the delay-line macro is not accessed.
+
+Job order and latency budget
+----------------------------
+
+A slot is 128 job cycles, and a job cycle is a cycle with ``advance`` = 1. In slot s, at position p, the feed
+issues the read for its job, and the sample enters the transform R = 6 job cycles later. The same 6-cycle
+path serves every job type: read address register, macro read, capture register, three multiply and sum
+stages, and the combined-bin register. The combine path from weight read to combined bin is therefore 6
+cycles, the registered SRAM read included.
+
+===================================== ===========================================================
+Slots                                 Jobs
+===================================== ===========================================================
+0, 1                                  A, B
+2                                     idle
+3 to 8                                I1(0) to I1(5)
+9, 10                                 F0(0), F1(0)
+8+3u, 9+3u, 10+3u for u = 1 to 5      F0(u), I2(u−1), F1(u)
+26                                    idle
+27                                    I2(5)
+28, 29                                T0, T1 of one tap set, else the block ends after slot 27
+===================================== ===========================================================
+
+Jobs of users that are not active in the block are idle slots, so a block always takes 28 slots (3,584
+cycles) or 30 slots with T jobs (3,840 cycles). I2(u) and F(u) use spectrum half 1 for even u and half 0 for
+odd u. Half 0 also holds the block spectrum, which I1(5) has finished reading before F0(1) in slot 11
+writes it.
+
+The budgets follow from this order.
+
+* Transform latency. A job that reads a spectrum in bit-reversed order two slots after the job that writes
+  it reads bin bitrev7(p) at position p. The writer's bin b is written R + L + b + w cycles after the
+  writer starts, with w = 2 cycles of write-back. The read must come in a later cycle than the write, so
+  256 + p > R + L + w + bitrev7(p) for every p. The worst case is p − bitrev7(p) = −105 (p = 7 and 15), which
+  gives L < 256 − 105 − 6 − 2 = 143. L is therefore at most 142 cycles.
+* Tail deadline. The last first-pass chip of I1(u) leaves the transform (3 + u)·128 + R + L + 127 cycles
+  after the block start, and F0(u) needs c(u, 0) at its position 0. For user 0 that leaves
+  9·128 − 3·128 − 6 − 142 − 127 = 493 cycles to load the taps and t_prev, run 2 × 120 complex MACs and write
+  c. Every later user has at least 621 cycles. c(u, 1) is needed two slots later.
+* Weight deadline. T1's last bin is written 29·128 + R + L + 127 + w = 3,989 cycles after the start of the
+  T block. The set takes over at the second block start after the T block, at least 3,840 + 3,584 = 7,424
+  cycles after that start. The weight unit therefore has 3,435 cycles, and it must finish within 3,300
+  (assertion).
+* Block work. The last chip of I2(5) leaves the transform 27·128 + R + L + w + 127 = 3,733 cycles after the
+  block start. With the input FIFO and output FIFO delays, a block's last output chip follows its chip 127
+  by about 3,740 cycles, under the 3,840-cycle limit on ``block_cycles``.
+* Transform load. 26 transforms for six users take 3,328 cycles, 87% of the block. With T jobs the
+  pipeline is busy for 3,584 of 3,840 cycles.
+
+Control rules
+-------------
+
+Input and block alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ``ant_valid`` beat is one chip of both antennas. Beats are counted from the first beat after the core
+leaves reset (stream index q = 0, 1, ...). With ALIGN = a, a block is the 128 chips with q mod 128 = a to
+a + 127 (mod 128), and the chip index is n = (q − a) mod 128. Chips before the first chip 0 are discarded.
+Beats must be at least 20 cycles apart. An 8-entry FIFO for each antenna holds the chips while the feed
+reads that chip buffer.
+
+The input fills the half that the last completed block did not use (half 0 first). A block is complete when
+chip 127 is written, and it then waits for the sequencer. When chip 0 of a new block arrives and the half it
+needs still holds a pending block or a block in process, the whole new block is dropped, DROPS is
+incremented, and the next accepted block carries restart = 1. A FIFO overflow, which only a broken spacing
+rule can cause, drops the block being filled in the same way.
+
+A half is released once the feed has read the last chip of the block that uses it, which is at the end of
+slot 25 (job cycle 26·128 after the block start), whether or not user 5 is active. The block goes on with
+its remaining jobs.
+
+When a new ALIGN value reaches the core and differs from the one in force, the block being filled is
+discarded without counting a drop, and filling starts again at the next chip with q mod 128 = ALIGN. That
+block carries restart = 1. A discarded block leaves its half to the next block. A configuration load that
+leaves ALIGN unchanged does not disturb the input. The first block after a core reset also carries
+restart = 1.
+
+Block start
+~~~~~~~~~~~
+
+A block starts in the first job cycle in which it is complete and the previous block has ended. At the start
+the sequencer takes these steps in order:
+
+1. en[u] = ENABLE bit u as the core holds it at that moment. valid[u] is cleared where en[u] is 0.
+2. The tap set whose T jobs ran in the block before the previous one takes over for its user u. The user's
+   tap slot and weight slot become the new ones and valid[u] = en[u]. The old weight slot is free at once,
+   and the old tap slot is freed at the next block start, because the tail jobs of the previous block still
+   read it.
+3. active[u] = en[u] and valid[u].
+4. prev_ok[u] = active[u], and u was active in the previously processed block, and restart is 0.
+
+valid[u] is set only by a takeover. A user that is disabled and enabled again, or that is given a tap set
+while disabled, stays silent until a tap set takes over while it is enabled. Its first output block is then
+exact, with t_prev of zero.
+
+The cur job of an active user uses t_prev from the tails memory if prev_ok[u] is 1, else zero, and writes c
+over it. The prev job after I2(u) writes t_prev for the next block. Both use the tap slot that was current at
+the start of the block whose chips they convolve.
+
+Tap sets
+~~~~~~~~
+
+A tap set is the beats up to and including the one with ``tap_last``. It is accepted only if it has exactly
+32 beats (antenna 0 taps 0 to 15, then antenna 1 taps 0 to 15), all with the same ``tap_user``, and
+``tap_user`` is less than 6. Any other set is discarded at its ``tap_last`` beat, and TAP_ERRORS is
+incremented once. Beats after the 32nd are not written.
+
+A set takes the lowest free tap slot of eight when its first beat is accepted, and keeps it until it is
+discarded or retired. ``tap_ready`` is 0 before the first beat of a set while no tap slot is free, in any
+cycle in which the feed or the tail unit uses the taps macro, and while the core is in reset. Within a set it
+depends only on the macro port. Accepted sets wait in arrival order.
+
+At slot 28 of a block, T0 and T1 of the oldest complete pending set run in slots 28 and 29 if the next block
+is not already complete. Otherwise no T jobs run and the block ends after slot 27, which returns 256 cycles
+to a late schedule. The set takes the lowest free weight slot. A free weight slot always exists, because at
+most six slots are current, one belongs to the set of the previous T block and one to the set of this block.
+
+The weight unit starts when T1's last bin is written. A set for a disabled user is processed and takes over
+like any other, with valid[u] = 0.
+
+With six users holding tap slots, eight slots leave room for two sets in flight. A set that arrives while
+both are taken waits on ``tap_ready`` until the next block start retires an old slot, so the block sustains
+about two tap updates in three blocks at full load.
+
+Status counts
+~~~~~~~~~~~~~
+
+DROPS, TAP_ERRORS and BLOCKS are 16-bit counters in the core domain that wrap and are cleared by the core
+reset. BLOCKS is incremented when a block ends, including blocks without an active user. The register file
+shows them as received through the status transfer.
+
+Output back-pressure
+--------------------
+
+The output FIFO holds 8 entries of {user, last, i, q}. When it cannot take the chips in flight, ``advance``
+goes to 0 and the whole job pipeline freezes: sequencer, feed, combiner, transform, write-back and tail
+capture. The tail MAC lanes, the weight unit, the input and the tap input keep running. No chip of an
+accepted block is lost by back-pressure. A freeze only lengthens the block in process, by about the number
+of cycles that ``out_ready`` is low while final chips are in flight.
+
+A freeze is tolerated as long as the half of block b is released before chip 0 of block b + 2 arrives. Block
+b starts a few cycles after its chip 127 plus its lateness (the cycles it waited for block b − 1), and it
+releases its half 3,328 job cycles after its start. Chip 0 of block b + 2 arrives one beat gap after chip 127
+of block b + 1, nominally 3,840 + 30 cycles after chip 127 of block b. The freeze within block b plus its
+lateness may therefore reach about 3,870 − 3,328 = 542 cycles less the input delay, about 512 cycles in
+practice. A block without T jobs takes 3,584 cycles and so recovers 256 cycles of lateness, and a block with
+T jobs recovers none. A longer stall drops whole blocks at the input as described above, counts each in
+DROPS, and the next accepted block restarts with t_prev of zero.
+
+Memories
+--------
+
+Every macro read is registered in a capture register next to the macro before any logic. All macros are on
+clk. The BIST inputs are tied inactive and DLY is tied to 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 30 53
+
+   * - Instance
+     - Kit macro
+     - Map (word = {re[31:16], im[15:0]} unless stated)
+   * - u_chip_buffer0/1
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - half·128 + chip index; {i, q} each sign-extended to 16 bits
+   * - u_spectrum0/1
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - half·128 + bin; half 0 holds the block spectrum and Y'(u) of odd users, half 1 holds Y'(u) of even
+       users; port A writes, port B reads
+   * - u_weights0/1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - macro = weight slot >> 2, address = (weight slot & 3)·128 + bin; [63:48] W0 re, [47:32] W0 im, [31:16] W1 re,
+       [15:0] W1 im. T0 writes H0 into [63:32] and T1 writes H1 into [31:0] with the bit mask, and the
+       weight unit then rewrites the whole word
+   * - u_taps
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - tap slot·32 + antenna·16 + tap index; {tap_i, tap_q}
+   * - u_tails
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - (user·2 + antenna)·16 + m, m = 0 to 14; t_prev or c
+   * - u_delay_line
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - the 64-sample line of stage 6, 64 words used
+
+At the slow corner the macros need 5.1 to 5.4 ns (1P 256x32), 5.3 to 5.6 ns (2P 256x32) and 6.4 to 6.7 ns
+(1P 512x64) from clock to read data. The weights read path leaves about 1.1 ns of the 8.68 ns period for wire
+and skew after the read, 0.26 ns of uncertainty, about 0.5 ns of derate and the capture register's setup.
+
+Clocks, resets and modes
+------------------------
+
+====== ============ ============= ================================================
+Clock  Port         Period (ns)   Domain
+====== ============ ============= ================================================
+clk    clk          8.680         core and every macro
+hclk   hclk         13.020        AHB-Lite register file, asynchronous to clk
+shift  clk, hclk    50.0          scan shift at 20 MHz, each domain on its own chains
+====== ============ ============= ================================================
+
+Each domain has an active-low reset, rst_n for clk and hresetn for hclk. It is asserted asynchronously and
+released through a 2-flop synchronizer in its own domain. In ``scan_mode`` the raw port is used. No port
+accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Reset
+     - Minimum
+     - Effect when asserted alone
+   * - rst_n
+     - 8 clk cycles
+     - Clears the core: stream index, halves, pending blocks, tap slots and pending sets, valid bits,
+       output FIFO, and the counts. Chips in flight are lost. ``tap_ready`` is 0 and ``ant_valid`` is
+       ignored. After the release the core requests the configuration and loads the register file's current
+       ENABLE, NOISE and ALIGN, so no register write is needed. Users produce output again once new tap
+       sets take over.
+   * - hresetn
+     - 4 hclk cycles
+     - Returns the register file to its reset values and clears IRQ_STATUS. The reset configuration
+       (ENABLE 0, NOISE 0x0002_8F5C, ALIGN 0) is then sent to the core, which treats it as any
+       configuration load: every user is disabled at the next block start and loses its valid bit, and an
+       ALIGN that was not 0 restarts the block alignment. The core keeps its stream index and its counts.
+
+Both minimum lengths are twice the depth of the reset synchronizer, so that a pulse is never shorter than
+the synchronizer's own release path. The assertion itself reaches every flop of the domain within the reset
+tree delay. The four-phase handshakes need no minimum length, because each side returns to idle from any
+reset.
+
+The configuration crosses to clk through a four-phase request and acknowledge on a 45-bit holding register
+{ENABLE, NOISE, ALIGN} that has no reset, so a reset during a load cannot corrupt it. The hclk side loads the
+holding register only while no transfer is in flight. A transfer starts when the register file differs from
+the last value sent, once after hresetn, and when the core asks for one after its own reset. The status
+(valid bits, counts and busy) crosses to hclk the same way, continuously.
+
+The modes are ``func`` and ``shift``. In ``func``, scan_en and scan_mode are held at 0. In ``shift``,
+scan_mode is held at 1, which opens the clock gates and bypasses the reset synchronizers, and scan_en is a
+timed input at 50 ns, so both shifting and the change to capture are timed. Chains 0 to 6 are on clk and
+chain 7 on hclk.
+
+Port budgets
+~~~~~~~~~~~~
+
+============================== ================ ===========================
+Interface                      Edge             Budget
+============================== ================ ===========================
+antenna chips                  west             input 3.9 ns
+channel taps                   west             4.3 ns in and out
+equalized chips                east             3.5 ns in and out
+AHB-Lite and irq               south            6.5 ns in and out
+scan (shift mode)              south            10 ns in and out
+============================== ================ ===========================
+
+A budget counts from the mean clock arrival at the port registers, so the SDC sets the external delays with
+``at_mean_arrival``, and the balanced insertion of up to 2.7 ns is part of each budget. An antenna input that
+changes 3.9 ns after the clock reaches the port registers leaves 8.68 − 3.9 − 0.26 ns, less the register's
+setup, for the path from the pin.
+
+Floorplan
+---------
+
+The core is a 3:2 rectangle of about 2,020 × 1,345 µm (2.72 mm²) at a starting utilization of 52%, counted
+as cells and macros over the core. The nine macros take 786,960 µm² (four 1P 256x32 of 49,490 µm², two 1P
+512x64 of 150,100 µm² and three 2P 256x32 of 96,270 µm²). At 52% that leaves about 626,000 µm² for the
+standard cells, about 20 µm² for each of the planned 32,000 cells. The first synthesis fixes the outline.
+
+Data flows from west to east. Every macro has all its signal pins on one long edge and stands along the
+outline with that edge facing the core. A macro on the north side is placed R0 and one on the south side
+MX. Macros are not rotated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Macro
+     - Orientation
+     - Position
+   * - u_weights0, u_weights1
+     - R0
+     - north edge, west and east halves, with the read registers and the combiner along their pin edges
+   * - u_chip_buffer0
+     - R0
+     - west edge, above u_chip_buffer1
+   * - u_chip_buffer1
+     - MX
+     - west edge, facing u_chip_buffer0 across the channel with the input FIFOs and read registers
+   * - u_spectrum0
+     - R0
+     - east edge, above u_spectrum1
+   * - u_spectrum1
+     - MX
+     - east edge, facing u_spectrum0 across the channel with the output FIFO
+   * - u_taps, u_tails
+     - MX
+     - south edge, west, below the tap input and the tail unit
+   * - u_delay_line
+     - MX
+     - south edge, east, below the transform's last stage
+
+The AHB-Lite pins and the register file use the gap between u_tails and u_delay_line. Antenna and tap pins
+are on the west edge and the output pins on the east edge. Halos and channels are sized from the pin counts
+and the congestion map, and the placer is kept out of channels narrower than that.
+
+Clock tree
+----------
+
+The clock enters at the middle of the south edge, and a trunk on the upper routing layers with a non-default
+rule takes it to the centre of the core before it branches. The branches to the macros leave the trunk first.
+The insertion delay to every sink of clk, the macro clock pins included, is at most 2.7 ns at every corner.
+The kit has no dedicated clock buffers, so the tree is built from its buffers, inverters and clock gates,
+with a fanout of at most 8. The tail unit and the weight unit each run on a gated clock.
+
+Power grid
+----------
+
+Standard-cell rails are on Metal1. Straps run horizontally on Metal5 and vertically on TopMetal1, and the
+block's supply pins are on TopMetal1. The SRAMs' VDD!, VDDARRAY! and VSS! pins run on Metal4 and are crossed
+by Metal5 straps, which connect to them through vias. Signal routing stays on Metal1 to Metal5, and TopMetal2
+is left to the chip. Static IR drop is at most 3% on each rail.
+
+Verification
+------------
+
+The testbench drives only the ports and checks every output chip against the model. Internal checks (the
+transform latency, macro port conflicts, the bit-reversed read after write, the tail and weight deadlines)
+are assertions in the RTL. Every run ends with BENCH PASS or BENCH FAIL.
+
+Vector files
+~~~~~~~~~~~~
+
+``python3 model/cases.py`` writes each case into ``tests/cases/NAME/`` from fixed seeds. Every file begins
+with ``// generated by model/cases.py, case NAME``. All files except counts.hex hold one 64-bit word a line
+as 16 hex digits, and beats are numbered from 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - File
+     - Bits
+     - Meaning
+   * - chips.hex
+     - [63:56] gap, [47:36] ant0_i, [35:24] ant0_q, [23:12] ant1_i, [11:0] ant1_q
+     - one ``ant_valid`` beat, gap in clk cycles after the previous beat (the first beat: after the start of
+       traffic); gaps are at least 20 and average 30
+   * - taps.hex
+     - [63:44] start_chip, [43:41] tap_user, [40] tap_last, [31:16] tap_i, [15:0] tap_q
+     - one tap beat, offered no earlier than just after beat start_chip is driven, back to back as
+       ``tap_ready`` allows; malformed sets appear as sent
+   * - regs.hex
+     - [63:44] chip, [43:32] haddr, [31:0] hwdata
+     - one AHB write, issued just after beat chip is driven; chip 0xFFFFF means after reset and before
+       traffic, after which the testbench waits 200 clk cycles
+   * - expect.hex
+     - [35:33] out_user, [32] out_last, [31:16] out_i, [15:0] out_q
+     - output chips in output order
+   * - counts.hex
+     - seven 32-bit words, 8 hex digits a line
+     - chip beats, tap beats, register writes, output chips, and DROPS, TAP_ERRORS and BLOCKS at the end
+
+Every event falls on chip index 40 to 90 of the block being filled, so the block it affects is certain. The
+model runs each case at both extremes of the timing that the RTL may choose (input FIFO delay of 2 or 130
+cycles, configuration crossing of 15 or 250 cycles, one tap beat every 1 or 3 cycles, L of 128 or 142, output
+FIFO room of 8 or 4 entries, 1 or 3 low cycles in 8 for brief stalls) and writes a case only if both give the
+same output and counts.
+
+The received chips are the sum of each user's QPSK chips through its own 16-tap channel on each antenna, with
+taps decaying by e^(−k/1.5) in power and an energy of 1.0, plus noise, quantized to 12 bits. Tap sets carry
+the channel with a small estimation error. The model prints the SINR of the final chips against the sent
+chips and the fixed-point result against a floating-point run of the same chain. The second figure is 53 to
+57 dB in every case, with no saturated output. The chip SINR of one user alone is about 16 dB, and with more
+users it is set by the other users, which the despreader separates.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - Case
+     - Intent
+     - Testbench duties
+   * - workload
+     - Six users in every block once their weights take over, five tap updates under full load, NOISE
+       changed at beat 1202. 14 blocks.
+     - out_ready held at 1; measure and print ``FIGURE block_cycles`` (limit 3,840)
+   * - users
+     - User 3 enabled before its first tap set, silent until block 5 and exact from it. User 1 disabled at
+       beat 700 and enabled at beat 828, silent until its new set takes over in block 9. User 5 given taps
+       while disabled and user 4 enabled without taps, both silent.
+     - none beyond the files
+   * - taps
+     - Five malformed sets at beat 301 (20 beats, 33 beats, a user change after 16 beats, user 6, user 7)
+       and a good set after them. User 2 updated at beat 562 and again at beat 690, during its own update.
+       Three good sets back to back at beat 936.
+     - none beyond the files
+   * - backpressure
+     - Three users and a tap update with brief output stalls. The output is the same as without stalls.
+     - out_ready low in at most 2 of every 8 cycles throughout the case
+   * - backpressure_drop
+     - A long stall freezes the pipeline. Block 6 (beats 768 to 895) is dropped, blocks 4 and 5 are output
+       whole, and block 7 restarts with t_prev of zero. DROPS ends at 1.
+     - out_ready low for 5,400 cycles from the cycle after the third ``out_last`` beat
+   * - align
+     - ALIGN 37 from reset with irregular gaps of 20 to 70 cycles. ALIGN 10 written at beat 481 discards
+       the block being filled, and blocks restart at beat 522.
+     - none beyond the files
+   * - reset_core
+     - A core reset in mid-traffic. The configuration is resent from the register file, so the case has no
+       register writes and runs with ENABLE 0x3F, NOISE 0x0100_0000 and ALIGN 0.
+     - run workload through beat 700, hold rst_n low for 8 cycles, release it, wait 200 cycles, then run
+       this case from beat 0, with hclk and the register file running throughout
+   * - reset_fabric
+     - hresetn alone in mid-traffic. The core returns to the reset configuration: ALIGN 20 becomes 0, which
+       discards the block being filled and restarts at beat 640, and ENABLE 0 clears the valid bits. ENABLE
+       is written again at beat 818 and new sets follow at beat 828.
+     - pulse hresetn low for 4 hclk cycles just after driving beat 592; the counts are not cleared
+
+The testbench also checks each reset alone in mid-traffic and an access in the first cycle after each reset
+ends, resets at the minimum lengths alone and together in each cycle of a configuration transfer, and the
+registers of the interface specification.
