@@ -4,6 +4,7 @@ module fde_fft (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        advance,
+  input  logic        scan_mode,
   input  logic        in_valid,     // 128 contiguous job cycles per job
   input  logic        in_first,     // position 0, takes in_inverse and in_scale
   input  logic        in_inverse,
@@ -18,6 +19,8 @@ module fde_fft (
   // Input register, 127 cycles of delay lines, seven stage registers and
   // two registers in each of the three twiddle multipliers
   localparam int LATENCY = 1 + 127 + 7 + 3 * 2;
+
+  logic        gated_clk;
 
   logic        input_valid;
   logic [6:0]  input_position;
@@ -42,18 +45,27 @@ module fde_fft (
   logic [6:0]  stage_out_scale [7];
   logic [31:0] stage_out_data [7];
 
+  // Gate every register with advance
+  // The delay-line macro alone stays on clk, with advance on its enables.
+  fde_clock_gate u_clock_gate (
+    .clock      (clk),
+    .enable     (advance),
+    .test_enable(scan_mode),
+    .gated_clock(gated_clk)
+  );
+
   // Take job controls with the first sample
   assign inverse_now = in_first ? in_inverse : input_inverse;
   assign scale_now = in_first ? in_scale : input_scale;
   assign in_im = in_data[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
       input_position <= '0;
       input_inverse <= 1'b0;
       input_scale <= '0;
-    end else if (advance) begin
+    end else begin
       input_valid <= in_valid;
       if (in_valid) begin
         input_position <= in_first ? 7'd0 : input_position + 7'd1;
@@ -64,16 +76,14 @@ module fde_fft (
   end
 
   // Conjugate inverse input
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      input_data[31:16] <= in_data[31:16];
-      if (inverse_now && (in_im == -16'sd32768)) begin
-        input_data[15:0] <= 16'h7FFF;
-      end else if (inverse_now) begin
-        input_data[15:0] <= -in_im;
-      end else begin
-        input_data[15:0] <= in_im;
-      end
+  always_ff @(posedge gated_clk) begin
+    input_data[31:16] <= in_data[31:16];
+    if (inverse_now && (in_im == -16'sd32768)) begin
+      input_data[15:0] <= 16'h7FFF;
+    end else if (inverse_now) begin
+      input_data[15:0] <= -in_im;
+    end else begin
+      input_data[15:0] <= in_im;
     end
   end
 
@@ -90,9 +100,8 @@ module fde_fft (
       fde_fft_multiplier #(
         .STAGE(k)
       ) u_multiplier (
-        .clk          (clk),
+        .clk          (gated_clk),
         .rst_n        (rst_n),
-        .advance      (advance),
         .next_position(stage_next_position[k - 1]),
         .in_valid     (stage_out_valid[k - 1]),
         .in_position  (stage_out_position[k - 1]),
@@ -117,6 +126,7 @@ module fde_fft (
       .STAGE(k)
     ) u_stage (
       .clk          (clk),
+      .gated_clk    (gated_clk),
       .rst_n        (rst_n),
       .advance      (advance),
       .in_valid     (stage_in_valid[k]),

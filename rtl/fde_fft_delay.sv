@@ -4,6 +4,7 @@ module fde_fft_delay #(
   parameter int DEPTH = 1
 ) (
   input  logic        clk,
+  input  logic        gated_clk,
   input  logic        rst_n,
   input  logic        advance,
   input  logic [31:0] push_data,
@@ -18,14 +19,15 @@ module fde_fft_delay #(
     logic [31:0] capture;
 
     // Read the word written 62 job cycles ago. The macro read and the
-    // capture register add the last two cycles, and the macro is only
-    // accessed with advance, so its held read data stays valid across a freeze.
+    // capture register add the last two cycles. The macro runs on the free
+    // clock and is only accessed with advance, so its held read data stays
+    // valid across a freeze until the gated capture register takes it.
     assign read_pointer = write_pointer + 6'd2;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         write_pointer <= '0;
-      end else if (advance) begin
+      end else begin
         write_pointer <= write_pointer + 6'd1;
       end
     end
@@ -41,10 +43,8 @@ module fde_fft_delay #(
     );
 
     // Capture macro output
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        capture <= read_data;
-      end
+    always_ff @(posedge gated_clk) begin
+      capture <= read_data;
     end
 
     assign head_data = capture;
@@ -54,12 +54,10 @@ module fde_fft_delay #(
     logic [31:0] line [DEPTH];
 
     // Shift on every job cycle
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        line[0] <= push_data;
-        for (int i = 1; i < DEPTH; i++) begin
-          line[i] <= line[i - 1];
-        end
+    always_ff @(posedge gated_clk) begin
+      line[0] <= push_data;
+      for (int i = 1; i < DEPTH; i++) begin
+        line[i] <= line[i - 1];
       end
     end
 

@@ -5,7 +5,6 @@ module fde_fft_multiplier #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        advance,
 
   input  logic [6:0]  next_position,
   input  logic        in_valid,
@@ -21,17 +20,24 @@ module fde_fft_multiplier #(
   output logic [31:0] out_data
 );
 
-  // Sign-extension constant of 16 Booth rows plus the rounding half
-  localparam logic [31:0] ROW_CONSTANT = 32'hAAAC_2000;
-
   logic [6:0]  exponent;
   logic [15:0] rom_re;
-  logic [15:0] rom_im;
+  logic [15:0] rom_sum;
+  logic [15:0] rom_difference;
   logic [15:0] twiddle_re;
-  logic [15:0] twiddle_im;
+  logic [15:0] twiddle_sum;
+  logic [15:0] twiddle_difference;
 
-  logic [17:0][31:0] rows_re;
-  logic [17:0][31:0] rows_im;
+  logic signed [15:0] data_re;
+  logic signed [15:0] data_im;
+  logic [16:0] data_sum;
+
+  logic [31:0] common_sum;
+  logic [31:0] common_carry;
+  logic [31:0] re_only_sum;
+  logic [31:0] re_only_carry;
+  logic [31:0] im_only_sum;
+  logic [31:0] im_only_carry;
   logic [31:0] tree_sum_re;
   logic [31:0] tree_carry_re;
   logic [31:0] tree_sum_im;
@@ -49,40 +55,6 @@ module fde_fft_multiplier #(
   logic [31:0] total_re;
   logic [31:0] total_im;
 
-  // Booth rows of one real product, value minus 2^17 per row
-  function automatic logic [8:0][31:0] booth_rows(input logic [15:0] multiplicand,
-                                                  input logic [15:0] multiplier,
-                                                  input logic negate);
-    logic [16:0] code;
-    logic [17:0] single;
-    logic [17:0] double;
-    logic [17:0] magnitude;
-    logic [17:0] partial;
-    logic [7:0]  minus;
-    logic [2:0]  triple;
-    logic        one;
-    logic        two;
-    code = {multiplier, 1'b0};
-    single = {{2{multiplicand[15]}}, multiplicand};
-    double = {multiplicand[15], multiplicand, 1'b0};
-    for (int i = 0; i < 9; i++) begin
-      booth_rows[i] = '0;
-    end
-    for (int i = 0; i < 8; i++) begin
-      triple = code[2 * i +: 3];
-      one = triple[1] ^ triple[0];
-      two = (triple == 3'b011) || (triple == 3'b100);
-      minus[i] = triple[2] ^ negate;
-      magnitude = one ? single : (two ? double : 18'd0);
-      partial = minus[i] ? ~magnitude : magnitude;
-      booth_rows[i] = 32'({~partial[17], partial[16:0]}) << (2 * i);
-      if (i > 0) begin
-        booth_rows[i][2 * i - 2] = minus[i - 1];
-      end
-    end
-    booth_rows[8][14] = minus[7];
-  endfunction
-
   // Look up twiddle of the next sample
   if (STAGE == 6) begin : g_exponent_last
     assign exponent = next_position[6] ? {1'b0, next_position[5:0]} : 7'd0;
@@ -97,55 +69,74 @@ module fde_fft_multiplier #(
   end
 
   fde_twiddle_rom u_rom (
-    .index     (exponent),
-    .twiddle_re(rom_re),
-    .twiddle_im(rom_im)
+    .index             (exponent),
+    .twiddle_re        (rom_re),
+    .twiddle_sum       (rom_sum),
+    .twiddle_difference(rom_difference)
   );
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      twiddle_re <= rom_re;
-      twiddle_im <= rom_im;
-    end
+    twiddle_re <= rom_re;
+    twiddle_sum <= rom_sum;
+    twiddle_difference <= rom_difference;
   end
 
-  // Form partial product rows
-  always_comb begin
-    logic [8:0][31:0] first;
-    logic [8:0][31:0] second;
-    first = booth_rows(in_data[31:16], twiddle_re, 1'b0);
-    second = booth_rows(in_data[15:0], twiddle_im, 1'b1);
-    for (int i = 0; i < 8; i++) begin
-      rows_re[i] = first[i];
-      rows_re[8 + i] = second[i];
-    end
-    rows_re[16] = ROW_CONSTANT | first[8];
-    rows_re[17] = second[8];
-    first = booth_rows(in_data[31:16], twiddle_im, 1'b0);
-    second = booth_rows(in_data[15:0], twiddle_re, 1'b0);
-    for (int i = 0; i < 8; i++) begin
-      rows_im[i] = first[i];
-      rows_im[8 + i] = second[i];
-    end
-    rows_im[16] = ROW_CONSTANT | first[8];
-    rows_im[17] = second[8];
-  end
+  // Form the three products
+  // With data (a, b) and twiddle (c, d): re = c(a + b) - b(c + d) and
+  // im = c(a + b) + a(d - c). The products are exact, so this matches
+  // ac - bd and ad + bc bit for bit.
+  assign data_re = in_data[31:16];
+  assign data_im = in_data[15:0];
+  assign data_sum = 17'(data_re) + 17'(data_im);
 
-  // Reduce rows to carry-save form
+  fde_fft_product #(
+    .WIDTH (17),
+    .NEGATE(1'b0),
+    .ADDEND(32'd8192)
+  ) u_common (
+    .multiplicand(data_sum),
+    .multiplier  (twiddle_re),
+    .sum         (common_sum),
+    .carry       (common_carry)
+  );
+
+  fde_fft_product #(
+    .WIDTH (16),
+    .NEGATE(1'b1),
+    .ADDEND(32'd0)
+  ) u_re_only (
+    .multiplicand(data_im),
+    .multiplier  (twiddle_sum),
+    .sum         (re_only_sum),
+    .carry       (re_only_carry)
+  );
+
+  fde_fft_product #(
+    .WIDTH (16),
+    .NEGATE(1'b0),
+    .ADDEND(32'd0)
+  ) u_im_only (
+    .multiplicand(data_re),
+    .multiplier  (twiddle_difference),
+    .sum         (im_only_sum),
+    .carry       (im_only_carry)
+  );
+
+  // Merge shared product into each output
   fde_fft_compressor #(
-    .ROWS (18),
+    .ROWS (4),
     .WIDTH(32)
-  ) u_tree_re (
-    .rows (rows_re),
+  ) u_merge_re (
+    .rows ({common_sum, common_carry, re_only_sum, re_only_carry}),
     .sum  (tree_sum_re),
     .carry(tree_carry_re)
   );
 
   fde_fft_compressor #(
-    .ROWS (18),
+    .ROWS (4),
     .WIDTH(32)
-  ) u_tree_im (
-    .rows (rows_im),
+  ) u_merge_im (
+    .rows ({common_sum, common_carry, im_only_sum, im_only_carry}),
     .sum  (tree_sum_im),
     .carry(tree_carry_im)
   );
@@ -156,7 +147,7 @@ module fde_fft_multiplier #(
       partial_position <= '0;
       partial_inverse <= 1'b0;
       partial_scale <= '0;
-    end else if (advance) begin
+    end else begin
       partial_valid <= in_valid;
       partial_position <= in_position;
       partial_inverse <= in_inverse;
@@ -165,12 +156,10 @@ module fde_fft_multiplier #(
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      partial_sum_re <= tree_sum_re;
-      partial_carry_re <= tree_carry_re;
-      partial_sum_im <= tree_sum_im;
-      partial_carry_im <= tree_carry_im;
-    end
+    partial_sum_re <= tree_sum_re;
+    partial_carry_re <= tree_carry_re;
+    partial_sum_im <= tree_sum_im;
+    partial_carry_im <= tree_carry_im;
   end
 
   // Add, drop 14 fraction bits and saturate
@@ -193,7 +182,7 @@ module fde_fft_multiplier #(
       out_position <= '0;
       out_inverse <= 1'b0;
       out_scale <= '0;
-    end else if (advance) begin
+    end else begin
       out_valid <= partial_valid;
       out_position <= partial_position;
       out_inverse <= partial_inverse;
@@ -202,9 +191,7 @@ module fde_fft_multiplier #(
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      out_data <= {round_sat(total_re[31:14]), round_sat(total_im[31:14])};
-    end
+    out_data <= {round_sat(total_re[31:14]), round_sat(total_im[31:14])};
   end
 
 endmodule

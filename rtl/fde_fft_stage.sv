@@ -4,6 +4,7 @@ module fde_fft_stage #(
   parameter int STAGE = 0
 ) (
   input  logic        clk,
+  input  logic        gated_clk,
   input  logic        rst_n,
   input  logic        advance,
 
@@ -132,6 +133,7 @@ module fde_fft_stage #(
     .DEPTH(DEPTH)
   ) u_delay (
     .clk      (clk),
+    .gated_clk(gated_clk),
     .rst_n    (rst_n),
     .advance  (advance),
     .push_data(push),
@@ -139,14 +141,14 @@ module fde_fft_stage #(
   );
 
   // Register stage output
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
       out_position <= '0;
       out_inverse <= 1'b0;
       out_scale <= '0;
-    end else if (advance) begin
+    end else begin
       out_valid <= next_valid;
       out_first <= next_valid && (next_position == 7'd0);
       out_position <= next_position;
@@ -155,10 +157,8 @@ module fde_fft_stage #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      out_data <= result_final;
-    end
+  always_ff @(posedge gated_clk) begin
+    out_data <= result_final;
   end
 
 endmodule

@@ -4,522 +4,651 @@
 module fde_twiddle_rom (
   input  logic [6:0]  index,
   output logic [15:0] twiddle_re,
-  output logic [15:0] twiddle_im
+  output logic [15:0] twiddle_sum,
+  output logic [15:0] twiddle_difference
 );
 
   always_comb begin
     case (index)
       7'd0: begin
         twiddle_re = 16'h4000;
-        twiddle_im = 16'h0000;
+        twiddle_sum = 16'h4000;
+        twiddle_difference = 16'hC000;
       end
       7'd1: begin
         twiddle_re = 16'h3FEC;
-        twiddle_im = 16'hFCDC;
+        twiddle_sum = 16'h3CC8;
+        twiddle_difference = 16'hBCF0;
       end
       7'd2: begin
         twiddle_re = 16'h3FB1;
-        twiddle_im = 16'hF9BA;
+        twiddle_sum = 16'h396B;
+        twiddle_difference = 16'hBA09;
       end
       7'd3: begin
         twiddle_re = 16'h3F4F;
-        twiddle_im = 16'hF69C;
+        twiddle_sum = 16'h35EB;
+        twiddle_difference = 16'hB74D;
       end
       7'd4: begin
         twiddle_re = 16'h3EC5;
-        twiddle_im = 16'hF384;
+        twiddle_sum = 16'h3249;
+        twiddle_difference = 16'hB4BF;
       end
       7'd5: begin
         twiddle_re = 16'h3E15;
-        twiddle_im = 16'hF073;
+        twiddle_sum = 16'h2E88;
+        twiddle_difference = 16'hB25E;
       end
       7'd6: begin
         twiddle_re = 16'h3D3F;
-        twiddle_im = 16'hED6C;
+        twiddle_sum = 16'h2AAB;
+        twiddle_difference = 16'hB02D;
       end
       7'd7: begin
         twiddle_re = 16'h3C42;
-        twiddle_im = 16'hEA70;
+        twiddle_sum = 16'h26B2;
+        twiddle_difference = 16'hAE2E;
       end
       7'd8: begin
         twiddle_re = 16'h3B21;
-        twiddle_im = 16'hE782;
+        twiddle_sum = 16'h22A3;
+        twiddle_difference = 16'hAC61;
       end
       7'd9: begin
         twiddle_re = 16'h39DB;
-        twiddle_im = 16'hE4A3;
+        twiddle_sum = 16'h1E7E;
+        twiddle_difference = 16'hAAC8;
       end
       7'd10: begin
         twiddle_re = 16'h3871;
-        twiddle_im = 16'hE1D5;
+        twiddle_sum = 16'h1A46;
+        twiddle_difference = 16'hA964;
       end
       7'd11: begin
         twiddle_re = 16'h36E5;
-        twiddle_im = 16'hDF19;
+        twiddle_sum = 16'h15FE;
+        twiddle_difference = 16'hA834;
       end
       7'd12: begin
         twiddle_re = 16'h3537;
-        twiddle_im = 16'hDC72;
+        twiddle_sum = 16'h11A9;
+        twiddle_difference = 16'hA73B;
       end
       7'd13: begin
         twiddle_re = 16'h3368;
-        twiddle_im = 16'hD9E0;
+        twiddle_sum = 16'h0D48;
+        twiddle_difference = 16'hA678;
       end
       7'd14: begin
         twiddle_re = 16'h3179;
-        twiddle_im = 16'hD766;
+        twiddle_sum = 16'h08DF;
+        twiddle_difference = 16'hA5ED;
       end
       7'd15: begin
         twiddle_re = 16'h2F6C;
-        twiddle_im = 16'hD505;
+        twiddle_sum = 16'h0471;
+        twiddle_difference = 16'hA599;
       end
       7'd16: begin
         twiddle_re = 16'h2D41;
-        twiddle_im = 16'hD2BF;
+        twiddle_sum = 16'h0000;
+        twiddle_difference = 16'hA57E;
       end
       7'd17: begin
         twiddle_re = 16'h2AFB;
-        twiddle_im = 16'hD094;
+        twiddle_sum = 16'hFB8F;
+        twiddle_difference = 16'hA599;
       end
       7'd18: begin
         twiddle_re = 16'h289A;
-        twiddle_im = 16'hCE87;
+        twiddle_sum = 16'hF721;
+        twiddle_difference = 16'hA5ED;
       end
       7'd19: begin
         twiddle_re = 16'h2620;
-        twiddle_im = 16'hCC98;
+        twiddle_sum = 16'hF2B8;
+        twiddle_difference = 16'hA678;
       end
       7'd20: begin
         twiddle_re = 16'h238E;
-        twiddle_im = 16'hCAC9;
+        twiddle_sum = 16'hEE57;
+        twiddle_difference = 16'hA73B;
       end
       7'd21: begin
         twiddle_re = 16'h20E7;
-        twiddle_im = 16'hC91B;
+        twiddle_sum = 16'hEA02;
+        twiddle_difference = 16'hA834;
       end
       7'd22: begin
         twiddle_re = 16'h1E2B;
-        twiddle_im = 16'hC78F;
+        twiddle_sum = 16'hE5BA;
+        twiddle_difference = 16'hA964;
       end
       7'd23: begin
         twiddle_re = 16'h1B5D;
-        twiddle_im = 16'hC625;
+        twiddle_sum = 16'hE182;
+        twiddle_difference = 16'hAAC8;
       end
       7'd24: begin
         twiddle_re = 16'h187E;
-        twiddle_im = 16'hC4DF;
+        twiddle_sum = 16'hDD5D;
+        twiddle_difference = 16'hAC61;
       end
       7'd25: begin
         twiddle_re = 16'h1590;
-        twiddle_im = 16'hC3BE;
+        twiddle_sum = 16'hD94E;
+        twiddle_difference = 16'hAE2E;
       end
       7'd26: begin
         twiddle_re = 16'h1294;
-        twiddle_im = 16'hC2C1;
+        twiddle_sum = 16'hD555;
+        twiddle_difference = 16'hB02D;
       end
       7'd27: begin
         twiddle_re = 16'h0F8D;
-        twiddle_im = 16'hC1EB;
+        twiddle_sum = 16'hD178;
+        twiddle_difference = 16'hB25E;
       end
       7'd28: begin
         twiddle_re = 16'h0C7C;
-        twiddle_im = 16'hC13B;
+        twiddle_sum = 16'hCDB7;
+        twiddle_difference = 16'hB4BF;
       end
       7'd29: begin
         twiddle_re = 16'h0964;
-        twiddle_im = 16'hC0B1;
+        twiddle_sum = 16'hCA15;
+        twiddle_difference = 16'hB74D;
       end
       7'd30: begin
         twiddle_re = 16'h0646;
-        twiddle_im = 16'hC04F;
+        twiddle_sum = 16'hC695;
+        twiddle_difference = 16'hBA09;
       end
       7'd31: begin
         twiddle_re = 16'h0324;
-        twiddle_im = 16'hC014;
+        twiddle_sum = 16'hC338;
+        twiddle_difference = 16'hBCF0;
       end
       7'd32: begin
         twiddle_re = 16'h0000;
-        twiddle_im = 16'hC000;
+        twiddle_sum = 16'hC000;
+        twiddle_difference = 16'hC000;
       end
       7'd33: begin
         twiddle_re = 16'hFCDC;
-        twiddle_im = 16'hC014;
+        twiddle_sum = 16'hBCF0;
+        twiddle_difference = 16'hC338;
       end
       7'd34: begin
         twiddle_re = 16'hF9BA;
-        twiddle_im = 16'hC04F;
+        twiddle_sum = 16'hBA09;
+        twiddle_difference = 16'hC695;
       end
       7'd35: begin
         twiddle_re = 16'hF69C;
-        twiddle_im = 16'hC0B1;
+        twiddle_sum = 16'hB74D;
+        twiddle_difference = 16'hCA15;
       end
       7'd36: begin
         twiddle_re = 16'hF384;
-        twiddle_im = 16'hC13B;
+        twiddle_sum = 16'hB4BF;
+        twiddle_difference = 16'hCDB7;
       end
       7'd37: begin
         twiddle_re = 16'hF073;
-        twiddle_im = 16'hC1EB;
+        twiddle_sum = 16'hB25E;
+        twiddle_difference = 16'hD178;
       end
       7'd38: begin
         twiddle_re = 16'hED6C;
-        twiddle_im = 16'hC2C1;
+        twiddle_sum = 16'hB02D;
+        twiddle_difference = 16'hD555;
       end
       7'd39: begin
         twiddle_re = 16'hEA70;
-        twiddle_im = 16'hC3BE;
+        twiddle_sum = 16'hAE2E;
+        twiddle_difference = 16'hD94E;
       end
       7'd40: begin
         twiddle_re = 16'hE782;
-        twiddle_im = 16'hC4DF;
+        twiddle_sum = 16'hAC61;
+        twiddle_difference = 16'hDD5D;
       end
       7'd41: begin
         twiddle_re = 16'hE4A3;
-        twiddle_im = 16'hC625;
+        twiddle_sum = 16'hAAC8;
+        twiddle_difference = 16'hE182;
       end
       7'd42: begin
         twiddle_re = 16'hE1D5;
-        twiddle_im = 16'hC78F;
+        twiddle_sum = 16'hA964;
+        twiddle_difference = 16'hE5BA;
       end
       7'd43: begin
         twiddle_re = 16'hDF19;
-        twiddle_im = 16'hC91B;
+        twiddle_sum = 16'hA834;
+        twiddle_difference = 16'hEA02;
       end
       7'd44: begin
         twiddle_re = 16'hDC72;
-        twiddle_im = 16'hCAC9;
+        twiddle_sum = 16'hA73B;
+        twiddle_difference = 16'hEE57;
       end
       7'd45: begin
         twiddle_re = 16'hD9E0;
-        twiddle_im = 16'hCC98;
+        twiddle_sum = 16'hA678;
+        twiddle_difference = 16'hF2B8;
       end
       7'd46: begin
         twiddle_re = 16'hD766;
-        twiddle_im = 16'hCE87;
+        twiddle_sum = 16'hA5ED;
+        twiddle_difference = 16'hF721;
       end
       7'd47: begin
         twiddle_re = 16'hD505;
-        twiddle_im = 16'hD094;
+        twiddle_sum = 16'hA599;
+        twiddle_difference = 16'hFB8F;
       end
       7'd48: begin
         twiddle_re = 16'hD2BF;
-        twiddle_im = 16'hD2BF;
+        twiddle_sum = 16'hA57E;
+        twiddle_difference = 16'h0000;
       end
       7'd49: begin
         twiddle_re = 16'hD094;
-        twiddle_im = 16'hD505;
+        twiddle_sum = 16'hA599;
+        twiddle_difference = 16'h0471;
       end
       7'd50: begin
         twiddle_re = 16'hCE87;
-        twiddle_im = 16'hD766;
+        twiddle_sum = 16'hA5ED;
+        twiddle_difference = 16'h08DF;
       end
       7'd51: begin
         twiddle_re = 16'hCC98;
-        twiddle_im = 16'hD9E0;
+        twiddle_sum = 16'hA678;
+        twiddle_difference = 16'h0D48;
       end
       7'd52: begin
         twiddle_re = 16'hCAC9;
-        twiddle_im = 16'hDC72;
+        twiddle_sum = 16'hA73B;
+        twiddle_difference = 16'h11A9;
       end
       7'd53: begin
         twiddle_re = 16'hC91B;
-        twiddle_im = 16'hDF19;
+        twiddle_sum = 16'hA834;
+        twiddle_difference = 16'h15FE;
       end
       7'd54: begin
         twiddle_re = 16'hC78F;
-        twiddle_im = 16'hE1D5;
+        twiddle_sum = 16'hA964;
+        twiddle_difference = 16'h1A46;
       end
       7'd55: begin
         twiddle_re = 16'hC625;
-        twiddle_im = 16'hE4A3;
+        twiddle_sum = 16'hAAC8;
+        twiddle_difference = 16'h1E7E;
       end
       7'd56: begin
         twiddle_re = 16'hC4DF;
-        twiddle_im = 16'hE782;
+        twiddle_sum = 16'hAC61;
+        twiddle_difference = 16'h22A3;
       end
       7'd57: begin
         twiddle_re = 16'hC3BE;
-        twiddle_im = 16'hEA70;
+        twiddle_sum = 16'hAE2E;
+        twiddle_difference = 16'h26B2;
       end
       7'd58: begin
         twiddle_re = 16'hC2C1;
-        twiddle_im = 16'hED6C;
+        twiddle_sum = 16'hB02D;
+        twiddle_difference = 16'h2AAB;
       end
       7'd59: begin
         twiddle_re = 16'hC1EB;
-        twiddle_im = 16'hF073;
+        twiddle_sum = 16'hB25E;
+        twiddle_difference = 16'h2E88;
       end
       7'd60: begin
         twiddle_re = 16'hC13B;
-        twiddle_im = 16'hF384;
+        twiddle_sum = 16'hB4BF;
+        twiddle_difference = 16'h3249;
       end
       7'd61: begin
         twiddle_re = 16'hC0B1;
-        twiddle_im = 16'hF69C;
+        twiddle_sum = 16'hB74D;
+        twiddle_difference = 16'h35EB;
       end
       7'd62: begin
         twiddle_re = 16'hC04F;
-        twiddle_im = 16'hF9BA;
+        twiddle_sum = 16'hBA09;
+        twiddle_difference = 16'h396B;
       end
       7'd63: begin
         twiddle_re = 16'hC014;
-        twiddle_im = 16'hFCDC;
+        twiddle_sum = 16'hBCF0;
+        twiddle_difference = 16'h3CC8;
       end
       7'd64: begin
         twiddle_re = 16'hC000;
-        twiddle_im = 16'h0000;
+        twiddle_sum = 16'hC000;
+        twiddle_difference = 16'h4000;
       end
       7'd65: begin
         twiddle_re = 16'hC014;
-        twiddle_im = 16'h0324;
+        twiddle_sum = 16'hC338;
+        twiddle_difference = 16'h4310;
       end
       7'd66: begin
         twiddle_re = 16'hC04F;
-        twiddle_im = 16'h0646;
+        twiddle_sum = 16'hC695;
+        twiddle_difference = 16'h45F7;
       end
       7'd67: begin
         twiddle_re = 16'hC0B1;
-        twiddle_im = 16'h0964;
+        twiddle_sum = 16'hCA15;
+        twiddle_difference = 16'h48B3;
       end
       7'd68: begin
         twiddle_re = 16'hC13B;
-        twiddle_im = 16'h0C7C;
+        twiddle_sum = 16'hCDB7;
+        twiddle_difference = 16'h4B41;
       end
       7'd69: begin
         twiddle_re = 16'hC1EB;
-        twiddle_im = 16'h0F8D;
+        twiddle_sum = 16'hD178;
+        twiddle_difference = 16'h4DA2;
       end
       7'd70: begin
         twiddle_re = 16'hC2C1;
-        twiddle_im = 16'h1294;
+        twiddle_sum = 16'hD555;
+        twiddle_difference = 16'h4FD3;
       end
       7'd71: begin
         twiddle_re = 16'hC3BE;
-        twiddle_im = 16'h1590;
+        twiddle_sum = 16'hD94E;
+        twiddle_difference = 16'h51D2;
       end
       7'd72: begin
         twiddle_re = 16'hC4DF;
-        twiddle_im = 16'h187E;
+        twiddle_sum = 16'hDD5D;
+        twiddle_difference = 16'h539F;
       end
       7'd73: begin
         twiddle_re = 16'hC625;
-        twiddle_im = 16'h1B5D;
+        twiddle_sum = 16'hE182;
+        twiddle_difference = 16'h5538;
       end
       7'd74: begin
         twiddle_re = 16'hC78F;
-        twiddle_im = 16'h1E2B;
+        twiddle_sum = 16'hE5BA;
+        twiddle_difference = 16'h569C;
       end
       7'd75: begin
         twiddle_re = 16'hC91B;
-        twiddle_im = 16'h20E7;
+        twiddle_sum = 16'hEA02;
+        twiddle_difference = 16'h57CC;
       end
       7'd76: begin
         twiddle_re = 16'hCAC9;
-        twiddle_im = 16'h238E;
+        twiddle_sum = 16'hEE57;
+        twiddle_difference = 16'h58C5;
       end
       7'd77: begin
         twiddle_re = 16'hCC98;
-        twiddle_im = 16'h2620;
+        twiddle_sum = 16'hF2B8;
+        twiddle_difference = 16'h5988;
       end
       7'd78: begin
         twiddle_re = 16'hCE87;
-        twiddle_im = 16'h289A;
+        twiddle_sum = 16'hF721;
+        twiddle_difference = 16'h5A13;
       end
       7'd79: begin
         twiddle_re = 16'hD094;
-        twiddle_im = 16'h2AFB;
+        twiddle_sum = 16'hFB8F;
+        twiddle_difference = 16'h5A67;
       end
       7'd80: begin
         twiddle_re = 16'hD2BF;
-        twiddle_im = 16'h2D41;
+        twiddle_sum = 16'h0000;
+        twiddle_difference = 16'h5A82;
       end
       7'd81: begin
         twiddle_re = 16'hD505;
-        twiddle_im = 16'h2F6C;
+        twiddle_sum = 16'h0471;
+        twiddle_difference = 16'h5A67;
       end
       7'd82: begin
         twiddle_re = 16'hD766;
-        twiddle_im = 16'h3179;
+        twiddle_sum = 16'h08DF;
+        twiddle_difference = 16'h5A13;
       end
       7'd83: begin
         twiddle_re = 16'hD9E0;
-        twiddle_im = 16'h3368;
+        twiddle_sum = 16'h0D48;
+        twiddle_difference = 16'h5988;
       end
       7'd84: begin
         twiddle_re = 16'hDC72;
-        twiddle_im = 16'h3537;
+        twiddle_sum = 16'h11A9;
+        twiddle_difference = 16'h58C5;
       end
       7'd85: begin
         twiddle_re = 16'hDF19;
-        twiddle_im = 16'h36E5;
+        twiddle_sum = 16'h15FE;
+        twiddle_difference = 16'h57CC;
       end
       7'd86: begin
         twiddle_re = 16'hE1D5;
-        twiddle_im = 16'h3871;
+        twiddle_sum = 16'h1A46;
+        twiddle_difference = 16'h569C;
       end
       7'd87: begin
         twiddle_re = 16'hE4A3;
-        twiddle_im = 16'h39DB;
+        twiddle_sum = 16'h1E7E;
+        twiddle_difference = 16'h5538;
       end
       7'd88: begin
         twiddle_re = 16'hE782;
-        twiddle_im = 16'h3B21;
+        twiddle_sum = 16'h22A3;
+        twiddle_difference = 16'h539F;
       end
       7'd89: begin
         twiddle_re = 16'hEA70;
-        twiddle_im = 16'h3C42;
+        twiddle_sum = 16'h26B2;
+        twiddle_difference = 16'h51D2;
       end
       7'd90: begin
         twiddle_re = 16'hED6C;
-        twiddle_im = 16'h3D3F;
+        twiddle_sum = 16'h2AAB;
+        twiddle_difference = 16'h4FD3;
       end
       7'd91: begin
         twiddle_re = 16'hF073;
-        twiddle_im = 16'h3E15;
+        twiddle_sum = 16'h2E88;
+        twiddle_difference = 16'h4DA2;
       end
       7'd92: begin
         twiddle_re = 16'hF384;
-        twiddle_im = 16'h3EC5;
+        twiddle_sum = 16'h3249;
+        twiddle_difference = 16'h4B41;
       end
       7'd93: begin
         twiddle_re = 16'hF69C;
-        twiddle_im = 16'h3F4F;
+        twiddle_sum = 16'h35EB;
+        twiddle_difference = 16'h48B3;
       end
       7'd94: begin
         twiddle_re = 16'hF9BA;
-        twiddle_im = 16'h3FB1;
+        twiddle_sum = 16'h396B;
+        twiddle_difference = 16'h45F7;
       end
       7'd95: begin
         twiddle_re = 16'hFCDC;
-        twiddle_im = 16'h3FEC;
+        twiddle_sum = 16'h3CC8;
+        twiddle_difference = 16'h4310;
       end
       7'd96: begin
         twiddle_re = 16'h0000;
-        twiddle_im = 16'h4000;
+        twiddle_sum = 16'h4000;
+        twiddle_difference = 16'h4000;
       end
       7'd97: begin
         twiddle_re = 16'h0324;
-        twiddle_im = 16'h3FEC;
+        twiddle_sum = 16'h4310;
+        twiddle_difference = 16'h3CC8;
       end
       7'd98: begin
         twiddle_re = 16'h0646;
-        twiddle_im = 16'h3FB1;
+        twiddle_sum = 16'h45F7;
+        twiddle_difference = 16'h396B;
       end
       7'd99: begin
         twiddle_re = 16'h0964;
-        twiddle_im = 16'h3F4F;
+        twiddle_sum = 16'h48B3;
+        twiddle_difference = 16'h35EB;
       end
       7'd100: begin
         twiddle_re = 16'h0C7C;
-        twiddle_im = 16'h3EC5;
+        twiddle_sum = 16'h4B41;
+        twiddle_difference = 16'h3249;
       end
       7'd101: begin
         twiddle_re = 16'h0F8D;
-        twiddle_im = 16'h3E15;
+        twiddle_sum = 16'h4DA2;
+        twiddle_difference = 16'h2E88;
       end
       7'd102: begin
         twiddle_re = 16'h1294;
-        twiddle_im = 16'h3D3F;
+        twiddle_sum = 16'h4FD3;
+        twiddle_difference = 16'h2AAB;
       end
       7'd103: begin
         twiddle_re = 16'h1590;
-        twiddle_im = 16'h3C42;
+        twiddle_sum = 16'h51D2;
+        twiddle_difference = 16'h26B2;
       end
       7'd104: begin
         twiddle_re = 16'h187E;
-        twiddle_im = 16'h3B21;
+        twiddle_sum = 16'h539F;
+        twiddle_difference = 16'h22A3;
       end
       7'd105: begin
         twiddle_re = 16'h1B5D;
-        twiddle_im = 16'h39DB;
+        twiddle_sum = 16'h5538;
+        twiddle_difference = 16'h1E7E;
       end
       7'd106: begin
         twiddle_re = 16'h1E2B;
-        twiddle_im = 16'h3871;
+        twiddle_sum = 16'h569C;
+        twiddle_difference = 16'h1A46;
       end
       7'd107: begin
         twiddle_re = 16'h20E7;
-        twiddle_im = 16'h36E5;
+        twiddle_sum = 16'h57CC;
+        twiddle_difference = 16'h15FE;
       end
       7'd108: begin
         twiddle_re = 16'h238E;
-        twiddle_im = 16'h3537;
+        twiddle_sum = 16'h58C5;
+        twiddle_difference = 16'h11A9;
       end
       7'd109: begin
         twiddle_re = 16'h2620;
-        twiddle_im = 16'h3368;
+        twiddle_sum = 16'h5988;
+        twiddle_difference = 16'h0D48;
       end
       7'd110: begin
         twiddle_re = 16'h289A;
-        twiddle_im = 16'h3179;
+        twiddle_sum = 16'h5A13;
+        twiddle_difference = 16'h08DF;
       end
       7'd111: begin
         twiddle_re = 16'h2AFB;
-        twiddle_im = 16'h2F6C;
+        twiddle_sum = 16'h5A67;
+        twiddle_difference = 16'h0471;
       end
       7'd112: begin
         twiddle_re = 16'h2D41;
-        twiddle_im = 16'h2D41;
+        twiddle_sum = 16'h5A82;
+        twiddle_difference = 16'h0000;
       end
       7'd113: begin
         twiddle_re = 16'h2F6C;
-        twiddle_im = 16'h2AFB;
+        twiddle_sum = 16'h5A67;
+        twiddle_difference = 16'hFB8F;
       end
       7'd114: begin
         twiddle_re = 16'h3179;
-        twiddle_im = 16'h289A;
+        twiddle_sum = 16'h5A13;
+        twiddle_difference = 16'hF721;
       end
       7'd115: begin
         twiddle_re = 16'h3368;
-        twiddle_im = 16'h2620;
+        twiddle_sum = 16'h5988;
+        twiddle_difference = 16'hF2B8;
       end
       7'd116: begin
         twiddle_re = 16'h3537;
-        twiddle_im = 16'h238E;
+        twiddle_sum = 16'h58C5;
+        twiddle_difference = 16'hEE57;
       end
       7'd117: begin
         twiddle_re = 16'h36E5;
-        twiddle_im = 16'h20E7;
+        twiddle_sum = 16'h57CC;
+        twiddle_difference = 16'hEA02;
       end
       7'd118: begin
         twiddle_re = 16'h3871;
-        twiddle_im = 16'h1E2B;
+        twiddle_sum = 16'h569C;
+        twiddle_difference = 16'hE5BA;
       end
       7'd119: begin
         twiddle_re = 16'h39DB;
-        twiddle_im = 16'h1B5D;
+        twiddle_sum = 16'h5538;
+        twiddle_difference = 16'hE182;
       end
       7'd120: begin
         twiddle_re = 16'h3B21;
-        twiddle_im = 16'h187E;
+        twiddle_sum = 16'h539F;
+        twiddle_difference = 16'hDD5D;
       end
       7'd121: begin
         twiddle_re = 16'h3C42;
-        twiddle_im = 16'h1590;
+        twiddle_sum = 16'h51D2;
+        twiddle_difference = 16'hD94E;
       end
       7'd122: begin
         twiddle_re = 16'h3D3F;
-        twiddle_im = 16'h1294;
+        twiddle_sum = 16'h4FD3;
+        twiddle_difference = 16'hD555;
       end
       7'd123: begin
         twiddle_re = 16'h3E15;
-        twiddle_im = 16'h0F8D;
+        twiddle_sum = 16'h4DA2;
+        twiddle_difference = 16'hD178;
       end
       7'd124: begin
         twiddle_re = 16'h3EC5;
-        twiddle_im = 16'h0C7C;
+        twiddle_sum = 16'h4B41;
+        twiddle_difference = 16'hCDB7;
       end
       7'd125: begin
         twiddle_re = 16'h3F4F;
-        twiddle_im = 16'h0964;
+        twiddle_sum = 16'h48B3;
+        twiddle_difference = 16'hCA15;
       end
       7'd126: begin
         twiddle_re = 16'h3FB1;
-        twiddle_im = 16'h0646;
+        twiddle_sum = 16'h45F7;
+        twiddle_difference = 16'hC695;
       end
       7'd127: begin
         twiddle_re = 16'h3FEC;
-        twiddle_im = 16'h0324;
+        twiddle_sum = 16'h4310;
+        twiddle_difference = 16'hC338;
       end
     endcase
   end

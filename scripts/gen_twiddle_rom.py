@@ -13,7 +13,9 @@ OUTPUT = ROOT / "rtl" / "fde_twiddle_rom.sv"
 
 
 def hex16(value):
-    return f"16'h{int(value) & 0xFFFF:04X}"
+    if not -32768 <= value <= 32767:
+        raise SystemExit(f"ROM value {value} does not fit 16 bits")
+    return f"16'h{value & 0xFFFF:04X}"
 
 
 def main():
@@ -24,20 +26,22 @@ def main():
         "module fde_twiddle_rom (",
         "  input  logic [6:0]  index,",
         "  output logic [15:0] twiddle_re,",
-        "  output logic [15:0] twiddle_im",
+        "  output logic [15:0] twiddle_sum,",
+        "  output logic [15:0] twiddle_difference",
         ");",
         "",
         "  always_comb begin",
         "    case (index)",
     ]
 
-    # Write one entry per exponent
+    # Write re, re + im and im - re of each exponent
     for e in range(fde_arith.N):
-        re = fde_arith.TW_RE[e]
-        im = fde_arith.TW_IM[e]
+        re = int(fde_arith.TW_RE[e])
+        im = int(fde_arith.TW_IM[e])
         lines.append(f"      7'd{e}: begin")
         lines.append(f"        twiddle_re = {hex16(re)};")
-        lines.append(f"        twiddle_im = {hex16(im)};")
+        lines.append(f"        twiddle_sum = {hex16(re + im)};")
+        lines.append(f"        twiddle_difference = {hex16(im - re)};")
         lines.append("      end")
     lines += [
         "    endcase",
@@ -46,8 +50,9 @@ def main():
         "endmodule",
         "",
     ]
+    print(f"writing {fde_arith.N} entries of re, re + im and im - re")
     OUTPUT.write_text("\n".join(lines))
-    print(f"wrote {OUTPUT.relative_to(ROOT)} with {fde_arith.N} entries")
+    print(f"wrote {OUTPUT.relative_to(ROOT)}")
 
 
 if __name__ == "__main__":

@@ -10,6 +10,7 @@ module fde_fft_tb;
   logic        clk;
   logic        rst_n;
   logic        advance;
+  logic        scan_mode;
   logic        in_valid;
   logic        in_first;
   logic        in_inverse;
@@ -50,6 +51,7 @@ module fde_fft_tb;
     .clk       (clk),
     .rst_n     (rst_n),
     .advance   (advance),
+    .scan_mode (scan_mode),
     .in_valid  (in_valid),
     .in_first  (in_first),
     .in_inverse(in_inverse),
@@ -123,6 +125,7 @@ module fde_fft_tb;
   // Reset with random freezes
   initial begin
     rst_n = 1'b0;
+    scan_mode = 1'b0;
     advance = 1'b0;
     in_valid = 1'b0;
     in_first = 1'b0;

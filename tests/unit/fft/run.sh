@@ -12,7 +12,8 @@ echo "building bench in $BUILD"
 verilator --binary --timing -j 4 --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
   -DFUNCTIONAL --top-module fde_fft_tb --Mdir "$BUILD" -o fde_fft_tb \
   "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-  rtl/fde_sram_2p_256x32.sv rtl/fde_twiddle_rom.sv rtl/fde_fft_compressor.sv rtl/fde_fft_delay.sv \
+  tests/unit/tail/sg13g2_slgcp_1.sv rtl/fde_clock_gate.sv \
+  rtl/fde_sram_2p_256x32.sv rtl/fde_twiddle_rom.sv rtl/fde_fft_compressor.sv rtl/fde_fft_product.sv rtl/fde_fft_delay.sv \
   rtl/fde_fft_multiplier.sv rtl/fde_fft_stage.sv rtl/fde_fft.sv tests/unit/fft/fde_fft_tb.sv > "$BUILD.log" 2>&1 \
   || { tail -30 "$BUILD.log"; exit 1; }
 
