@@ -10,6 +10,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import fde_arith  # noqa: E402
 
 OUTPUT = ROOT / "rtl" / "fde_twiddle_rom.sv"
+BR2 = [0, 2, 1, 3]
 
 
 def hex16(value):
@@ -34,11 +35,21 @@ def main():
         "    case (index)",
     ]
 
-    # Write re, re + im and im - re of each exponent
-    for e in range(fde_arith.N):
+    # List the exponents the stage schedule uses
+    used = set(range(64))
+    for span in (4, 16):
+        for j in range(span):
+            for m in range(4):
+                used.add(j * BR2[m] * (32 // span))
+    used = sorted(used)
+
+    # Write re, re + im and im - re of each used exponent
+    # The largest one doubles as the default entry, so no index is left without a value.
+    for e in used:
         re = int(fde_arith.TW_RE[e])
         im = int(fde_arith.TW_IM[e])
-        lines.append(f"      7'd{e}: begin")
+        label = "default" if e == used[-1] else f"7'd{e}"
+        lines.append(f"      {label}: begin")
         lines.append(f"        twiddle_re = {hex16(re)};")
         lines.append(f"        twiddle_sum = {hex16(re + im)};")
         lines.append(f"        twiddle_difference = {hex16(im - re)};")
@@ -50,7 +61,7 @@ def main():
         "endmodule",
         "",
     ]
-    print(f"writing {fde_arith.N} entries of re, re + im and im - re")
+    print(f"writing {len(used)} entries of re, re + im and im - re")
     OUTPUT.write_text("\n".join(lines))
     print(f"wrote {OUTPUT.relative_to(ROOT)}")
 
