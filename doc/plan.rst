@@ -545,7 +545,8 @@ The received chips are the sum of each user's QPSK chips through its own 16-tap 
 taps decaying by e^(−k/1.5) in power and an energy of 1.0, plus noise, quantized to 12 bits. Tap sets carry
 the channel with a small estimation error. The model prints the SINR of the final chips against the sent
 chips and the fixed-point result against a floating-point run of the same chain. The second figure is 53 to
-57 dB in every case, with no saturated output. The chip SINR of one user alone is about 16 dB, and with more
+57 dB in every case except weight_range, with no saturated output. That case is built to saturate, so both
+figures mean nothing there. The chip SINR of one user alone is about 16 dB, and with more
 users it is set by the other users, which the despreader separates.
 
 Cases
@@ -593,6 +594,15 @@ Cases
        discards the block being filled and restarts at beat 640, and ENABLE 0 clears the valid bits. ENABLE
        is written again at beat 818 and new sets follow at beat 828.
      - pulse hresetn low for 4 hclk cycles just after driving beat 592; the counts are not cleared
+   * - weight_range
+     - Weights at the ends of their range, 12 blocks. User 0 has a strong channel, and NOISE is chosen by
+       the generator so that in one bin the normalized divisor puts the second quotient digit within 64 of
+       the 3Dn boundary while a one-step error in R would change a weight. NOISE 16 is then written at
+       beat 306, and user 1 gets taps near zero, so that D is below 2^8, its weights saturate and the
+       combiner output reaches −32768. User 2 has taps 8193 and −1 at delays 14 and 15 on both antennas,
+       and blocks 6, 8 and 10 hold constant chips, so that its first-pass chips are constant and every
+       even tail output rounds at an exact tie.
+     - run after the taps case and a reset of both domains
 
 The testbench also checks each reset alone in mid-traffic and an access in the first cycle after each reset
 ends, resets at the minimum lengths alone and together in each cycle of a configuration transfer, and the

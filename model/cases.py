@@ -5,6 +5,7 @@ import sys
 
 import numpy as np
 
+import fde_arith as arith
 import fde_model as model
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -95,6 +96,57 @@ class Builder:
             value = flat[index]
             self.scenario.tap_beats.append((start_chip, beat_user, int(index == beats - 1),
                                             int(value.real), int(value.imag)))
+
+
+# Weight corners
+
+def tap_spectra(taps):
+    spectra = []
+    for a in range(2):
+        x_re, x_im = arith.feed_taps(np.real(taps[a]).astype(np.int64), np.imag(taps[a]).astype(np.int64))
+        spectra.append(arith.fft128(x_re, x_im, False, arith.SCALE_TAPS))
+    return spectra
+
+
+def reciprocal_step_shows(h_values, d):
+    z = 34 - d.bit_length()
+    reciprocal = (1 << 50) // (d << z)
+    for h in h_values:
+        low = arith.clamp16(arith.round_shift(h * reciprocal, z - 26))
+        high = arith.clamp16(arith.round_shift(h * (reciprocal + 1), z - 26))
+        if low != high:
+            return True
+    return False
+
+
+def divider_noise(taps):
+    """NOISE that puts one bin's second quotient digit within 64 of the 3 Dn boundary."""
+    spectra = tap_spectra(taps)
+    # Take D from the divisors with z = 2 where 4 (2^34 - Dn) lies within 64 below 3 Dn. The second digit
+    # then depends on the low bits of 3 Dn, and the bin is kept only if R + 1 would change one of its weights.
+    lowest = ((1 << 36) + 1 + 27) // 28
+    highest = ((1 << 36) + 64) // 28
+    for k in range(N):
+        a0, b0 = int(spectra[0][0][k]), int(spectra[0][1][k])
+        a1, b1 = int(spectra[1][0][k]), int(spectra[1][1][k])
+        energy = a0 * a0 + b0 * b0 + a1 * a1 + b1 * b1
+        for d in range(lowest, highest + 1):
+            sigma2 = d - energy
+            if 0 <= sigma2 < (1 << 32) and reciprocal_step_shows((a0, -b0, a1, -b1), d):
+                return sigma2, k
+    return None, None
+
+
+def dc_chips(taps, noise, rng):
+    """Constant chips whose first-pass output for these taps has an odd real and an even imaginary part."""
+    spectra = tap_spectra(taps)
+    w = arith.weight_bin(spectra[0][0][0], spectra[0][1][0], spectra[1][0][0], spectra[1][1][0], noise)
+    while True:
+        r = [complex(int(rng.integers(-900, 900)), int(rng.integers(-900, 900))) for _ in range(2)]
+        z_re, z_im = arith.combine(w[0], w[1], w[2], w[3], int(r[0].real) * 16, int(r[0].imag) * 16,
+                                   int(r[1].real) * 16, int(r[1].imag) * 16)
+        if z_re % 2 == 1 and z_im % 2 == 0:
+            return r
 
 
 def beat(align, block, n):
@@ -249,6 +301,51 @@ def case_reset_fabric():
     return b
 
 
+def case_weight_range():
+    b = Builder("weight_range", 19, users=[0, 1, 2], amplitude=400)
+    align = 0
+    blocks = 12
+
+    # Strong channel for user 0, and a NOISE that meets the divider corner in one bin
+    b.channels[0] = [np.round(b.rng.normal(0, 7000, 16)) + 1j * np.round(b.rng.normal(0, 7000, 16))
+                     for _ in range(2)]
+    noise = None
+    while noise is None:
+        strong = b.taps(0)
+        noise, corner_bin = divider_noise(strong)
+
+    # Tap set far below the real channel of user 1, so that NOISE 16 saturates its weights
+    weak = [np.array([2 - 1j, 0, -1, 0, 1j] + [0] * 11), np.array([1, 1j, 0, 0, -1] + [0] * 11)]
+
+    # Two taps on each antenna whose products round at an exact tie on constant chips
+    tie = np.zeros(16, dtype=complex)
+    tie[14] = 8193
+    tie[15] = -1
+    b.channels[2] = [tie, tie]
+
+    beats = align + N * blocks
+    b.chips(beats, b.regular_gaps(beats))
+
+    # Hold the chips constant in three blocks
+    for block in (6, 8, 10):
+        r0, r1 = dc_chips([tie, tie], 16, b.rng)
+        for n in range(N):
+            q = beat(align, block, n)
+            b.scenario.beats[q] = (b.scenario.beats[q][0], r0, r1)
+    b.scenario.symbols = {}
+
+    b.reg(BEFORE, ENABLE, 0b000111)
+    b.reg(BEFORE, NOISE, noise)
+    b.tap_set(beat(align, 0, 40), 0, taps=strong)
+    b.reg(beat(align, 2, 50), NOISE, 16)
+    b.tap_set(beat(align, 2, 60), 1, taps=weak)
+    b.tap_set(beat(align, 2, 60), 2, taps=[tie, tie])
+    b.scenario.notes = (f"NOISE 0x{noise:08X} puts bin {corner_bin} of user 0 on a divider corner; user 1 with "
+                        "tap values near zero and NOISE 16 saturates its weights and the combiner; user 2 "
+                        "with taps 8193 and -1 at 14 and 15 on constant chips in blocks 6, 8 and 10")
+    return b
+
+
 # Output files
 
 def header(name):
@@ -319,7 +416,7 @@ def figures(builder, reference):
 def build_all():
     workload = case_workload()
     return [workload, case_users(), case_taps(), case_backpressure(), case_backpressure_drop(),
-            case_align(), case_reset_core(workload), case_reset_fabric()]
+            case_align(), case_reset_core(workload), case_reset_fabric(), case_weight_range()]
 
 
 def main():
@@ -347,7 +444,8 @@ def main():
               f"blocks {reference.counts['blocks']}, most block cycles {cycles or 'none'}")
         if not late_same:
             print("  note: the result differs when the chip buffer half is released at the block end")
-        print(f"  chip SINR {sinr:.1f} dB, fixed against float {precision:.1f} dB, {saturated} saturated outputs")
+        sinr_text = f"chip SINR {sinr:.1f} dB" if sc.symbols else "no chip SINR (constant chips)"
+        print(f"  {sinr_text}, fixed against float {precision:.1f} dB, {saturated} saturated outputs")
     print("CASES PASS" if failures == 0 else f"CASES FAIL ({failures})")
     return failures == 0
 
