@@ -483,6 +483,8 @@ module fde
   );
 
   // Track spectrum bins written in order
+  // Every writer fills a half from bin 0 upwards, so one count per half tells which bins the
+  // current writer has written in earlier cycles.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int a = 0; a < 2; a++) begin

@@ -14,10 +14,11 @@ module fde_combiner (
 );
 
   localparam int WIDTH = 34;
-  localparam int ROWS = 36;
+  localparam int ROWS = 18;
 
-  // Offset of 32 sign-extended Booth rows plus the rounding half, modulo 2^34
-  localparam logic [WIDTH-1:0] ROW_CONSTANT = 34'h1_5558_0800;
+  // Offset of 16 sign-extended Booth rows modulo 2^34, plus the rounding half in antenna 0
+  localparam logic [WIDTH-1:0] ROW_CONSTANT0 = 34'h2_AAAC_0800;
+  localparam logic [WIDTH-1:0] ROW_CONSTANT1 = 34'h2_AAAC_0000;
 
   logic [63:0] weights;
   logic [15:0] w0_re;
@@ -29,16 +30,18 @@ module fde_combiner (
   logic [15:0] y1_re;
   logic [15:0] y1_im;
 
-  logic [ROWS-1:0][WIDTH-1:0] rows_re;
-  logic [ROWS-1:0][WIDTH-1:0] rows_im;
-  logic [WIDTH-1:0] tree_sum_re;
-  logic [WIDTH-1:0] tree_carry_re;
-  logic [WIDTH-1:0] tree_sum_im;
-  logic [WIDTH-1:0] tree_carry_im;
-  logic [WIDTH-1:0] partial_sum_re;
-  logic [WIDTH-1:0] partial_carry_re;
-  logic [WIDTH-1:0] partial_sum_im;
-  logic [WIDTH-1:0] partial_carry_im;
+  logic [1:0][ROWS-1:0][WIDTH-1:0] rows_re;
+  logic [1:0][ROWS-1:0][WIDTH-1:0] rows_im;
+  logic [1:0][WIDTH-1:0] tree_sum_re;
+  logic [1:0][WIDTH-1:0] tree_carry_re;
+  logic [1:0][WIDTH-1:0] tree_sum_im;
+  logic [1:0][WIDTH-1:0] tree_carry_im;
+  logic [3:0][WIDTH-1:0] partial_re;
+  logic [3:0][WIDTH-1:0] partial_im;
+  logic [WIDTH-1:0] merge_sum_re;
+  logic [WIDTH-1:0] merge_carry_re;
+  logic [WIDTH-1:0] merge_sum_im;
+  logic [WIDTH-1:0] merge_carry_im;
   logic [WIDTH-1:0] total_re;
   logic [WIDTH-1:0] total_im;
   logic [21:0]      shifted_re;
@@ -114,49 +117,76 @@ module fde_combiner (
     imag_terms[1] = booth_rows(y0_re, w0_im, 1'b0);
     imag_terms[2] = booth_rows(y1_im, w1_re, 1'b0);
     imag_terms[3] = booth_rows(y1_re, w1_im, 1'b0);
-    for (int t = 0; t < 4; t++) begin
+    for (int a = 0; a < 2; a++) begin
       for (int i = 0; i < 8; i++) begin
-        rows_re[8 * t + i] = real_terms[t][i];
-        rows_im[8 * t + i] = imag_terms[t][i];
+        rows_re[a][i] = real_terms[2 * a][i];
+        rows_re[a][8 + i] = real_terms[2 * a + 1][i];
+        rows_im[a][i] = imag_terms[2 * a][i];
+        rows_im[a][8 + i] = imag_terms[2 * a + 1][i];
       end
-      rows_re[32 + t] = real_terms[t][8];
-      rows_im[32 + t] = imag_terms[t][8];
+      rows_re[a][16] = real_terms[2 * a][8];
+      rows_re[a][17] = real_terms[2 * a + 1][8];
+      rows_im[a][16] = imag_terms[2 * a][8];
+      rows_im[a][17] = imag_terms[2 * a + 1][8];
     end
-    rows_re[32] = rows_re[32] | ROW_CONSTANT;
-    rows_im[32] = rows_im[32] | ROW_CONSTANT;
+    rows_re[0][16] = rows_re[0][16] | ROW_CONSTANT0;
+    rows_im[0][16] = rows_im[0][16] | ROW_CONSTANT0;
+    rows_re[1][16] = rows_re[1][16] | ROW_CONSTANT1;
+    rows_im[1][16] = rows_im[1][16] | ROW_CONSTANT1;
   end
 
-  // Reduce rows to carry-save form
-  fde_fft_compressor #(
-    .ROWS (ROWS),
-    .WIDTH(WIDTH)
-  ) u_tree_re (
-    .rows (rows_re),
-    .sum  (tree_sum_re),
-    .carry(tree_carry_re)
-  );
+  // Reduce each antenna to carry-save form
+  // The two antenna trees are registered separately and merged in the next stage, which
+  // keeps the Booth select and tree of this stage to one 18-row reduction.
+  for (genvar a = 0; a < 2; a++) begin : g_antenna
+    fde_fft_compressor #(
+      .ROWS (ROWS),
+      .WIDTH(WIDTH)
+    ) u_tree_re (
+      .rows (rows_re[a]),
+      .sum  (tree_sum_re[a]),
+      .carry(tree_carry_re[a])
+    );
 
-  fde_fft_compressor #(
-    .ROWS (ROWS),
-    .WIDTH(WIDTH)
-  ) u_tree_im (
-    .rows (rows_im),
-    .sum  (tree_sum_im),
-    .carry(tree_carry_im)
-  );
+    fde_fft_compressor #(
+      .ROWS (ROWS),
+      .WIDTH(WIDTH)
+    ) u_tree_im (
+      .rows (rows_im[a]),
+      .sum  (tree_sum_im[a]),
+      .carry(tree_carry_im[a])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      partial_sum_re <= tree_sum_re;
-      partial_carry_re <= tree_carry_re;
-      partial_sum_im <= tree_sum_im;
-      partial_carry_im <= tree_carry_im;
+      partial_re <= {tree_sum_re[1], tree_carry_re[1], tree_sum_re[0], tree_carry_re[0]};
+      partial_im <= {tree_sum_im[1], tree_carry_im[1], tree_sum_im[0], tree_carry_im[0]};
     end
   end
 
+  // Merge the antennas
+  fde_fft_compressor #(
+    .ROWS (4),
+    .WIDTH(WIDTH)
+  ) u_merge_re (
+    .rows (partial_re),
+    .sum  (merge_sum_re),
+    .carry(merge_carry_re)
+  );
+
+  fde_fft_compressor #(
+    .ROWS (4),
+    .WIDTH(WIDTH)
+  ) u_merge_im (
+    .rows (partial_im),
+    .sum  (merge_sum_im),
+    .carry(merge_carry_im)
+  );
+
   // Add carry-save halves
-  assign total_re = partial_sum_re + partial_carry_re;
-  assign total_im = partial_sum_im + partial_carry_im;
+  assign total_re = merge_sum_re + merge_carry_re;
+  assign total_im = merge_sum_im + merge_carry_im;
 
   always_ff @(posedge clk) begin
     if (advance) begin

@@ -89,10 +89,10 @@ module fde_feed
   logic [31:0] direct_data1;
   logic [31:0] direct_data2;
   logic [31:0] bin_data;
-  logic [31:0] expected_bin;
-  logic [31:0] expected_stage1;
-  logic [31:0] expected_stage2;
-  logic [31:0] expected_stage3;
+  logic [127:0] read_stage1;
+  logic [127:0] read_stage2;
+  logic [127:0] read_stage3;
+  logic [31:0]  expected_bin;
 
   // Saturate to 16 bits
   function automatic logic [15:0] sat16(input logic signed [16:0] value);
@@ -268,53 +268,50 @@ module fde_feed
   assign fft_in_data = bin_data;
 
   // Model the combined bin
-  function automatic logic [15:0] round12(input logic signed [35:0] value);
-    logic signed [35:0] shifted;
-    shifted = (value + 36'sd2048) >>> 12;
-    if (shifted > 36'sd32767) begin
+  function automatic logic [15:0] round12(input logic signed [33:0] value);
+    logic signed [33:0] shifted;
+    shifted = (value + 34'sd2048) >>> 12;
+    if (shifted > 34'sd32767) begin
       return 16'h7FFF;
-    end else if (shifted < -36'sd32768) begin
+    end else if (shifted < -34'sd32768) begin
       return 16'h8000;
     end else begin
       return shifted[15:0];
     end
   endfunction
 
-  always_comb begin
-    logic [63:0] w;
-    logic signed [35:0] w0_re;
-    logic signed [35:0] w0_im;
-    logic signed [35:0] w1_re;
-    logic signed [35:0] w1_im;
-    logic signed [35:0] y0_re;
-    logic signed [35:0] y0_im;
-    logic signed [35:0] y1_re;
-    logic signed [35:0] y1_im;
-    w = capture_stage.memory ? weights_capture1 : weights_capture0;
-    w0_re = 36'(signed'(w[63:48]));
-    w0_im = 36'(signed'(w[47:32]));
-    w1_re = 36'(signed'(w[31:16]));
-    w1_im = 36'(signed'(w[15:0]));
-    y0_re = 36'(signed'(spectrum_capture0[31:16]));
-    y0_im = 36'(signed'(spectrum_capture0[15:0]));
-    y1_re = 36'(signed'(spectrum_capture1[31:16]));
-    y1_im = 36'(signed'(spectrum_capture1[15:0]));
-    expected_bin[31:16] = round12(w0_re * y0_re - w0_im * y0_im + w1_re * y1_re - w1_im * y1_im);
-    expected_bin[15:0] = round12(w0_re * y0_im + w0_im * y0_re + w1_re * y1_im + w1_im * y1_re);
-  end
+  function automatic logic signed [33:0] product(input logic [15:0] a, input logic [15:0] b);
+    logic signed [31:0] exact;
+    exact = signed'(a) * signed'(b);
+    return 34'(exact);
+  endfunction
 
+  // Carry the read words beside the combiner
+  // The reference works on its own delayed copy of the reads, so synthesis never tries to
+  // prove it equal to the Booth tree when the checks are kept.
   always_ff @(posedge clk) begin
     if (advance) begin
-      expected_stage1 <= expected_bin;
-      expected_stage2 <= expected_stage1;
-      expected_stage3 <= expected_stage2;
+      read_stage1 <= {capture_stage.memory ? weights_capture1 : weights_capture0, spectrum_capture0, spectrum_capture1};
+      read_stage2 <= read_stage1;
+      read_stage3 <= read_stage2;
     end
+  end
+
+  always_comb begin
+    logic [63:0] w;
+    logic [31:0] y0;
+    logic [31:0] y1;
+    {w, y0, y1} = read_stage3;
+    expected_bin[31:16] = round12(product(w[63:48], y0[31:16]) - product(w[47:32], y0[15:0])
+                                  + product(w[31:16], y1[31:16]) - product(w[15:0], y1[15:0]));
+    expected_bin[15:0] = round12(product(w[63:48], y0[15:0]) + product(w[47:32], y0[31:16])
+                                 + product(w[31:16], y1[15:0]) + product(w[15:0], y1[31:16]));
   end
 
   // Check the combined transform input
   always_ff @(posedge clk) begin
     if (rst_n && fft_in_valid && fft_in_inverse) begin
-      combined_input_check: assert (fft_in_data == expected_stage3)
+      combined_input_check: assert (fft_in_data == expected_bin)
         else $error("transform input differs from the combined bin of its read");
     end
   end

@@ -29,6 +29,7 @@ module fde_sequencer
   localparam int USERS = 6;
   localparam int WEIGHT_SLOTS = 8;
   localparam logic [4:0] LAST_USER_SLOT = 5'd27;
+  localparam logic [4:0] FIRST_TAP_SLOT = 5'd28;
   localparam logic [4:0] LAST_TAP_SLOT = 5'd29;
   localparam logic [4:0] RELEASE_SLOT = 5'd26;
 
@@ -86,16 +87,19 @@ module fde_sequencer
   assign take_taps = running && last_position && (slot == LAST_USER_SLOT) && set_pending && !block_pending;
   assign ending = running && last_position && ((slot == LAST_USER_SLOT && !take_taps) || slot == LAST_TAP_SLOT);
 
+  // Pulse block and tap set events
   assign block_start = advance && start;
-  // Release the chip buffer half after the last chip read
-  // The last F job reads its chips in slot 25, so the half is handed back at the start of slot 26
-  // and the input can fill it while the last passes and any T jobs still run.
-  assign block_end = advance && running && (slot == RELEASE_SLOT) && (position == 7'd0);
   assign block_event = advance && ending;
   assign set_take = advance && take_taps;
   assign slot_free = advance && start && retire_valid;
   assign slot_free_index = retire_slot;
 
+  // Release the chip buffer half after the last chip read
+  // The last F job reads its chips in slot 25, so the half is handed back at the start of slot 26
+  // and the input can fill it while the last passes and any T jobs still run.
+  assign block_end = advance && running && (slot == RELEASE_SLOT) && (position == 7'd0);
+
+  // Issue the current slot
   assign issue_valid = cycle_active && (job.kind != JOB_IDLE);
   assign issue_position = position;
   assign issue_job = job;
@@ -235,7 +239,7 @@ module fde_sequencer
       next_job.user = set_user;
       next_job.tap_slot = set_slot;
       next_job.weight_slot = free_weight_slot;
-    end else if (slot == 5'd28) begin
+    end else if (slot == FIRST_TAP_SLOT) begin
       next_job = job;
       next_job.antenna = 1'b1;
     end
@@ -325,7 +329,7 @@ module fde_sequencer
     end
   end
 
-  // Count finished weight sets
+  // Count finished weight sets for the takeover check
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_count <= 8'd0;

@@ -99,7 +99,6 @@ module engine_tb;
   int chips_driven = 0;
   int outputs_seen = 0;
   int mismatches = 0;
-  int ahb_busy = 0;
   bit stall = 1'b0;
   int hold_after = 0;
   int hold_cycles = 0;
@@ -246,8 +245,9 @@ module engine_tb;
 
   // Run the case
   initial begin
-    logic [31:0] value;
     logic [31:0] status_words [3];
+
+    // Read options and vectors
     void'($value$plusargs("case=%s", case_folder));
     stall = $test$plusargs("stall");
     void'($value$plusargs("hold_after=%d", hold_after));
@@ -257,10 +257,18 @@ module engine_tb;
     tap_beats = int'(counts[1]);
     reg_count = int'(counts[2]);
     outputs = int'(counts[3]);
-    if (beats > 0) $readmemh({case_folder, "/chips.hex"}, chips, 0, beats - 1);
-    if (tap_beats > 0) $readmemh({case_folder, "/taps.hex"}, taps, 0, tap_beats - 1);
-    if (reg_count > 0) $readmemh({case_folder, "/regs.hex"}, regs, 0, reg_count - 1);
-    if (outputs > 0) $readmemh({case_folder, "/expect.hex"}, expect_words, 0, outputs - 1);
+    if (beats > 0) begin
+      $readmemh({case_folder, "/chips.hex"}, chips, 0, beats - 1);
+    end
+    if (tap_beats > 0) begin
+      $readmemh({case_folder, "/taps.hex"}, taps, 0, tap_beats - 1);
+    end
+    if (reg_count > 0) begin
+      $readmemh({case_folder, "/regs.hex"}, regs, 0, reg_count - 1);
+    end
+    if (outputs > 0) begin
+      $readmemh({case_folder, "/expect.hex"}, expect_words, 0, outputs - 1);
+    end
     $display("engine_tb: case %s, %0d beats, %0d tap beats, %0d register writes, %0d outputs expected",
              case_folder, beats, tap_beats, reg_count, outputs);
 
@@ -302,8 +310,7 @@ module engine_tb;
       $display("engine_tb: ERROR %0d outputs, expected %0d", outputs_seen, outputs);
       mismatches++;
     end
-    value = 32'(mismatches);
-    if (value == 0) begin
+    if (mismatches == 0) begin
       $display("engine_tb: %0d outputs match", outputs_seen);
       $display("ENGINE PASS");
     end else begin
