@@ -1,0 +1,92 @@
+# fde block flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+export TMPDIR := /tmp
+
+TOP := fde
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+OPENROAD := openroad -threads 4 -no_init -no_splash -exit
+YOSYS := yosys
+
+RTL := $(sort $(wildcard rtl/*.sv))
+TECH := flow/tech/cells.tcl flow/tech/scan_flops.v flow/tech/tracks.tcl flow/tech/layers.tcl
+SETTINGS := flow/settings.tcl flow/tech/layer_rc.tcl $(TECH)
+SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+KIT_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef \
+		$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+
+.PHONY: all tech synth floorplan global place scan check ci FORCE
+all: scan
+
+# Record input content
+# A stage reruns only when the hash of its inputs changes, never on a file date alone.
+define record_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+# Technology set-up
+build/tech/inputs.sha256: FORCE
+	$(call record_inputs,flow/tech/generate.tcl $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		$(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef)
+build/tech/done: build/tech/inputs.sha256
+	tclsh flow/tech/generate.tcl flow/tech | tee build/tech/generate.log
+	touch $@
+tech: build/tech/done
+
+# Synthesis
+build/synth/inputs.sha256: build/tech/done FORCE
+	$(call record_inputs,$(RTL) flow/synth.tcl flow/synth.abc $(SETTINGS) $(KIT_VIEWS))
+build/synth/$(TOP).v: build/synth/inputs.sha256
+	$(YOSYS) -c flow/synth.tcl -l build/synth/synth.log > /dev/null
+	@cat build/synth/cells.rpt
+synth: build/synth/$(TOP).v
+
+# Floorplan, macros, pins and grid
+build/floorplan/inputs.sha256: build/synth/$(TOP).v FORCE
+	$(call record_inputs,build/synth/$(TOP).v flow/floorplan.tcl constraints/fde_func.sdc $(SETTINGS) $(KIT_VIEWS))
+build/floorplan/$(TOP).odb: build/floorplan/inputs.sha256
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee build/floorplan/floorplan.log
+floorplan: build/floorplan/$(TOP).odb
+
+# Global placement
+build/global/inputs.sha256: build/floorplan/$(TOP).odb FORCE
+	$(call record_inputs,build/floorplan/$(TOP).odb flow/global_place.tcl constraints/fde_func.sdc $(SETTINGS))
+build/global/$(TOP).odb: build/global/inputs.sha256
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee build/global/global_place.log
+global: build/global/$(TOP).odb
+
+# Placement
+build/place/inputs.sha256: build/global/$(TOP).odb FORCE
+	$(call record_inputs,build/global/$(TOP).odb flow/place.tcl flow/repair.tcl flow/picture.py constraints/fde_func.sdc $(SETTINGS))
+build/place/$(TOP).odb: build/place/inputs.sha256
+	$(OPENROAD) flow/place.tcl 2>&1 | tee build/place/place.log
+	PICTURE_DEF=build/place/$(TOP).def PICTURE_FILE=build/place/$(TOP).png klayout -zz -r flow/picture.py
+place: build/place/$(TOP).odb
+
+# Scan stitching
+build/scan/inputs.sha256: build/place/$(TOP).odb FORCE
+	$(call record_inputs,build/place/$(TOP).odb flow/scan.tcl flow/repair.tcl constraints/fde_func.sdc $(SETTINGS))
+build/scan/$(TOP).odb: build/scan/inputs.sha256
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee build/scan/scan.log
+scan: build/scan/$(TOP).odb
+
+# Floorplan and scan check
+check: build/floorplan/$(TOP).odb build/scan/$(TOP).odb
+	CHECK_DATABASE=build/floorplan/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
+	CHECK_DATABASE=build/scan/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
+
+# Landing checks
+# CI takes the flow through global placement only, to stay near 20 minutes.
+ci: build/global/$(TOP).odb
+	signoff run signoff/fde.toml --only lock,design,bench
+	CHECK_DATABASE=build/floorplan/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
+	signoff run signoff/fde.toml --early build/global/$(TOP).odb
+
+.DELETE_ON_ERROR:
+FORCE:

@@ -1,0 +1,402 @@
+# Floorplan and scan check
+
+source flow/settings.tcl
+source flow/tech/cells.tcl
+source flow/tech/layers.tcl
+
+set failures 0
+proc fail {message} {
+    global failures
+    puts "FAIL $message"
+    incr failures
+}
+proc pass {message} {
+    puts "ok   $message"
+}
+
+# Read the database
+set database [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : ""}]
+if {$database eq "" || ![file readable $database]} {
+    puts "FAIL cannot read database '$database'"
+    exit 1
+}
+puts "checking $database"
+read_db $database
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    puts "FAIL $database holds no block"
+    exit 1
+}
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+    upvar dbu dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# Check the settings
+if {$utilization == 0.52} { pass "starting utilization setting 52%" } else { fail "starting utilization setting is $utilization" }
+if {$aspect_ratio == 1.5} { pass "aspect ratio setting 3:2" } else { fail "aspect ratio setting is $aspect_ratio" }
+if {$signal_layer_top eq "Metal5" && $signal_layer_bottom eq "Metal2"} {
+    pass "signal routing on $signal_layer_bottom to $signal_layer_top"
+} else {
+    fail "signal routing on $signal_layer_bottom to $signal_layer_top"
+}
+if {$supply_layer_top eq "TopMetal1"} { pass "supply pins on TopMetal1" } else { fail "supply layer is $supply_layer_top" }
+
+# Measure the core
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set shape [expr {$core_width / $core_height}]
+if {abs($shape - 1.5) < 0.01} {
+    pass [format "core %.1f x %.1f um is 3:2" $core_width $core_height]
+} else {
+    fail [format "core %.1f x %.1f um has a ratio of %.3f" $core_width $core_height $shape]
+}
+
+# Sort instances
+set macros {}
+set cells {}
+set cell_area 0.0
+set macro_area 0.0
+set placed_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        lappend cells $inst
+        set cell_area [expr {$cell_area + $area}]
+        if {[$inst isPlaced]} { incr placed_cells }
+    }
+}
+if {![llength $cells]} {
+    puts "FAIL no standard cells in $database"
+    exit 1
+}
+
+# Check utilization
+set used [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$placed_cells == 0} {
+    set stage floorplan
+    if {abs($used - 52.0) <= 0.5} {
+        pass [format "utilization %.2f%% at the start" $used]
+    } else {
+        fail [format "utilization %.2f%% at the start, not 52%%" $used]
+    }
+} else {
+    set stage placed
+    if {$placed_cells != [llength $cells]} { fail "[expr {[llength $cells] - $placed_cells}] cells are not placed" }
+    if {$used >= 51.5} {
+        pass [format "utilization %.2f%% after placement" $used]
+    } else {
+        fail [format "utilization %.2f%% after placement is below the 52%% start" $used]
+    }
+}
+
+# Check macros
+# Each macro is found by instance, sits against its edge of the core and faces the core.
+set expected {
+    {u_weights0\.|g_memory\\?\[0\\?\]\.u_weights\.} R0 top
+    {u_weights1\.|g_memory\\?\[1\\?\]\.u_weights\.} R0 top
+    {u_chip_buffer0\.}                          R0 left
+    {u_chip_buffer1\.}                          MX left
+    {u_spectrum0\.}                             R0 right
+    {u_spectrum1\.}                             MX right
+    {u_taps\.}                                  MX bottom
+    {u_tails\.}                                 MX bottom
+    {u_delay_line\.}                            MX bottom
+}
+if {[llength $macros] != 9} { fail "[llength $macros] macros, not 9" }
+set boxes {}
+foreach {pattern orientation edge} $expected {
+    set found {}
+    foreach inst $macros {
+        if {[regexp $pattern [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} {
+        fail "$pattern matches [llength $found] macros"
+        continue
+    }
+    set inst [lindex $found 0]
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lappend boxes [list $name [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    if {[$inst getOrient] eq $orientation} {
+        pass "$name is $orientation"
+    } else {
+        fail "$name is [$inst getOrient], not $orientation"
+    }
+    if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} { fail "$name is not fixed" }
+    set distance [dict get [dict create \
+        left [um [expr {[$box xMin] - [$core xMin]}]] right [um [expr {[$core xMax] - [$box xMax]}]] \
+        bottom [um [expr {[$box yMin] - [$core yMin]}]] top [um [expr {[$core yMax] - [$box yMax]}]]] $edge]
+    if {$distance >= 0 && $distance < 4.0} {
+        pass [format "%s is against the %s edge (%.2f um)" $name $edge $distance]
+    } else {
+        fail [format "%s is %.2f um from the %s edge" $name $distance $edge]
+    }
+}
+
+# Check keep-outs
+# No row may reach into a macro's halo, and every channel between the halos and the router's minimum is blocked.
+set rows_in_halo 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach item $boxes {
+        lassign $item name x1 y1 x2 y2
+        if {[um [$box xMax]] > $x1 - $macro_halo + 0.01 && [um [$box xMin]] < $x2 + $macro_halo - 0.01 &&
+            [um [$box yMax]] > $y1 - $macro_halo + 0.01 && [um [$box yMin]] < $y2 + $macro_halo - 0.01} {
+            incr rows_in_halo
+        }
+    }
+}
+if {$rows_in_halo} { fail "$rows_in_halo rows reach into macro halos" } else { pass "rows keep $macro_halo um from every macro" }
+set blockages {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set open_channels 0
+foreach first $boxes {
+    lassign $first name x1 y1 x2 y2
+    foreach second $boxes {
+        lassign $second other u1 v1 u2 v2
+        set channel {}
+        if {$u1 - $x2 > 2 * $macro_halo && $u1 - $x2 < $channel_minimum && min($y2, $v2) > max($y1, $v1)} {
+            set channel [list $x2 [expr {max($y1, $v1)}] $u1 [expr {min($y2, $v2)}]]
+        }
+        if {$v1 - $y2 > 2 * $macro_halo && $v1 - $y2 < $channel_minimum && min($x2, $u2) > max($x1, $u1)} {
+            set channel [list [expr {max($x1, $u1)}] $y2 [expr {min($x2, $u2)}] $v1]
+        }
+        if {![llength $channel]} continue
+        lassign $channel c1 d1 c2 d2
+        set covered 0
+        foreach blockage $blockages {
+            lassign $blockage b1 e1 b2 e2
+            if {$b1 <= $c1 + 0.01 && $e1 <= $d1 + 0.01 && $b2 >= $c2 - 0.01 && $e2 >= $d2 - 0.01} { set covered 1 }
+        }
+        if {$covered} {
+            pass "channel between $name and $other is blocked"
+        } else {
+            fail "channel between $name and $other is narrower than $channel_minimum um and open"
+            incr open_channels
+        }
+    }
+}
+if {$stage eq "placed"} {
+    set intruders 0
+    foreach inst $cells {
+        set box [$inst getBBox]
+        foreach item [concat $boxes $blockages] {
+            lassign [lrange $item end-3 end] x1 y1 x2 y2
+            if {[um [$box xMax]] > $x1 + 0.01 && [um [$box xMin]] < $x2 - 0.01 &&
+                [um [$box yMax]] > $y1 + 0.01 && [um [$box yMin]] < $y2 - 0.01} {
+                incr intruders
+            }
+        }
+    }
+    if {$intruders} { fail "$intruders cells overlap macros or blockages" } else { pass "no cell on a macro or blockage" }
+}
+
+# Check pin sides
+proc edge_of {bterm} {
+    upvar die die
+    set box [$bterm getBBox]
+    if {[$box xMin] == [$die xMin]} { return left }
+    if {[$box xMax] == [$die xMax]} { return right }
+    if {[$box yMin] == [$die yMin]} { return bottom }
+    if {[$box yMax] == [$die yMax]} { return top }
+    return inside
+}
+set sides {
+    {^(ant_valid|ant[01]_[iq]\[)}                               left   Metal3
+    {^tap_}                                                     left   Metal3
+    {^out_}                                                     right  Metal3
+    {^(hsel|haddr|htrans|hwrite|hsize|hwdata|hready)(\[|$)}     bottom Metal2
+    {^(hreadyout|hresp|hrdata|irq)(\[|$)}                       bottom Metal2
+    {^(clk|rst_n|hclk|hresetn)$}                                bottom Metal2
+    {^scan_}                                                    bottom Metal2
+}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    incr signal_ports
+    set name [$bterm getName]
+    set wanted ""
+    foreach {pattern edge layer} $sides {
+        if {[regexp $pattern $name]} { set wanted [list $edge $layer] }
+    }
+    if {$wanted eq ""} {
+        fail "port $name belongs to no interface"
+        continue
+    }
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        fail "port $name has no pin"
+        continue
+    }
+    set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+    set edge [edge_of $bterm]
+    if {$edge ne [lindex $wanted 0] || $layer ne [lindex $wanted 1]} {
+        fail "port $name is on the $edge edge in $layer, not [lindex $wanted 0] in [lindex $wanted 1]"
+    }
+}
+if {$signal_ports < 200} { fail "only $signal_ports signal ports" } else { pass "$signal_ports signal ports checked for their edges" }
+set clock_box [[$block findBTerm clk] getBBox]
+set offset [expr {[um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]] - [um [$die xMax]] / 2}]
+if {abs($offset) < 1.0} { pass "clk at the middle of the south edge" } else { fail [format "clk is %.2f um from the middle" $offset] }
+
+# Check supply pins and layers
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || ![$net isSpecial]} {
+        fail "$net_name has no grid"
+        continue
+    }
+    set pin_layers {}
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] { lappend pin_layers [[$box getTechLayer] getName] }
+        }
+    }
+    set pin_layers [lsort -unique $pin_layers]
+    if {$pin_layers eq $supply_layer_top} { pass "$net_name pins on $pin_layers" } else { fail "$net_name pins on '$pin_layers'" }
+    set grid_layers {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} { lappend grid_layers [[$box getTechLayer] getName] }
+        }
+    }
+    set grid_layers [lsort -unique $grid_layers]
+    if {"TopMetal2" in $grid_layers} { fail "$net_name grid reaches TopMetal2" } else { pass "$net_name grid on $grid_layers" }
+}
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr unconnected }
+    }
+}
+if {$unconnected} { fail "$unconnected supply pins unconnected" } else { pass "every supply pin connected" }
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set shapes [$wire getShapes]
+    foreach shape $shapes {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 5} { incr high_wires }
+    }
+}
+if {$high_wires} { fail "$high_wires signal wires above Metal5" } else { pass "no signal wire above Metal5" }
+
+# Check registers and chains
+set registers {}
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {[$master findMTerm $scan_clock_pin] ne "NULL" && [$master getName] ni $clock_gate_cells} {
+        if {[$master getName] ni $scan_flop_cells} {
+            fail "register [$inst getName] is a [$master getName]"
+        } else {
+            lappend registers $inst
+        }
+    }
+}
+pass "[llength $registers] registers are scan flops"
+set stitched 0
+foreach inst $registers {
+    if {[[$inst findITerm $scan_in_pin] getNet] ne "NULL"} { incr stitched }
+}
+if {$stitched == 0} {
+    puts "note scan chains not stitched yet"
+} elseif {$stitched != [llength $registers]} {
+    fail "[expr {[llength $registers] - $stitched}] of [llength $registers] registers are off the chains"
+} else {
+    # Follow each chain through buffers from scan_in to scan_out
+    proc next_on_chain {net chain} {
+        upvar scan_in_pin scan_in_pin scan_output_pin scan_output_pin scan_flop_cells scan_flop_cells
+        set queue [list $net]
+        for {set step 0} {$step < 64 && [llength $queue]} {incr step} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$chain\]"} { return end }
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq $scan_in_pin && $master in $scan_flop_cells} { return $inst }
+                if {$pin eq "A" && [string match sg13g2_buf_* $master]} {
+                    set output [[$inst findITerm X] getNet]
+                    if {$output ne "NULL"} { lappend queue $output }
+                }
+            }
+        }
+        return ""
+    }
+    # Trace a register's clock back to its port
+    proc clock_port {net} {
+        upvar clock_gate_cells clock_gate_cells
+        for {set step 0} {$step < 50 && $net ne "NULL"} {incr step} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq ""} { return "" }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {$master in $clock_gate_cells} {
+                set net [[$inst findITerm CLK] getNet]
+            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                set net [[$inst findITerm A] getNet]
+            } else {
+                return ""
+            }
+        }
+        return ""
+    }
+    set on_chain 0
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set domain [expr {$chain < 7 ? "clk" : "hclk"}]
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set length 0
+        set last ""
+        set foreign 0
+        set next [next_on_chain $net $chain]
+        while {$next ne "" && $next ne "end" && $length <= [llength $registers]} {
+            incr length
+            set last $next
+            if {[clock_port [[$last findITerm $scan_clock_pin] getNet]] ne $domain} { incr foreign }
+            set next [next_on_chain [[$last findITerm $scan_output_pin] getNet] $chain]
+        }
+        if {$foreign} { fail "chain $chain holds $foreign registers not clocked by $domain" }
+        if {$next ne "end"} {
+            fail "chain $chain does not reach scan_out\[$chain\] after $length registers"
+        } elseif {[string match *.stage1 [$last getName]]} {
+            fail "chain $chain ends on synchronizer stage [$last getName]"
+        } else {
+            pass "chain $chain has $length registers on $domain and ends on [$last getName]"
+        }
+        incr on_chain $length
+    }
+    if {$on_chain == [llength $registers]} {
+        pass "8 chains hold all $on_chain registers"
+    } else {
+        fail "the chains hold $on_chain of [llength $registers] registers"
+    }
+}
+
+# Report the verdict
+if {$failures} {
+    puts "CHECK FAIL: $failures failures in $database"
+    exit 1
+}
+puts "CHECK PASS: $database ($stage)"
+exit 0

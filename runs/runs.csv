@@ -1,0 +1,11 @@
+run,commit or state,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2),cells
+place-1,working tree before the first commit (RTL of 04:51),place,-0.01,-0.01,-0.76 (ideal clocks; not repaired),0,not run,1954400,85291
+scan-1a,stitched from place-1 without hop buffers,scan,-1.16,-9.91,not repaired,not run,not run,not reported,86638
+scan-1b,stitched from place-1 with hop buffers,scan,-0.09,-0.23,not repaired,not run,not run,not reported,not reported
+place-2,working tree before the first commit (RTL of 05:00),place,-0.10,-0.18,not repaired,0,not run,1958392,85590
+scan-2,stitched from place-2,scan,-0.07,-0.07,not repaired,not run,not run,not reported,85803
+place-3,working tree before the first commit (RTL of 05:33),place,0.00,0.00,not repaired,0,not run,1958312,85579
+scan-3,stitched from place-3,scan,-0.01,-0.01,not repaired,not run,not run,not reported,85777
+place-4,netlist of place-3 with global placement as its own stage,place,-0.10,-0.43,not repaired,0,not run,1950947,84763
+place-5,working tree after the first commits (RTL of 06:19),place,-0.02,-0.02,not repaired,0,not run,1955567,84383
+scan-5,stitched from place-5,scan,0.00,0.00,not repaired,not run,not run,not reported,84580
