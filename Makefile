@@ -84,7 +84,7 @@ check: build/floorplan/$(TOP).odb build/scan/$(TOP).odb
 # Landing checks
 # CI takes the flow through global placement only, to stay near 20 minutes.
 ci: build/global/$(TOP).odb
-	signoff run signoff/fde.toml --only lock,design,bench
+	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 	CHECK_DATABASE=build/floorplan/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
 	signoff run signoff/fde.toml --early build/global/$(TOP).odb
 
