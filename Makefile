@@ -19,7 +19,7 @@ KIT_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef \
 		$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
-.PHONY: all tech synth floorplan global place scan check ci FORCE
+.PHONY: all tech synth floorplan global place scan check ci fourstate scan-sim FORCE
 all: scan
 
 # Record input content
@@ -87,6 +87,16 @@ ci: build/global/$(TOP).odb
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 	CHECK_DATABASE=build/floorplan/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
 	signoff run signoff/fde.toml --early build/global/$(TOP).odb
+
+# Four-state reset check on the synthesized netlist
+fourstate: build/synth/$(TOP).v
+	@mkdir -p build/fourstate
+	tests/fourstate/run.sh 2>&1 | tee build/fourstate/run.log
+
+# Scan shift simulation through every chain
+scan-sim: build/scan/$(TOP).odb
+	@mkdir -p build/scan-sim
+	tests/scan/run.sh 2>&1 | tee build/scan-sim/run.log
 
 .DELETE_ON_ERROR:
 FORCE:
