@@ -1,11 +1,13 @@
 FDE design review
 =================
 
-The plan was reviewed twice before design work by reviewers who had no part in it and saw only the
-requirements and the plan. They worked concrete cases through it and reported only faults that they could
-show. The plan was then fixed. Each table row gives the failing case, its severity, the fix or the reason
-for none, and the test or run that covers it. Case names refer to the testbench cases of the verification
-section of the specification.
+The plan has been reviewed three times. The first review was made before design work by reviewers who had
+no part in the plan and saw only the requirements and the plan. The second came from a reading of the plan
+and the requirements during design. The third was made after the design changes listed below, by a reviewer
+with no part in the design, against the requirements and the plan. Each review worked concrete cases
+through the plan and reported only faults that it could show, and the plan was then fixed. Each table row
+gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+Case names refer to the testbench cases of the verification section of the specification.
 
 First review
 ------------
@@ -155,6 +157,93 @@ Second review
      - resets at the minimum length, alone and together, in each cycle of a configuration transfer; case
        reset_fabric
 
+Third review
+------------
+
+This review covers four changes made during design: the freeze in two stages with the chip buffer half
+released at the issue of slot 26, the transform registers on a clock gated by ``advance``, the tail queue in
+the tails memory, and the core grid without Metal5 straps over the standard cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A tap set is pending and the output stalls for more than about 257 cycles, less the block's
+       lateness, before the end of slot 27. The next block is then already complete at the T decision, so
+       the set's T jobs and takeover move one block later, and that user's output of one block differs from
+       an unstalled run. The interface claimed that up to about 512 cycles of freeze leave the output
+       unchanged.
+     - serious
+     - The documents give both limits. Nothing is lost below about 542 − d cycles of freeze less the
+       lateness (d the input delay of chip 127), and a freeze beyond about 257 cycles less the lateness
+       before the end of slot 27 moves a pending set one block later. No RTL change.
+     - none yet (case backpressure keeps its freeze below the limit)
+   * - 2
+     - Under a freeze, the half release decoded from the slot count could come before the chip buffer read
+       of slot 25 position 127, and the input could overwrite that chip before it is read.
+     - serious (as reported)
+     - None needed. The release and that read fall in the same ``issue_advance`` cycle, so the first write
+       to the freed half comes at least one cycle after the read.
+     - case backpressure_drop, checked bit for bit through the freeze
+   * - 3
+     - The plan gave no service time for a tail job and no bound on the queued jobs, so the tail deadline
+       could not be checked at one MAC lane.
+     - minor
+     - The busy cycles a job, the worst margin to the F0 read and the most jobs held are stated from the
+       unit test at LANES 1, 2 and 4. The worst margin is 129 cycles at LANES 1.
+     - tail unit test at LANES 1, 2 and 4, with its queue assertion
+   * - 4
+     - If the MAC engine were served ahead of the queue of capture words that feed reads displaced, it could
+       read a queued chip before that word is written.
+     - minor
+     - None needed. The port priority drains the queue before any access of the MAC engine.
+     - random conflict runs of the tail unit test
+   * - 5
+     - After rst_n alone the counts return to 0, and the register file could take this as a new drop and
+       raise the interrupt.
+     - minor
+     - None needed. The first status word after rst_n carries a mark, and no count change is taken from it.
+     - run reset_core
+   * - 6
+     - The plan said that the four-phase handshakes need no minimum reset length. An hresetn pulse of a few
+       ns while the core holds the acknowledge lets the register file drop its request before the core sees
+       the drop.
+     - minor
+     - The claim is replaced by a derivation of the stated minimums. 4 hclk cycles and the release give at
+       least 65 to 78 ns before a new request, while the core drops its acknowledge within about 35 ns. 8
+       clk cycles and the release give at least 78 ns, while hclk drops the status acknowledge within about
+       52 ns. No RTL change.
+     - run reset_min
+   * - 7
+     - No sustained back-pressure limit was stated. With six users and out_ready low in 3 of every 8 cycles,
+       the freeze is about 384 cycles a block and about every third block is dropped. At 2 of 8, each block
+       with T jobs leaves about 222 cycles of lateness, which falls by only 34 cycles a block.
+     - minor
+     - The interface states the sustained limits. No drops needs a freeze below 256 cycles a block, and the
+       full tap-update rate needs it below about 85 cycles a block (out_ready high in at least about 85% of
+       the I2 bursts).
+     - none yet
+   * - 8
+     - A block of 29-cycle gaps after a block with T jobs is legal input, but its lateness can add about 256
+       cycles between chip 127 and the last output. ``block_cycles`` measured at the ports can then exceed
+       3,840 although the work of the block from its start stays under 3,740.
+     - minor
+     - The specification states that the 3,840-cycle limit applies to the work of a block from its start,
+       and that the port figure includes lateness of up to about 257 cycles after a block with T jobs. The
+       workload measures 3,736 with regular spacing.
+     - run workload
+   * - 9
+     - The plan did not describe the four changes of this review.
+     - minor
+     - The specification now describes them.
+     - cases backpressure and backpressure_drop; tail unit test; run floorplan-1
+
 Changes to the plan
 -------------------
 
@@ -187,3 +276,22 @@ Changes to the plan
    * - Configuration holding register without reset
      - second review case 6
      - resets in each cycle of a configuration transfer
+   * - Freeze in two stages, ``issue_advance`` for the sequencer and every read request and ``advance`` one
+       cycle later for the capture registers on, and the chip buffer half released at the issue of slot 26
+     - A macro read returns one cycle after its request, so a freeze in one stage could overwrite read data
+       before it is captured
+     - cases backpressure and backpressure_drop; output FIFO overflow assertion
+   * - Transform registers on a clock gated by ``advance``, the delay-line macro on clk with gated enables
+     - The freeze no longer needs an enable on each of the 2,016 delay-line flops
+     - transform unit test; every case
+   * - Queue of captured tail chips in words 192 to 255 of the tails memory, with only the job in the lanes
+       held in flops
+     - Four jobs of 15 chips in flops would take 1,920 flops
+     - tail unit test at LANES 1, 2 and 4
+   * - Core grid of Metal1 rails and TopMetal1 straps, with Metal5 straps only over the SRAMs
+     - The grid generator stopped on core Metal5 straps with PDN-0179
+     - run floorplan-1; IR drop not yet analysed
+   * - Freeze limits, sustained back-pressure limits, tail unit figures, reset length derivation and the
+       scope of the 3,840-cycle limit stated
+     - third review cases 1, 3, 6, 7 and 8
+     - runs workload and reset_min; tail unit test

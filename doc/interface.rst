@@ -203,6 +203,24 @@ Each active user's block leaves as 128 chips in chip order, the last with ``out_
 in order. The output holds a chip until it is taken. A user that is not active in a block sends nothing for
 that block.
 
+While ``out_ready`` is low and the 8-entry output FIFO fills, the job pipeline freezes and the block in
+process takes longer. A block's lateness is the time it waits, once complete, for the previous block to end.
+A block without T jobs recovers 256 cycles of lateness and a block with T jobs recovers none. For a freeze
+within one block, with d the delay from the beat of its chip 127 to the write into the chip buffer:
+
+* Nothing is lost while the freeze stays below about 542 − d cycles less the block's lateness. A longer
+  freeze drops the next block that finds its chip buffer half still held (see below).
+* The output is the same as without the stall unless a tap set is pending and the freeze before the end of
+  slot 27 (3,584 job cycles after the block start) exceeds about 257 cycles less the lateness. The set's T jobs and takeover then move one block
+  later, so that user's output of one block is computed with its old weights.
+
+Sustained back-pressure must keep the freeze below 256 cycles a block for no block to be dropped, and below
+about 85 cycles a block for tap sets to be taken at the full rate of about two in three blocks. The second
+limit needs ``out_ready`` high in at least about 85% of the cycles of the I2 output bursts. For example, with
+six users and ``out_ready`` low in 3 of every 8 cycles the freeze is about 384 cycles a block and about every
+third block is dropped. At 2 of every 8 cycles each block with T jobs leaves about 222 cycles of lateness,
+which falls by only 34 cycles a block, so tap sets wait several blocks for their T jobs.
+
 AHB-Lite register file
 ----------------------
 
@@ -244,7 +262,8 @@ to read-only registers are ignored with OKAY. Unused bits read as 0.
      - STATUS
      - RO
      - 0
-     - [5:0] weights valid for each user, as the core last reported; [16] configuration transfer busy
+     - [5:0] weights valid for each user, as the core last reported, and [16] configuration transfer in
+       flight or due
    * - 0x14
      - DROPS
      - RO
@@ -284,6 +303,11 @@ the first cycle after ``hresetn`` rises is recorded. While the register file is 
 reset, it holds ``hreadyout`` low in that data phase and then completes the recorded transfer. No transfer is
 accepted while ``hresetn`` is low.
 
+Because the address-phase registers have no reset, they are known only after a cycle with ``hready`` = 1.
+For integration, ``hready`` must be 1 outside the data phases of this block, apart from wait states of
+another slave, and it must never be taken from this block's ``hreadyout`` outside them. The four-state check
+of the netlist runs under this condition.
+
 Requests that meet
 ------------------
 
@@ -312,9 +336,8 @@ Requests that meet
      - The core's registers return to reset values, and after the release the core requests a new
        transfer of the register file's current values.
    * - out_ready is low while a block is in process
-     - The job pipeline freezes and the block takes longer. Up to about 512 cycles of freeze a block, less
-       the block's lateness, nothing is lost and the output is the same as without the stall. Note that a
-       block with T jobs recovers no lateness, and a block without them recovers 256 cycles.
+     - The job pipeline freezes and the block takes longer. The limits under Equalized chips decide whether
+       a pending tap set moves one block later or a block is dropped.
    * - Chip 0 of a new block arrives while the half it needs is still held
      - The whole new block is dropped, DROPS is incremented, and the next accepted block starts every user
        with t_prev of zero. Blocks already accepted are never lost.

@@ -173,17 +173,18 @@ twiddle multipliers sit before stages 2, 4 and 6 only. The exact order of operat
    X[k] = v[k]
 
 The latency L from position 0 in to bin 0 out is fixed and at most 142 cycles. Jobs run back to back, and
-each job carries its own inverse flag and scale mask. When ``advance`` is 0 nothing in the pipeline changes
-and the delay-line macro is not accessed.
+each job carries its own inverse flag and scale mask. The registers of the transform run on a clock gated by
+``advance``, so nothing in the pipeline changes while it is 0. The delay-line macro stays on clk and is not
+accessed in those cycles, because ``advance`` also gates its enables.
 
 Job order and latency budget
 ----------------------------
 
-A slot is 128 job cycles, and a job cycle is a cycle with ``advance`` = 1. In slot s, at position p, the feed
-issues the read for its job, and the sample enters the transform R = 6 job cycles later. The same 6-cycle
-path serves every job type: read address register, macro read, capture register, three multiply and sum
-stages, and the combined-bin register. The combine path from weight read to combined bin is therefore 6
-cycles, the registered SRAM read included.
+A slot is 128 job cycles, and a job cycle is a cycle with ``issue_advance`` = 1 (see Output back-pressure). In
+slot s, at position p, the feed issues the read for its job, and the sample enters the transform R = 6 job
+cycles later. The same 6-cycle path serves every job type: read address register, macro read, capture
+register, three multiply and sum stages, and the combined-bin register. The combine path from weight read to
+combined bin is therefore 6 cycles, the registered SRAM read included.
 
 ===================================== ===========================================================
 Slots                                 Jobs
@@ -219,8 +220,12 @@ The budgets follow from this order.
   cycles after that start. The weight unit therefore has 3,435 cycles, and it must finish within 3,300
   (assertion).
 * Block work. The last chip of I2(5) leaves the transform 27·128 + R + L + w + 127 = 3,733 cycles after the
-  block start. With the input FIFO and output FIFO delays, a block's last output chip follows its chip 127
-  by about 3,740 cycles, under the 3,840-cycle limit on ``block_cycles``.
+  block start. The 3,840-cycle limit applies to this work, counted from the block start. The testbench
+  measures ``block_cycles`` at the ports from the beat of chip 127, which adds the input and output FIFO
+  delays (a few cycles in the RTL) and the block's lateness (see Output back-pressure). After
+  a block with T jobs the lateness can reach about 257 cycles with legal input (for example a block with
+  29-cycle gaps), and the port figure can then exceed 3,840 although the work does not. With regular
+  30-cycle spacing the lateness is a few cycles, and the workload measures 3,736.
 * Transform load. 26 transforms for six users take 3,328 cycles, 87% of the block. With T jobs the
   pipeline is busy for 3,584 of 3,840 cycles.
 
@@ -242,9 +247,11 @@ needs still holds a pending block or a block in process, the whole new block is 
 incremented, and the next accepted block carries restart = 1. A FIFO overflow, which only a broken spacing
 rule can cause, drops the block being filled in the same way.
 
-A half is released once the feed has read the last chip of the block that uses it, which is at the end of
-slot 25 (job cycle 26·128 after the block start), whether or not user 5 is active. The block goes on with
-its remaining jobs.
+A half is released after the feed has read the last chip of the block that uses it, whether or not user 5
+is active. The sequencer releases it when it issues slot 26 position 0 (job cycle 26·128 after the block
+start). This is the same ``issue_advance`` cycle in which the chip buffer is read for slot 25 position 127,
+so the first write of the input to the freed half comes at least one cycle after the last read. The block
+goes on with its remaining jobs.
 
 When a new ALIGN value reaches the core and differs from the one in force, the block being filled is
 discarded without counting a drop, and filling starts again at the next chip with q mod 128 = ALIGN. That
@@ -306,23 +313,76 @@ DROPS, TAP_ERRORS and BLOCKS are 16-bit counters in the core domain that wrap an
 reset. BLOCKS is incremented when a block ends, including blocks without an active user. The register file
 shows them as received through the status transfer.
 
+Tail unit
+---------
+
+The tail unit captures chips 113 to 127 of every I1 and I2 job and queues them, up to four jobs of 15 chips,
+in words 192 to 255 of the tails memory. A job enters the MAC lanes only once its last chip is in the memory,
+and only the job being computed is held in flops. The single port of the tails memory serves, in this order
+of priority:
+
+1. a feed read of c,
+2. a captured chip from the 4-word queue of words that feed reads displaced,
+3. a captured chip written directly,
+4. the MAC engine, which loads a job, reads t_prev and writes c or t_prev.
+
+Because the queue drains before the engine is served, the engine never reads a queued chip before it is
+written. The unit test runs the job order of the block, with and without random feed reads, and gives these
+figures against the 493-cycle tail deadline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 32 24
+
+   * - LANES
+     - Busy cycles a job
+     - Worst margin, c ready to F0 read
+     - Most jobs held
+   * - 1
+     - about 295
+     - 129 cycles
+     - 4
+   * - 2
+     - about 185
+     - 304 cycles
+     - 2
+   * - 4
+     - about 130
+     - 347 cycles
+     - 1
+
+An assertion checks that a capture never starts on a queue entry that is still held.
+
 Output back-pressure
 --------------------
 
-The output FIFO holds 8 entries of {user, last, i, q}. When it cannot take the chips in flight, ``advance``
-goes to 0 and the whole job pipeline freezes: sequencer, feed, combiner, transform, write-back and tail
-capture. The tail MAC lanes, the weight unit, the input and the tap input keep running. No chip of an
-accepted block is lost by back-pressure. A freeze only lengthens the block in process, by about the number
-of cycles that ``out_ready`` is low while final chips are in flight.
+The output FIFO holds 8 entries of {user, last, i, q}. Back-pressure freezes the job pipeline in two stages
+one cycle apart. fde_output drives ``issue_advance``, which holds the sequencer, the read addresses and every
+macro read request. ``advance`` is the same signal one cycle later and holds everything from the capture
+registers on: combiner, transform, write-back, tail capture and the T writes to the weights. A read
+therefore always returns in a cycle that advances. ``issue_advance`` is 1 only while the FIFO count after
+this cycle plus ``issue_advance`` itself is below 8, so the FIFO never overflows. The tail MAC lanes, the
+weight unit, the input and the tap input keep running. No chip of an accepted block is lost by
+back-pressure. A freeze only lengthens the block in process, by about the number of cycles that
+``out_ready`` is low while final chips are in flight.
 
-A freeze is tolerated as long as the half of block b is released before chip 0 of block b + 2 arrives. Block
-b starts a few cycles after its chip 127 plus its lateness (the cycles it waited for block b − 1), and it
-releases its half 3,328 job cycles after its start. Chip 0 of block b + 2 arrives one beat gap after chip 127
-of block b + 1, nominally 3,840 + 30 cycles after chip 127 of block b. The freeze within block b plus its
-lateness may therefore reach about 3,870 − 3,328 = 542 cycles less the input delay, about 512 cycles in
-practice. A block without T jobs takes 3,584 cycles and so recovers 256 cycles of lateness, and a block with
-T jobs recovers none. A longer stall drops whole blocks at the input as described above, counts each in
-DROPS, and the next accepted block restarts with t_prev of zero.
+Block b starts when it is complete, d cycles after its chip 127 arrives, plus its lateness, which is the
+time it waited for block b − 1. Here d is the input delay of chip 127. A block without T jobs takes 3,584
+cycles and so recovers 256 cycles of lateness, and a block with T jobs recovers none. Two limits follow for
+a freeze within block b.
+
+* Tap takeover. The T decision is taken at the end of slot 27, 3,584 job cycles after the start. Block
+  b + 1 is complete 3,840 + d cycles after chip 127 of block b. If the freeze before the end of slot 27
+  exceeds about 257 cycles less the lateness, block b + 1 is already complete at the decision, so no T jobs
+  run. A pending set's T jobs and takeover then move one block later, and that user's output of one block
+  differs from an unstalled run. Nothing is lost.
+* Drops. The half of block b is released 3,328 job cycles after its start and must be free before chip 0 of
+  block b + 2 arrives, nominally 3,840 + 30 cycles after chip 127 of block b. Nothing is lost while the
+  freeze before slot 26 stays below about 3,870 − 3,328 − d = 542 − d cycles less the lateness. A longer
+  stall drops whole blocks at the input as described above, counts each in DROPS, and the next accepted
+  block restarts with t_prev of zero.
+
+The sustained limits seen at the output port are given in the interface specification.
 
 Memories
 --------
@@ -354,7 +414,8 @@ clk. The BIST inputs are tied inactive and DLY is tied to 1.
      - tap slot·32 + antenna·16 + tap index; {tap_i, tap_q}
    * - u_tails
      - RM_IHPSG13_1P_256x32_c2_bm_bist
-     - (user·2 + antenna)·16 + m, m = 0 to 14; t_prev or c
+     - (user·2 + antenna)·16 + m, m = 0 to 14, t_prev or c in words 0 to 191; 192 + entry·16 + n − 113,
+       chip n of a queued tail job, in words 192 to 255
    * - u_delay_line
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - the 64-sample line of stage 6, 64 words used
@@ -399,16 +460,22 @@ accepts a transfer while the logic behind it is in reset.
        configuration load: every user is disabled at the next block start and loses its valid bit, and an
        ALIGN that was not 0 restarts the block alignment. The core keeps its stream index and its counts.
 
-Both minimum lengths are twice the depth of the reset synchronizer, so that a pulse is never shorter than
-the synchronizer's own release path. The assertion itself reaches every flop of the domain within the reset
-tree delay. The four-phase handshakes need no minimum length, because each side returns to idle from any
-reset.
+The assertion reaches every flop of the domain within the reset tree delay. The minimum lengths are set by the
+four-phase handshakes, because a reset of one side must last until the other side has seen it. A pulse of a
+few ns on hresetn while the core holds the configuration acknowledge can let the register file drop its
+request before the core has seen it, so that the two sides no longer agree on the state of the handshake. With
+4 hclk cycles and the 2-flop release, at least 65 to 78 ns pass before a new request, while the core drops its
+acknowledge within about 35 ns. In the same way 8 clk cycles and the release give at least 78 ns before the
+core raises a new status request, while hclk drops the status acknowledge within about 52 ns.
 
 The configuration crosses to clk through a four-phase request and acknowledge on a 45-bit holding register
 {ENABLE, NOISE, ALIGN} that has no reset, so a reset during a load cannot corrupt it. The hclk side loads the
 holding register only while no transfer is in flight. A transfer starts when the register file differs from
-the last value sent, once after hresetn, and when the core asks for one after its own reset. The status
-(valid bits, counts and busy) crosses to hclk the same way, continuously.
+the last value sent, once after hresetn, and when the core asks for one after its own reset. STATUS[16]
+(configuration busy) is derived on the hclk side and is 1 while a transfer is in flight or due. The status
+crosses to hclk the same way, continuously, as a 55-bit word of the valid bits, the three counts and a mark
+on the first word after rst_n. The register file takes no count change from a marked word, so the counts
+returning to 0 after a core reset raise no interrupt.
 
 The modes are ``func`` and ``shift``. In ``func``, scan_en and scan_mode are held at 0. In ``shift``,
 scan_mode is held at 1, which opens the clock gates and bypasses the reset synchronizers, and scan_en is a
@@ -436,10 +503,12 @@ setup, for the path from the pin.
 Floorplan
 ---------
 
-The core is a 3:2 rectangle of about 2,020 × 1,345 µm (2.72 mm²) at a starting utilization of 52%, counted
-as cells and macros over the core. The nine macros take 786,960 µm² (four 1P 256x32 of 49,490 µm², two 1P
-512x64 of 150,100 µm² and three 2P 256x32 of 96,270 µm²). At 52% that leaves about 626,000 µm² for the
-standard cells, about 20 µm² for each of the planned 32,000 cells. The first synthesis fixes the outline.
+The core is a 3:2 rectangle sized from the synthesized netlist at a starting utilization of 52%, counted as
+cells and macros over the core. The nine macros take 786,959 µm² (four 1P 256x32 of 49,490 µm², two 1P 512x64
+of 150,100 µm² and three 2P 256x32 of 96,270 µm²). The first synthesis gave 67,757 logic cells (buffers and
+ties aside) with 1,040,171 µm² of logic, which sets the core at 2,296.32 × 1,530.90 µm and a starting
+utilization of 51.97% (run place-5). The estimate of about 2,020 × 1,345 µm before synthesis assumed about
+32,000 cells.
 
 Data flows from west to east. Every macro has all its signal pins on one long edge and stands along the
 outline with that edge facing the core. A macro on the north side is placed R0 and one on the south side
@@ -485,22 +554,28 @@ The clock enters at the middle of the south edge, and a trunk on the upper routi
 rule takes it to the centre of the core before it branches. The branches to the macros leave the trunk first.
 The insertion delay to every sink of clk, the macro clock pins included, is at most 2.7 ns at every corner.
 The kit has no dedicated clock buffers, so the tree is built from its buffers, inverters and clock gates,
-with a fanout of at most 8. The tail unit and the weight unit each run on a gated clock.
+with a fanout of at most 8. The block has three clock gates, one each for the transform (enabled by
+``advance``), the tail unit and the weight unit. The delay-line macro of the transform stays on clk, and its
+enables are gated instead.
 
 Power grid
 ----------
 
-Standard-cell rails are on Metal1. Straps run horizontally on Metal5 and vertically on TopMetal1, and the
-block's supply pins are on TopMetal1. The SRAMs' VDD!, VDDARRAY! and VSS! pins run on Metal4 and are crossed
-by Metal5 straps, which connect to them through vias. Signal routing stays on Metal1 to Metal5, and TopMetal2
-is left to the chip. Static IR drop is at most 3% on each rail.
+Standard-cell rails are on Metal1. Vertical straps on TopMetal1 cover the core, with a via stack from every
+rail to each strap it crosses, and the block's supply pins are on TopMetal1. Metal5 straps are placed only
+over the SRAMs, where they cross the macros' VDD!, VDDARRAY! and VSS! pins on Metal4 and connect them to
+TopMetal1. Metal5 straps over the standard cells were dropped because the grid generator stopped on them
+with PDN-0179 (run floorplan-1). Signal routing stays on Metal1 to Metal5, and TopMetal2 is left to the chip.
+Static IR drop must be at most 3% on each rail, and it has not yet been analysed for this grid.
 
 Verification
 ------------
 
 The testbench drives only the ports and checks every output chip against the model. Internal checks (the
-transform latency, macro port conflicts, the bit-reversed read after write, the tail and weight deadlines)
-are assertions in the RTL. Every run ends with BENCH PASS or BENCH FAIL.
+transform latency, macro port conflicts, the bit-reversed read after write, the tail and weight deadlines) are
+assertions in the RTL. Every run ends with BENCH PASS or BENCH FAIL. The four-state reset check, in which no
+control output may be unknown after reset, runs on the synthesized netlist in Icarus with hready held at 1
+outside the data phases of this block.
 
 Vector files
 ~~~~~~~~~~~~

@@ -24,7 +24,7 @@ stitching are complete; the clock tree, routing, GDS and the full sign-off run a
 | setup WNS at placement, slow corner, 5% OCV, 0.26 ns uncertainty | within 5% of 8.68 ns (-0.43 ns) | -0.02 ns | place-5, ab5dd9f |
 | global-route overflow at placement | 0 | 0 | place-5, ab5dd9f |
 | logic cells (buffers and ties aside) | planned about 32,000, ceiling 96,000 | 67,757 | synthesis of place-5, ab5dd9f |
-| core outline at 52% starting utilization | 3:2 | 2,296.3 x 1,530.9 um, 51.9% | floorplan of place-5, ab5dd9f |
+| core outline at 52% starting utilization | 3:2 | 2,296.3 x 1,530.9 um, 52.0% | floorplan of place-5, ab5dd9f |
 | core clock 115.2 MHz at slow and fast corners with extracted parasitics | met | not yet measured | |
 | clock insertion delay | at most 2.7 ns | not yet measured on the final layout | |
 | static IR drop | at most 3% a rail | not yet measured | |

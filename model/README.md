@@ -32,3 +32,4 @@ duties in full, are given in the verification section of `doc/plan.rst`. In shor
 | align | ALIGN 37 from reset with irregular spacing (gaps 20 to 70); ALIGN 10 written at beat 481 discards the block being filled and blocks restart at beat 522 | none beyond the files |
 | reset_core | core reset in mid-traffic; the configuration is resent from the register file, so the case has no register writes (ENABLE 0x3F, NOISE 0x0100_0000, ALIGN 0) | run workload through beat 700, hold rst_n low for the minimum length, release it, wait 200 cycles, then run this case from beat 0; hclk and the register file keep running |
 | reset_fabric | hresetn alone in mid-traffic returns the core to the reset configuration: ALIGN 20 to 0 discards the block being filled and restarts at beat 640, ENABLE 0 clears the valid bits, new sets are needed after ENABLE is written again | pulse hresetn low for the minimum length just after driving beat 592; the counts are not cleared |
+| weight_range | weights at the ends of their range, 12 blocks: NOISE aimed so that one bin of user 0 puts the divider's second quotient digit within 64 of the 3Dn boundary, then NOISE 16 at beat 306 with near-zero taps for user 1, so that its weights saturate and the combiner reaches −32768; user 2 with taps 8193 and −1 at delays 14 and 15 and constant chips in blocks 6, 8 and 10, so that every even tail output rounds at an exact tie; the SINR figures mean nothing here | run after the taps case and a reset of both domains |
