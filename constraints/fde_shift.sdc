@@ -53,16 +53,19 @@ set_output_delay {*}$fabric_clock -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # Functional ports
-# The tester holds functional inputs still and masks functional outputs during scan test, so bound them by one shift period
-set functional_inputs [get_ports {ant_valid ant0_i[*] ant0_q[*] ant1_i[*] ant1_q[*] tap_valid tap_user[*] tap_last tap_i[*] tap_q[*] out_ready hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set functional_outputs [get_ports {tap_ready out_valid out_user[*] out_last out_i[*] out_q[*] hreadyout hresp hrdata[*] irq}]
-set_max_delay 50.0 -ignore_clock_latency -from $functional_inputs
-# Held functional inputs change only between test patterns, so they need no hold check
-set_false_path -hold -from $functional_inputs
-# Masked functional outputs are bounded by one shift period to keep every endpoint timed
-set_max_delay 50.0 -ignore_clock_latency -to $functional_outputs
-# Masked functional outputs are never strobed, so they need no hold check
-set_false_path -hold -to $functional_outputs
+# The tester drives functional inputs and strobes functional outputs on the shift clock of their own domain
+set core_inputs [get_ports {ant_valid ant0_i[*] ant0_q[*] ant1_i[*] ant1_q[*] tap_valid tap_user[*] tap_last tap_i[*] tap_q[*] out_ready}]
+set core_outputs [get_ports {tap_ready out_valid out_user[*] out_last out_i[*] out_q[*]}]
+set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set bus_outputs [get_ports {hreadyout hresp hrdata[*] irq}]
+set_input_delay {*}$core_clock -max 10.0 $core_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_inputs
+set_output_delay {*}$core_clock -max 10.0 $core_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_outputs
+set_input_delay {*}$fabric_clock -max 10.0 $bus_inputs
+set_input_delay {*}$fabric_clock -min 0.0 $bus_inputs
+set_output_delay {*}$fabric_clock -max 10.0 $bus_outputs
+set_output_delay {*}$fabric_clock -min 0.0 $bus_outputs
 
 # Resets
 # In scan mode rst_n drives every core register's reset directly and the tester holds it still while shifting, so bound it by one shift period

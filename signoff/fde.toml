@@ -2,10 +2,13 @@ include = "signoff/fde.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/synth/fde.v"
-odb = "build/final/fde.odb"
-gds = "build/final/fde.gds"
+odb = "build/$stage/fde.odb"
+gds = "build/$stage/fde.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -29,3 +32,45 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_mode opens the clock gates and bypasses the reset synchronizers only in test"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike, so only htrans[1] tells a transfer from IDLE and BUSY"
+
+# Crossings in functional mode
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "hresetn is asserted asynchronously and released through the bus reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_status_sync.request", "u_status_sync.acknowledge", "_263753_"]
+reason = "four-phase request and acknowledge levels of the configuration and status handshakes, and the core's need-configuration level (flop _263753_ is u_config_sync.need_config, renamed by synthesis because its set maps to an inverted reset flop)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.holding"]
+reason = "the configuration holding register is steady while its request is high, and the core loads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.holding"]
+reason = "the status holding register is steady while its request is high, and the fabric side loads it only after the synchronized request"
+
+# Crossings in shift mode
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "scan mode takes both resets straight from their ports, and the tester holds them still while it shifts"
