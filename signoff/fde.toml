@@ -33,6 +33,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_mode opens the clock gates and bypasses the reset synchronizers only in test"
 
+# The tester drives functional inputs and strobes functional outputs on the shift clock of their domain,
+# with the same 10 ns budget as the scan ports
+[[timing.port]]
+name = ["ant_valid", "ant0_*", "ant1_*", "tap_*", "out_*", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hresp", "hrdata*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 [[allow]]
 what = "unread_input"
 names = ["htrans[0]"]
