@@ -82,3 +82,7 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "scan mode takes both resets straight from their ports, and the tester holds them still while it shifts"
+
+[[retimed]]
+registers = ["u_fft.g_stage[3].u_stage.u_delay.g_flops.line*", "u_fft.g_stage[4].u_stage.u_delay.g_flops.line*", "u_tap_input.current_slot"]
+reason = "synthesis maps the 8- and 16-word flop delay lines into wide shift vectors under other bit names, and recodes the tap input's slot register; gatesim and the bench on the final netlist pass, and equivalence with the synthesized netlist is proved"
