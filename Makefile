@@ -19,8 +19,8 @@ KIT_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef \
 		$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
-.PHONY: all tech synth floorplan global place scan check ci fourstate scan-sim FORCE
-all: scan
+.PHONY: all tech synth floorplan global place scan check ci fourstate scan-sim signoff FORCE
+all: final
 
 # Record input content
 # A stage reruns only when the hash of its inputs changes, never on a file date alone.
@@ -97,6 +97,22 @@ fourstate: build/synth/$(TOP).v
 scan-sim: build/scan/$(TOP).odb
 	@mkdir -p build/scan-sim
 	tests/scan/run.sh 2>&1 | tee build/scan-sim/run.log
+
+# Back end from clock tree to GDS
+include flow/backend.mk
+
+# Full sign-off from a clean checkout
+# Every check runs even after a failure, so that one pass lists every miss.
+signoff: final
+	@mkdir -p build/signoff
+	-signoff run signoff/fde.toml --out build/signoff/fde -j 12 2>&1 | tee build/signoff/fde.log
+	-$(MAKE) check scan-sim fourstate 2>&1 | tee build/signoff/scripts.log
+	-CHECK_DATABASE=build/final/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl 2>&1 | tee -a build/signoff/scripts.log
+	-LAYER_RC=flow/rc/layer_rc_fitted.tcl tclsh flow/checks/rc_correlation.tcl 2>&1 | tee -a build/signoff/scripts.log
+	-python3 flow/checks/stage_margins.py --layer-rc flow/rc/layer_rc_fitted.tcl --report build/signoff/fde/report.json 2>&1 | tee -a build/signoff/scripts.log
+	@cat build/synth/cells.rpt
+	grep -q "^SIGNOFF PASS" build/signoff/fde.log
+	! grep -q "FAIL" build/signoff/scripts.log
 
 .DELETE_ON_ERROR:
 FORCE:

@@ -9,3 +9,12 @@ scan-3,stitched from place-3,scan,-0.01,-0.01,not repaired,not run,not run,not r
 place-4,netlist of place-3 with global placement as its own stage,place,-0.10,-0.43,not repaired,0,not run,1950947,84763
 place-5,working tree after the first commits (RTL of 06:19),place,-0.02,-0.02,not repaired,0,not run,1955567,84383
 scan-5,stitched from place-5,scan,0.00,0.00,not repaired,not run,not run,not reported,84580
+cts-1a,tree on scan-3 with 100 um between buffers and the south macros tapped beside the clk pin,cts,not repaired,not repaired,not repaired,not run,not run,not reported,not reported
+cts-1b,tree of 400 um buffer spacing on scan-5 with the south macros tapped beside the clk pin,cts,-0.01,-0.03,0.03,not run,not run,2027206,not kept
+cts-1c,tree of cts-1b with every macro tapped at the core centre and clock fanout split to 8,cts,0.10,0.00,0.03,not run,not run,2028396,86656
+groute-1,global route of cts-1b with four passes of setup repair,groute,-0.74,-14.27,0.01,0,not run,2032707,87092
+groute-2,global route of cts-1c with a 500 um wire limit,groute,-0.53,-8.03,0.03,0,not run,2051024,88292
+droute-1,detailed route of groute-2 with one antenna round,droute,-0.45,-0.88,0.00,0,0,2051073,88301
+postroute-1,repair of droute-1 on extracted parasitics with the changed nets rerouted,postroute,stopped in detailed route (DRT-1010),not run,not run,not run,not run,not reported,not reported
+postroute-2,repair of droute-1 on extracted parasitics with every signal net rerouted,postroute,-0.01,-0.01,0.02,0,0,2051309,88316
+final-1,fill and views of postroute-2,final,-0.01,-0.01,0.02,0,0,2051309,88316

@@ -1,0 +1,54 @@
+# fde back end, from the stitched database to the final views
+
+OPENROAD_WIDE := openroad -threads 8 -no_init -no_splash -exit
+
+.PHONY: cts groute droute postroute final
+
+# Clock tree
+build/cts/inputs.sha256: build/scan/$(TOP).odb FORCE
+	$(call record_inputs,build/scan/$(TOP).odb flow/cts.tcl flow/repair.tcl constraints/fde_func.sdc $(SETTINGS) $(KIT_VIEWS))
+build/cts/$(TOP).odb: build/cts/inputs.sha256
+	$(OPENROAD_WIDE) flow/cts.tcl 2>&1 | tee build/cts/cts.log
+
+# Insertion delay check
+build/cts/check.sha256: build/cts/$(TOP).odb FORCE
+	$(call record_inputs,build/cts/$(TOP).odb flow/checks/insertion_delay.tcl constraints/fde_func.sdc flow/settings.tcl)
+build/cts/insertion_delay.rpt: build/cts/check.sha256
+	CHECK_DATABASE=build/cts/$(TOP).odb $(OPENROAD) flow/checks/insertion_delay.tcl 2>&1 | tee $@
+cts: build/cts/insertion_delay.rpt
+
+# Global route
+build/groute/inputs.sha256: build/cts/insertion_delay.rpt FORCE
+	$(call record_inputs,build/cts/$(TOP).odb flow/global_route.tcl flow/repair.tcl flow/congestion.py flow/picture.py constraints/fde_func.sdc $(SETTINGS))
+build/groute/$(TOP).odb: build/groute/inputs.sha256
+	$(OPENROAD_WIDE) flow/global_route.tcl 2>&1 | tee build/groute/global_route.log
+	python3 flow/congestion.py build/groute/$(TOP).guide build/groute/congestion.png | tee build/groute/congestion.log
+	PICTURE_DEF=build/groute/$(TOP).def PICTURE_FILE=build/groute/$(TOP).png klayout -zz -r flow/picture.py
+groute: build/groute/$(TOP).odb
+
+# Detailed route
+build/droute/inputs.sha256: build/groute/$(TOP).odb FORCE
+	$(call record_inputs,build/groute/$(TOP).odb flow/detail_route.tcl constraints/fde_func.sdc $(SETTINGS))
+build/droute/$(TOP).odb: build/droute/inputs.sha256
+	$(OPENROAD_WIDE) flow/detail_route.tcl 2>&1 | tee build/droute/detail_route.log
+droute: build/droute/$(TOP).odb
+
+# Repair on extracted parasitics
+build/postroute/inputs.sha256: build/droute/$(TOP).odb FORCE
+	$(call record_inputs,build/droute/$(TOP).odb flow/postroute.tcl constraints/fde_func.sdc $(SETTINGS))
+build/postroute/$(TOP).odb: build/postroute/inputs.sha256
+	$(OPENROAD_WIDE) flow/postroute.tcl 2>&1 | tee build/postroute/postroute.log
+postroute: build/postroute/$(TOP).odb
+
+# Fill, final checks and views
+build/final/inputs.sha256: build/postroute/$(TOP).odb FORCE
+	$(call record_inputs,build/postroute/$(TOP).odb flow/finish.tcl flow/stream.py flow/picture.py constraints/fde_func.sdc $(SETTINGS) \
+		$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds))
+build/final/$(TOP).odb: build/final/inputs.sha256
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee build/final/finish.log
+	PICTURE_DEF=build/final/$(TOP).def PICTURE_FILE=build/final/$(TOP).png klayout -zz -r flow/picture.py
+build/final/check.sha256: build/final/$(TOP).odb FORCE
+	$(call record_inputs,build/final/$(TOP).odb flow/checks/insertion_delay.tcl constraints/fde_func.sdc flow/settings.tcl)
+build/final/insertion_delay.rpt: build/final/check.sha256
+	CHECK_DATABASE=build/final/$(TOP).odb $(OPENROAD) flow/checks/insertion_delay.tcl 2>&1 | tee $@
+final: build/final/$(TOP).odb build/final/insertion_delay.rpt

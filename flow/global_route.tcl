@@ -1,0 +1,81 @@
+# Global route
+
+source flow/settings.tcl
+source flow/tech/cells.tcl
+source flow/tech/layers.tcl
+source flow/repair.tcl
+set out build/groute
+file mkdir $out
+
+# Read the clocked database at both corners
+define_corners {*}$corner_names
+foreach corner $corner_names {
+    foreach lib [dict get $corner_libs $corner] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db build/cts/$top.odb
+set ::clock_tree_built 1
+read_sdc constraints/fde_func.sdc
+set_propagated_clock [all_clocks]
+source flow/tech/layer_rc.tcl
+set_dont_use [get_lib_cells -quiet $dont_use_cells]
+unset_case_analysis [get_ports scan_en]
+
+# Set routing layers and capacity
+# Crowding Metal2 slows detailed routing on this kit, so Metal2 and Metal3 keep most of their tracks in reserve.
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$signal_layer_top 0.15
+
+# Route globally
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair on routed parasitics
+# A wire limit of 500 um makes repair_design buffer the long single-load nets that placement left, one
+# of which (a nand3_1 driving 0.15 pF) took 1.6 ns of the worst path in the first global route.
+set groute_setup_margin 0.0
+set hold_margin 0.03
+repair_design -max_wire_length 500 -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $groute_setup_margin
+if {[remove_rebuffer_chains]} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $groute_setup_margin
+}
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+set_dont_use [get_lib_cells $hold_cells]
+
+# Reroute what repair touched
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+
+# Repair antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $out/antennas.rpt
+
+# Save the routed guides
+global_connect
+write_db $out/$top.odb
+write_def $out/$top.def
+write_guides $out/$top.guide
+puts "global route written to $out/$top.odb"
+
+# Report timing
+estimate_parasitics -global_routing
+report_worst_slack -max > $out/timing.rpt
+report_worst_slack -min >> $out/timing.rpt
+report_tns >> $out/timing.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $out/timing.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 3 >> $out/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+report_design_area
+puts [exec head -4 $out/timing.rpt]
