@@ -18,3 +18,5 @@ droute-1,detailed route of groute-2 with one antenna round,droute,-0.45,-0.88,0.
 postroute-1,repair of droute-1 on extracted parasitics with the changed nets rerouted,postroute,stopped in detailed route (DRT-1010),not run,not run,not run,not run,not reported,not reported
 postroute-2,repair of droute-1 on extracted parasitics with every signal net rerouted,postroute,-0.01,-0.01,0.02,0,0,2051309,88316
 final-1,fill and views of postroute-2,final,-0.01,-0.01,0.02,0,0,2051309,88316
+signoff-1,sign-off of final-0 (droute-1 with fill),signoff,-0.62,not reported,-0.005 (shift fast),0,0 (DRC clean),2051073,88301
+signoff-2,sign-off of final-1 (postroute-2 with fill),signoff,-0.147,-0.24,met,0,0 (DRC clean),2051309,88316

@@ -18,8 +18,8 @@ The design is **not signed off**. The RTL is frozen at commit a175c8d. The block
 every stage to GDS, and the whole `signoff run` (run signoff-2, on the database of run final-1 and the
 flow of commit 958694f) passes every check but two: setup slack at the slow corner (-0.147 ns at 4
 endpoints) and the capacitance on 11 SRAM read-data pins. Both are listed in `signoff/pending`, with
-two targets of the project's own scripts (stage margins and layer RC). DRC of that run was still running
-when this README was written; `runs/signoff-2.rst` gives its outcome.
+two targets of the project's own scripts (stage margins and layer RC). DRC and LVS of that run are clean
+(`runs/signoff-2.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ when this README was written; `runs/signoff-2.rst` gives its outcome.
 | clock insertion delay, every sink of clk | at most 2.7 ns | 0.84 to 2.16 ns slow, 0.42 to 1.09 ns fast | final-1, `flow/checks/insertion_delay.tcl` |
 | static IR drop | at most 3% a rail | 0.12% (fed over the TopMetal1 block pins) | signoff-1 |
 | router, antenna, grid, macros, LVS | clean | clean | signoff-2 |
-| DRC (kit deck, no waiver) | clean | clean on final-0 (signoff-1) | signoff-1 |
+| DRC (kit deck, no waiver) | clean | clean | signoff-2 |
 | layer RC against extraction, worst 1,000 paths | median within 3%, 95% within 8% | fitted file: 1.84%, 100%; the flow's present file: 7.58%, 61.3% | rc-1 |
 | stage margins | cover the loss to sign-off, at most 0.868 ns | **cts loss 0.960 ns** with the present RC | margins-1 |
 | scan chains (shift simulation) | all eight shift | 7 x 1,030 or 1,031 on clk, 171 on hclk, all pass | `make scan-sim` on scan-5 |
@@ -65,7 +65,8 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 
 - Setup at the slow corner (-0.147 ns, run signoff-2): the combiner's first product stage behind a long
   net from the spectrum read registers. The next step is an ECO on the routed database, or a split of
-  that stage.
+  that stage. The weight unit's product path also has about 58 cell levels in one cycle, which passes
+  after extraction but needs another pipeline stage.
 - Capacitance on SRAM read-data pins: the capture registers of the weights and spectrum reads sit up to
   1 mm from the macros. They should be placed next to the macro pins.
 - The flow estimates with the platform's layer RC and extracts with 2 ohm a via, so its own timing reads
