@@ -47,8 +47,4 @@ build/final/inputs.sha256: build/postroute/$(TOP).odb FORCE
 build/final/$(TOP).odb: build/final/inputs.sha256
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee build/final/finish.log
 	PICTURE_DEF=build/final/$(TOP).def PICTURE_FILE=build/final/$(TOP).png klayout -zz -r flow/picture.py
-build/final/check.sha256: build/final/$(TOP).odb FORCE
-	$(call record_inputs,build/final/$(TOP).odb flow/checks/insertion_delay.tcl constraints/fde_func.sdc flow/settings.tcl)
-build/final/insertion_delay.rpt: build/final/check.sha256
-	CHECK_DATABASE=build/final/$(TOP).odb $(OPENROAD) flow/checks/insertion_delay.tcl 2>&1 | tee $@
-final: build/final/$(TOP).odb build/final/insertion_delay.rpt
+final: build/final/$(TOP).odb

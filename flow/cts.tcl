@@ -16,7 +16,7 @@ foreach corner $corner_names {
 }
 read_db build/scan/$top.odb
 read_sdc constraints/fde_func.sdc
-source flow/tech/layer_rc.tcl
+source flow/rc/layer_rc_fitted.tcl
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
 set block [ord::get_db_block]
@@ -208,7 +208,7 @@ report_worst_slack -min
 report_tns
 
 # Repair setup at the slow corner
-set cts_setup_margin 0.10
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $cts_setup_margin
 if {[remove_rebuffer_chains]} {

@@ -17,7 +17,7 @@ read_db build/groute/$top.odb
 set ::clock_tree_built 1
 read_sdc constraints/fde_func.sdc
 set_propagated_clock [all_clocks]
-source flow/tech/layer_rc.tcl
+source flow/rc/layer_rc_fitted.tcl
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
 

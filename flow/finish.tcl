@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/tech/cells.tcl
 source flow/tech/layers.tcl
+source flow/extract.tcl
 set out build/final
 file mkdir $out
 
@@ -37,11 +38,8 @@ write_sdc $out/$top.sdc
 puts "final views written to $out"
 
 # Time the extracted layout
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $out/$top.spef
-foreach corner $corner_names {
-    read_spef -corner $corner $out/$top.spef
-}
+# Extraction as sign-off times it: the LEF's via resistance and scaled capacitance at each corner.
+extract_for_signoff $out final
 report_worst_slack -max > $out/timing.rpt
 report_worst_slack -min >> $out/timing.rpt
 report_tns >> $out/timing.rpt

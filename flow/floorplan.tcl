@@ -20,7 +20,7 @@ foreach corner $corner_names {
 read_verilog build/synth/$top.v
 link_design $top
 read_sdc constraints/fde_func.sdc
-source flow/tech/layer_rc.tcl
+source flow/rc/layer_rc_fitted.tcl
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
 set block [ord::get_db_block]
 

@@ -13,7 +13,7 @@ foreach lib [dict get $corner_libs slow] {
 }
 read_db build/floorplan/$top.odb
 read_sdc constraints/fde_func.sdc
-source flow/tech/layer_rc.tcl
+source flow/rc/layer_rc_fitted.tcl
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
 set_thread_count $thread_count
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top

@@ -18,7 +18,7 @@ read_db build/cts/$top.odb
 set ::clock_tree_built 1
 read_sdc constraints/fde_func.sdc
 set_propagated_clock [all_clocks]
-source flow/tech/layer_rc.tcl
+source flow/rc/layer_rc_fitted.tcl
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
 unset_case_analysis [get_ports scan_en]
 
@@ -40,7 +40,7 @@ report_tns
 # Repair on routed parasitics
 # A wire limit of 500 um makes repair_design buffer the long single-load nets that placement left, one
 # of which (a nand3_1 driving 0.15 pF) took 1.6 ns of the worst path in the first global route.
-set groute_setup_margin 0.0
+
 set hold_margin 0.03
 repair_design -max_wire_length 500 -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $groute_setup_margin

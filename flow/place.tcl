@@ -14,7 +14,7 @@ foreach lib [dict get $corner_libs slow] {
 }
 read_db build/global/$top.odb
 read_sdc constraints/fde_func.sdc
-source flow/tech/layer_rc.tcl
+source flow/rc/layer_rc_fitted.tcl
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
 set_thread_count $thread_count
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
@@ -31,11 +31,11 @@ report_worst_slack -max
 report_tns
 
 # Repair setup
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $place_setup_margin
 if {[remove_rebuffer_chains]} {
     detailed_placement
     estimate_parasitics -placement
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $place_setup_margin
 }
 detailed_placement
 check_placement -verbose

@@ -1,8 +1,13 @@
-# Post-route repair
+# Post-route repair, as an ECO on the routed database
+#
+# Each round extracts the routed layout the way sign-off times it (flow/extract.tcl), repairs the
+# electrical rules, setup and hold on those parasitics, and routes the signal nets again. Rounds stop
+# once the extracted layout meets setup, hold and the electrical rules, or after postroute_rounds.
 
 source flow/settings.tcl
 source flow/tech/cells.tcl
 source flow/tech/layers.tcl
+source flow/extract.tcl
 set out build/postroute
 file mkdir $out
 
@@ -17,7 +22,6 @@ read_db build/droute/$top.odb
 set ::clock_tree_built 1
 read_sdc constraints/fde_func.sdc
 set_propagated_clock [all_clocks]
-source flow/tech/layer_rc.tcl
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
@@ -26,58 +30,79 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$signal_layer_top 0.15
 set block [ord::get_db_block]
 
-# Time the extracted wires
-# Extraction fills the timer only through a SPEF, so it is written and read back at each corner.
-proc extract_and_read {name} {
-    upvar out out top top corner_names corner_names
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-    write_spef $out/$top.$name.spef
-    foreach corner $corner_names {
-        read_spef -corner $corner $out/$top.$name.spef
-    }
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
+# Report what the extracted layout misses
+# Returns the number of misses: setup and hold endpoints below zero, and slew, capacitance and fanout
+# violators.
+proc report_misses {name} {
+    upvar out out
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set setup_count [sta::endpoint_violation_count max]
+    set hold_count [sta::endpoint_violation_count min]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_$name.rpt
+    set electrical [regexp -all {VIOLATED} [exec cat $out/electrical_$name.rpt]]
+    puts [format "%s: setup %.3f ns (%d endpoints), hold %.3f ns (%d endpoints), electrical violators %d" \
+        $name [expr {$setup * 1e9}] $setup_count [expr {$hold * 1e9}] $hold_count $electrical]
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 3 > $out/setup_$name.rpt
+    return [expr {$setup_count + $hold_count + $electrical}]
 }
-extract_and_read routed
 
-# Repair setup and hold on extracted parasitics
+# Route every signal net again from the guides
+# The router stops on its own off-grid patches at the macro pins when it reads routed nets back
+# (DRT-1010, non-orthogonal wire), so every signal net is routed again, not only the changed ones.
+proc reroute {round} {
+    upvar out out block block
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+    puts "nets to reroute: $unrouted"
+    global_route -end_incremental -congestion_report_file $out/congestion_$round.rpt
+    set route_arguments [list -output_drc $out/drc_$round.rpt -drc_report_iter_step 5 -verbose 1]
+    detailed_route {*}$route_arguments
+    for {set pass 0} {$pass < 3 && [check_antennas -report_file $out/antennas_${round}_$pass.rpt] > 0} {incr pass} {
+        repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+        detailed_route {*}$route_arguments
+    }
+    check_antennas -report_file $out/antennas.rpt
+    global_connect
+}
+
+# Repair rounds
+# Nets that repair changes are estimated with the fitted layer RC until the next extraction.
+# The SRAM read-data pins allow 64 fF, and the capacitance margin keeps the rerouted nets below it.
+set postroute_rounds 2
 set postroute_setup_margin 0.05
 set hold_margin 0.03
-global_route -start_incremental
-repair_timing -setup -setup_margin $postroute_setup_margin
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
-set_dont_use [get_lib_cells $hold_cells]
-detailed_placement
-check_placement -verbose
-
-# Unroute every signal net
-# The router stops on its own off-grid patches at the macro pins when it reads routed nets back
-# (DRT-1010, non-orthogonal wire), so every signal net is routed again from its guides.
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
+extract_for_signoff $out routed
+set misses [report_misses routed]
+if {$misses == 0} {
+    # Extraction drops the router's patches from the database in memory, so the routed files are copied.
+    file copy -force build/droute/$top.odb $out/$top.odb
+    file copy -force build/droute/$top.def $out/$top.def
 }
-puts "nets to reroute: $unrouted"
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
+for {set round 1} {$round <= $postroute_rounds && $misses > 0} {incr round} {
+    source flow/rc/layer_rc_fitted.tcl
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 15
+    repair_timing -setup -setup_margin $postroute_setup_margin
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+    set_dont_use [get_lib_cells $hold_cells]
+    detailed_placement
+    check_placement -verbose
+    reroute $round
 
-# Route again
-set route_arguments [list -output_drc $out/drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_arguments
-if {[check_antennas -report_file $out/antennas_0.rpt] > 0} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-    detailed_route {*}$route_arguments
+    # Save the repaired database ahead of extraction, which drops the router's patches
+    write_db $out/$top.odb
+    write_def $out/$top.def
+    puts "round $round written to $out/$top.odb"
+    extract_for_signoff $out round$round
+    set misses [report_misses round$round]
 }
-check_antennas -report_file $out/antennas.rpt
-
-# Save the repaired database
-global_connect
-write_db $out/$top.odb
-write_def $out/$top.def
-puts "repaired route written to $out/$top.odb"
-
-# Time the result
-extract_and_read repaired
+puts "post-route repair ends with $misses misses"
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -14,7 +14,7 @@ foreach lib [dict get $corner_libs slow] {
 }
 read_db build/place/$top.odb
 read_sdc constraints/fde_func.sdc
-source flow/tech/layer_rc.tcl
+source flow/rc/layer_rc_fitted.tcl
 
 # Free the scan enable
 # Take scan_en out of case analysis in the flow, so that repair buffers its net and times the shift paths.
@@ -230,11 +230,11 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $scan_setup_margin
 if {[remove_rebuffer_chains]} {
     detailed_placement
     estimate_parasitics -placement
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $scan_setup_margin
 }
 detailed_placement
 check_placement -verbose

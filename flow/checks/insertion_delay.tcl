@@ -20,17 +20,13 @@ set_propagated_clock [all_clocks]
 # Extract routed wires, else estimate from placement
 set clock_wire [[[[ord::get_db_block] findBTerm clk] getNet] getWire]
 if {$clock_wire ne "NULL"} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    source flow/extract.tcl
     set scratch [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}]
-    set spef [file join $scratch insertion_delay_[pid].spef]
-    write_spef $spef
-    foreach corner $corner_names {
-        read_spef -corner $corner $spef
-    }
-    file delete $spef
+    extract_for_signoff $scratch insertion_delay_[pid]
+    file delete {*}[glob $scratch/$top.insertion_delay_[pid].*.spef]
     puts "parasitics extracted from the routed wires"
 } else {
-    source flow/tech/layer_rc.tcl
+    source flow/rc/layer_rc_fitted.tcl
     estimate_parasitics -placement
     puts "parasitics estimated from placement"
 }

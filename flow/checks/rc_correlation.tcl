@@ -10,7 +10,7 @@ if {[info exists ::env(RC_DATABASE)]} {
 }
 set stage [file tail [file dirname $database]]
 set spef [expr {[info exists ::env(RC_SPEF)] ? $::env(RC_SPEF) : "build/rc/$stage/${top}_slow.spef"}]
-set layer_rc_file [expr {[info exists ::env(LAYER_RC)] ? $::env(LAYER_RC) : "flow/tech/layer_rc.tcl"}]
+set layer_rc_file [expr {[info exists ::env(LAYER_RC)] ? $::env(LAYER_RC) : "flow/rc/layer_rc_fitted.tcl"}]
 set out build/rc/$stage
 file mkdir $out
 

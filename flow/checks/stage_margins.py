@@ -70,7 +70,7 @@ def main():
     parser.add_argument("--report", help="sign-off report.json")
     parser.add_argument("--reference", default=default_reference, help="routed database timed with extraction")
     parser.add_argument("--spef", help="slow-corner SPEF of the reference (default from flow/rc/fit_layer_rc.tcl)")
-    parser.add_argument("--layer-rc", default="flow/tech/layer_rc.tcl", help="layer RC that the stages used")
+    parser.add_argument("--layer-rc", default="flow/rc/layer_rc_fitted.tcl", help="layer RC that the stages used")
     parser.add_argument("--output", default="flow/rc/stage_margins.tcl")
     arguments = parser.parse_args()
 
