@@ -251,6 +251,23 @@ module crossing_tb;
     block_event = 1'b0;
   endtask
 
+  // Raise all three core events for the given number of clk cycles
+  task automatic count_events(input integer events);
+    if (events <= 0) begin
+      return;
+    end
+    @(posedge clk);
+    #1;
+    drop_event = 1'b1;
+    tap_error_event = 1'b1;
+    block_event = 1'b1;
+    repeat (events) @(posedge clk);
+    #1;
+    drop_event = 1'b0;
+    tap_error_event = 1'b0;
+    block_event = 1'b0;
+  endtask
+
   task automatic reset_core();
     rst_n_raw = 1'b0;
     repeat (CORE_RESET_CYCLES) #(2 * CLK_HALF);
@@ -325,6 +342,25 @@ module crossing_tb;
     #1 drop_event = 1'b0;
     settle();
     expect_status_matches("16-bit wrap");
+
+    $display("crossing: every bit of the drop, tap-error and block counts, through a 16-bit wrap");
+    reset_core();
+    settle();
+    expect_status_matches("counts cleared");
+
+    // Stop at 2^k, with bit k alone set, and at 2^(k+1) - 1, with bits 0 to k set
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      count_events((1 << bit_index) - model_blocks);
+      settle();
+      expect_status_matches($sformatf("count 0x%04h", 16'(model_blocks)));
+      count_events((2 << bit_index) - 1 - model_blocks);
+      settle();
+      expect_status_matches($sformatf("count 0x%04h", 16'(model_blocks)));
+      $display("crossing:   bit %0d checked at 0x%04h and 0x%04h", bit_index, 16'(1 << bit_index), 16'((2 << bit_index) - 1));
+    end
+    count_events(1 + 1024);
+    settle();
+    expect_status_matches("count 0x0400 after the wrap");
 
     $display("crossing: core reset alone after an even and an odd number of writes");
     for (int writes = 1; writes <= 4; writes++) begin

@@ -71,6 +71,28 @@ icarus regfile $here/regfile_tb.sv $here/ahb_test_master.sv rtl/fde_regfile.sv r
 icarus crossing $here/crossing_tb.sv $here/ahb_test_master.sv rtl/fde_regfile.sv rtl/fde_reset_sync.sv \
   rtl/fde_sync_bit.sv rtl/fde_config_sync.sv rtl/fde_status_sync.sv
 
+# Plant bit 10 of the block count stuck at 0, which the crossing test must report at count 0x0400
+echo "interfaces: crossing with block count bit 10 stuck at 0 (Icarus)"
+planted=$out/planted
+mkdir -p "$planted"
+sed -e "s/blocks <= blocks + 16'd1;/blocks <= {blocks[15:11], 1'b0, blocks[9:0]} + 16'd1;/" \
+    -e "s/tap_errors, blocks};/tap_errors, blocks[15:11], 1'b0, blocks[9:0]};/" \
+    rtl/fde_status_sync.sv >"$planted/fde_status_sync.sv"
+if [ "$(grep -c "1'b0, blocks\[9:0\]" "$planted/fde_status_sync.sv")" != 2 ]; then
+  echo "interfaces: planted crossing FAILED, the fault no longer applies to rtl/fde_status_sync.sv"
+  failed=1
+elif iverilog -g2012 -gspecify -DFUNCTIONAL -o "$out/planted.vvp" $here/crossing_tb.sv $here/ahb_test_master.sv \
+       rtl/fde_regfile.sv rtl/fde_reset_sync.sv rtl/fde_sync_bit.sv rtl/fde_config_sync.sv \
+       "$planted/fde_status_sync.sv" >"$out/planted.build.log" 2>&1 \
+     && vvp -n "$out/planted.vvp" >"$out/planted.log" 2>&1 \
+     && grep -q "count 0x0400: BLOCKS 0x0, core 0x400" "$out/planted.log" \
+     && grep -q "^crossing: FAIL" "$out/planted.log"; then
+  echo "interfaces: planted crossing fault caught"
+else
+  echo "interfaces: planted crossing FAILED, the stuck bit went unreported (log $out/planted.log)"
+  failed=1
+fi
+
 verilated input input_tb $here/input_tb.sv rtl/fde_input.sv rtl/fde_sram_1p_256x32.sv \
   $sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
