@@ -21,7 +21,7 @@ cts: build/cts/insertion_delay.rpt
 
 # Global route
 build/groute/inputs.sha256: build/cts/insertion_delay.rpt FORCE
-	$(call record_inputs,build/cts/$(TOP).odb flow/global_route.tcl flow/repair.tcl flow/congestion.py flow/picture.py constraints/fde_func.sdc $(SETTINGS))
+	$(call record_inputs,build/cts/$(TOP).odb flow/global_route.tcl flow/repair.tcl flow/macro_buffers.tcl flow/congestion.py flow/picture.py constraints/fde_func.sdc $(SETTINGS))
 build/groute/$(TOP).odb: build/groute/inputs.sha256
 	$(OPENROAD_WIDE) flow/global_route.tcl 2>&1 | tee build/groute/global_route.log
 	python3 flow/congestion.py build/groute/$(TOP).guide build/groute/congestion.png | tee build/groute/congestion.log
@@ -37,7 +37,7 @@ droute: build/droute/$(TOP).odb
 
 # Repair on extracted parasitics
 build/postroute/inputs.sha256: build/droute/$(TOP).odb FORCE
-	$(call record_inputs,build/droute/$(TOP).odb flow/postroute.tcl constraints/fde_func.sdc $(SETTINGS))
+	$(call record_inputs,build/droute/$(TOP).odb flow/postroute.tcl flow/macro_buffers.tcl constraints/fde_func.sdc $(SETTINGS))
 build/postroute/$(TOP).odb: build/postroute/inputs.sha256
 	$(OPENROAD_WIDE) flow/postroute.tcl 2>&1 | tee build/postroute/postroute.log
 postroute: build/postroute/$(TOP).odb

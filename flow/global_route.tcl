@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/tech/cells.tcl
 source flow/tech/layers.tcl
 source flow/repair.tcl
+source flow/macro_buffers.tcl
 set out build/groute
 file mkdir $out
 
@@ -42,6 +43,12 @@ report_tns
 # of which (a nand3_1 driving 0.15 pF) took 1.6 ns of the worst path in the first global route.
 
 set hold_margin 0.03
+# Buffer the SRAM read data beside the pins
+# The routed read-data nets ran about 40% above their estimate (91 fF against 64 on run final-1).
+set read_buffer_cell sg13g2_buf_4
+set read_buffer_distance 100.0
+buffer_macro_outputs $sram_masters $read_buffer_cell $read_buffer_distance
+estimate_parasitics -global_routing
 repair_design -max_wire_length 500 -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $groute_setup_margin
 if {[remove_rebuffer_chains]} {

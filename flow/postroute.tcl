@@ -8,6 +8,7 @@ source flow/settings.tcl
 source flow/tech/cells.tcl
 source flow/tech/layers.tcl
 source flow/extract.tcl
+source flow/macro_buffers.tcl
 set out build/postroute
 file mkdir $out
 
@@ -70,14 +71,29 @@ proc reroute {round} {
     global_connect
 }
 
+# Nets of SRAM pins over their capacitance limit
+# repair_design cannot size a macro's driver, so these get a buffer beside the pin.
+proc macro_capacitance_violators {report} {
+    set nets {}
+    foreach line [split [exec cat $report] \n] {
+        if {[regexp {^(\S+/[AB]_DOUT\[\d+\])\s.*VIOLATED} $line -> pin]} {
+            lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        }
+    }
+    return $nets
+}
+
 # Repair rounds
 # Nets that repair changes are estimated with the fitted layer RC until the next extraction.
-# The SRAM read-data pins allow 64 fF, and the capacitance margin keeps the rerouted nets below it.
+# Buffer removal is left out after routing, since it crashed repair_timing on extracted parasitics
+# (UnbufferMove in a second round). The setup margin covers the change that rerouting every net brings,
+# up to 0.2 ns on the long combiner nets in the first trial.
 set postroute_rounds 2
-set postroute_setup_margin 0.05
+set postroute_setup_margin 0.15
 set hold_margin 0.03
-extract_for_signoff $out routed
-set misses [report_misses routed]
+set name routed
+extract_for_signoff $out $name
+set misses [report_misses $name]
 if {$misses == 0} {
     # Extraction drops the router's patches from the database in memory, so the routed files are copied.
     file copy -force build/droute/$top.odb $out/$top.odb
@@ -86,8 +102,9 @@ if {$misses == 0} {
 for {set round 1} {$round <= $postroute_rounds && $misses > 0} {incr round} {
     source flow/rc/layer_rc_fitted.tcl
     global_route -start_incremental
+    buffer_macro_outputs $sram_masters sg13g2_buf_4 0.0 [macro_capacitance_violators $out/electrical_$name.rpt]
     repair_design -slew_margin 10 -cap_margin 15
-    repair_timing -setup -setup_margin $postroute_setup_margin
+    repair_timing -setup -setup_margin $postroute_setup_margin -skip_buffer_removal
     unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
     set_dont_use [get_lib_cells $hold_cells]
@@ -99,8 +116,9 @@ for {set round 1} {$round <= $postroute_rounds && $misses > 0} {incr round} {
     write_db $out/$top.odb
     write_def $out/$top.def
     puts "round $round written to $out/$top.odb"
-    extract_for_signoff $out round$round
-    set misses [report_misses round$round]
+    set name round$round
+    extract_for_signoff $out $name
+    set misses [report_misses $name]
 }
 puts "post-route repair ends with $misses misses"
 report_worst_slack -max
