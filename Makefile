@@ -19,7 +19,7 @@ KIT_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef \
 		$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
-.PHONY: all tech synth floorplan global place scan check ci fourstate scan-sim own-checks signoff FORCE
+.PHONY: all tech synth floorplan global place scan check ci fourstate scan-sim own-checks unit signoff FORCE
 all: final
 
 # Record input content
@@ -83,7 +83,7 @@ check: build/floorplan/$(TOP).odb build/scan/$(TOP).odb
 
 # Landing checks
 # CI takes the flow through global placement only, to stay near 20 minutes.
-ci: build/global/$(TOP).odb
+ci: build/global/$(TOP).odb unit
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 	CHECK_DATABASE=build/floorplan/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
 	signoff run signoff/fde.toml --early build/global/$(TOP).odb
@@ -98,6 +98,11 @@ scan-sim: build/scan/$(TOP).odb
 	@mkdir -p build/scan-sim
 	tests/scan/run.sh 2>&1 | tee build/scan-sim/run.log
 
+# Unit benches of the transform, tail, weight, engine and interfaces
+unit:
+	@mkdir -p build/unit
+	status=0; for bench in fft tail weight engine interfaces; do tests/unit/$$bench/run.sh || status=1; done; exit $$status
+
 # Back end from clock tree to GDS
 include flow/backend.mk
 
@@ -106,7 +111,7 @@ include flow/backend.mk
 # The layer RC fit is made again on this layout, into build/rc, for the correlation and margin checks.
 own-checks: final
 	@mkdir -p build/signoff
-	-$(MAKE) check scan-sim fourstate
+	-$(MAKE) check scan-sim fourstate unit
 	-CHECK_DATABASE=build/final/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
 	-CHECK_DATABASE=build/final/$(TOP).odb $(OPENROAD) flow/checks/insertion_delay.tcl 2>&1 | tee build/final/insertion_delay.rpt
 	-RC_FITTED=build/rc/layer_rc_refit.tcl $(OPENROAD) flow/rc/fit_layer_rc.tcl

@@ -30,6 +30,15 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$signal_layer_top 0.15
 
+# Buffer the SRAM read data beside the pins
+# The routed read-data nets ran about 40% above their estimate (91 fF against 64 on run final-1). The
+# buffers go in ahead of routing, since insert_buffer crashed (SIGFPE in the legalizer) once the
+# global route was loaded.
+set read_buffer_cell sg13g2_buf_4
+set read_buffer_distance 100.0
+buffer_macro_outputs $sram_masters $read_buffer_cell $read_buffer_distance
+detailed_placement
+
 # Route globally
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
@@ -41,14 +50,7 @@ report_tns
 # Repair on routed parasitics
 # A wire limit of 500 um makes repair_design buffer the long single-load nets that placement left, one
 # of which (a nand3_1 driving 0.15 pF) took 1.6 ns of the worst path in the first global route.
-
 set hold_margin 0.03
-# Buffer the SRAM read data beside the pins
-# The routed read-data nets ran about 40% above their estimate (91 fF against 64 on run final-1).
-set read_buffer_cell sg13g2_buf_4
-set read_buffer_distance 100.0
-buffer_macro_outputs $sram_masters $read_buffer_cell $read_buffer_distance
-estimate_parasitics -global_routing
 repair_design -max_wire_length 500 -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $groute_setup_margin
 if {[remove_rebuffer_chains]} {

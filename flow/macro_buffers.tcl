@@ -4,7 +4,7 @@
 # above it while every estimate read below, because the router detours at the crowded pin edge. A
 # buffer beside each pin whose loads lie farther than the limit leaves the macro a short stub.
 set read_buffer_index 0
-proc buffer_macro_outputs {masters buffer_cell distance_limit {only_nets {}}} {
+proc buffer_macro_outputs {masters buffer_cell distance_limit {only_nets *}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set buffered 0
@@ -13,7 +13,7 @@ proc buffer_macro_outputs {masters buffer_cell distance_limit {only_nets {}}} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
-            if {[llength $only_nets] && [lsearch -exact $only_nets [$net getName]] < 0} continue
+            if {$only_nets ne "*" && [lsearch -exact $only_nets [$net getName]] < 0} continue
             lassign [$iterm getAvgXY] found x y
             if {!$found} continue
             set farthest 0

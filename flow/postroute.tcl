@@ -74,12 +74,14 @@ proc reroute {round} {
 # Nets of SRAM pins over their capacitance limit
 # repair_design cannot size a macro's driver, so these get a buffer beside the pin.
 proc macro_capacitance_violators {report} {
+    set block [ord::get_db_block]
     set nets {}
     foreach line [split [exec cat $report] \n] {
-        if {[regexp {^(\S+/[AB]_DOUT\[\d+\])\s.*VIOLATED} $line -> pin]} {
-            lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        if {[regexp {^(\S+)/([AB]_DOUT\[\d+\])\s.*VIOLATED} $line -> inst_name term_name]} {
+            lappend nets [[[[$block findInst $inst_name] findITerm $term_name] getNet] getName]
         }
     }
+    puts "SRAM pins over their capacitance limit: [llength $nets]"
     return $nets
 }
 
@@ -102,7 +104,10 @@ if {$misses == 0} {
 for {set round 1} {$round <= $postroute_rounds && $misses > 0} {incr round} {
     source flow/rc/layer_rc_fitted.tcl
     global_route -start_incremental
-    buffer_macro_outputs $sram_masters sg13g2_buf_4 0.0 [macro_capacitance_violators $out/electrical_$name.rpt]
+    set violators [macro_capacitance_violators $out/electrical_$name.rpt]
+    if {[llength $violators]} {
+        buffer_macro_outputs $sram_masters sg13g2_buf_4 0.0 $violators
+    }
     repair_design -slew_margin 10 -cap_margin 15
     repair_timing -setup -setup_margin $postroute_setup_margin -skip_buffer_removal
     unset_dont_use [get_lib_cells $hold_cells]
