@@ -75,10 +75,16 @@ proc reroute {round} {
 # repair_design cannot size a macro's driver, so these get a buffer beside the pin.
 proc macro_capacitance_violators {report} {
     set block [ord::get_db_block]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            dict set macros [string map [list "\\\[" "\[" "\\\]" "\]"] [$inst getName]] $inst
+        }
+    }
     set nets {}
     foreach line [split [exec cat $report] \n] {
         if {[regexp {^(\S+)/([AB]_DOUT\[\d+\])\s.*VIOLATED} $line -> inst_name term_name]} {
-            lappend nets [[[[$block findInst $inst_name] findITerm $term_name] getNet] getName]
+            lappend nets [[[[dict get $macros $inst_name] findITerm $term_name] getNet] getName]
         }
     }
     puts "SRAM pins over their capacitance limit: [llength $nets]"
