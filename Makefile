@@ -127,7 +127,7 @@ signoff: final
 	-signoff run signoff/fde.toml --record --out build/signoff/fde -j 10 2>&1 | tee build/signoff/fde.log
 	-$(MAKE) own-checks 2>&1 | tee build/signoff/scripts.log
 	grep -q "^SIGNOFF PASS" build/signoff/fde.log
-	! grep -q "FAIL" build/signoff/scripts.log
+	! grep -E -q "^(CHECK|SCAN|FOURSTATE) FAIL|^FAIL:|^UNIT .* FAIL|unit tests: .*fail|Error [0-9]+ \(ignored\)" build/signoff/scripts.log
 
 .DELETE_ON_ERROR:
 FORCE:

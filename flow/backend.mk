@@ -2,7 +2,7 @@
 
 OPENROAD_WIDE := openroad -threads 8 -no_init -no_splash -exit
 
-.PHONY: cts groute droute postroute final
+.PHONY: cts groute droute postroute eco final
 
 # Clock tree
 build/cts/inputs.sha256: build/scan/$(TOP).odb FORCE
@@ -42,9 +42,16 @@ build/postroute/$(TOP).odb: build/postroute/inputs.sha256
 	$(OPENROAD_WIDE) flow/postroute.tcl 2>&1 | tee build/postroute/postroute.log
 postroute: build/postroute/$(TOP).odb
 
+# Shift-mode hold ECO
+build/eco/inputs.sha256: build/postroute/$(TOP).odb FORCE
+	$(call record_inputs,build/postroute/$(TOP).odb flow/eco.tcl constraints/fde_shift.sdc $(SETTINGS))
+build/eco/$(TOP).odb: build/eco/inputs.sha256
+	$(OPENROAD_WIDE) flow/eco.tcl 2>&1 | tee build/eco/eco.log
+eco: build/eco/$(TOP).odb
+
 # Fill, final checks and views
-build/final/inputs.sha256: build/postroute/$(TOP).odb FORCE
-	$(call record_inputs,build/postroute/$(TOP).odb flow/finish.tcl flow/stream.py flow/picture.py constraints/fde_func.sdc $(SETTINGS) \
+build/final/inputs.sha256: build/eco/$(TOP).odb FORCE
+	$(call record_inputs,build/eco/$(TOP).odb flow/finish.tcl flow/stream.py flow/picture.py constraints/fde_func.sdc $(SETTINGS) \
 		$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds))
 build/final/$(TOP).odb: build/final/inputs.sha256
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee build/final/finish.log

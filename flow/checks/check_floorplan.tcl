@@ -282,13 +282,17 @@ foreach inst [$block getInsts] {
 }
 if {$unconnected} { fail "$unconnected supply pins unconnected" } else { pass "every supply pin connected" }
 set high_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set shapes [$wire getShapes]
-    foreach shape $shapes {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 5} { incr high_wires }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]
+            && [[$decoder getLayer] getRoutingLevel] > 5} {
+            incr high_wires
+        }
     }
 }
 if {$high_wires} { fail "$high_wires signal wires above Metal5" } else { pass "no signal wire above Metal5" }
@@ -330,8 +334,12 @@ if {$stitched == 0} {
                 set master [[$inst getMaster] getName]
                 set pin [[$iterm getMTerm] getName]
                 if {$pin eq $scan_in_pin && $master in $scan_flop_cells} { return $inst }
-                if {$pin eq "A" && [string match sg13g2_buf_* $master]} {
+                # Repair puts delay cells and inverter pairs on scan hops after placement
+                if {$pin eq "A" && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
                     set output [[$inst findITerm X] getNet]
+                    if {$output ne "NULL"} { lappend queue $output }
+                } elseif {$pin eq "A" && [string match sg13g2_inv_* $master]} {
+                    set output [[$inst findITerm Y] getNet]
                     if {$output ne "NULL"} { lappend queue $output }
                 }
             }

@@ -1,0 +1,81 @@
+# Shift-mode hold ECO
+
+source flow/settings.tcl
+source flow/tech/cells.tcl
+source flow/tech/layers.tcl
+source flow/extract.tcl
+set out build/eco
+file mkdir $out
+
+# Read the repaired route at both corners in shift mode
+# Every earlier stage times the functional SDC, where scan_in has no hold check. In shift mode the
+# tester drives scan_in against the mean clock arrival, so a chain whose first register sits on a late
+# leaf misses hold (scan_in[0] by 0.071 ns at the fast corner on the first full run).
+define_corners {*}$corner_names
+foreach corner $corner_names {
+    foreach lib [dict get $corner_libs $corner] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db build/postroute/$top.odb
+set ::clock_tree_built 1
+read_sdc constraints/fde_shift.sdc
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells -quiet $dont_use_cells]
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$signal_layer_top 0.15
+set block [ord::get_db_block]
+
+# Time shift-mode hold on extracted parasitics
+extract_for_signoff $out shift
+set hold_misses [sta::endpoint_violation_count min]
+puts [format "shift hold before the ECO: %.3f ns, %d endpoints" [expr {[sta::worst_slack_cmd min] * 1e9}] $hold_misses]
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 3 > $out/hold_before.rpt
+
+# Keep the repaired route when nothing misses
+# Extraction drops the router's patches from the database in memory, so the routed files are copied.
+if {$hold_misses == 0} {
+    file copy -force build/postroute/$top.odb $out/$top.odb
+    file copy -force build/postroute/$top.def $out/$top.def
+    puts "no shift hold miss; route kept"
+    exit 0
+}
+
+# Repair hold with delay cells
+set eco_hold_margin 0.05
+source flow/rc/layer_rc_fitted.tcl
+global_route -start_incremental
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
+set_dont_use [get_lib_cells $hold_cells]
+detailed_placement
+check_placement -verbose
+
+# Route every signal net again from the guides
+# The router stops on its own off-grid patches at the macro pins when it reads routed nets back
+# (DRT-1010), as in the post-route stage.
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+set route_arguments [list -output_drc $out/drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_arguments
+for {set pass 0} {$pass < 3 && [check_antennas -report_file $out/antennas_$pass.rpt] > 0} {incr pass} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    detailed_route {*}$route_arguments
+}
+check_antennas -report_file $out/antennas.rpt
+global_connect
+
+# Save ahead of extraction, which drops the router's patches
+write_db $out/$top.odb
+write_def $out/$top.def
+puts "ECO written to $out/$top.odb"
+
+# Time the result in shift mode
+extract_for_signoff $out eco
+puts [format "shift hold after the ECO: %.3f ns, %d endpoints" [expr {[sta::worst_slack_cmd min] * 1e9}] [sta::endpoint_violation_count min]]
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 3 > $out/hold_after.rpt
