@@ -20,3 +20,11 @@ postroute-2,repair of droute-1 on extracted parasitics with every signal net rer
 final-1,fill and views of postroute-2,final,-0.01,-0.01,0.02,0,0,2051309,88316
 signoff-1,sign-off of final-0 (droute-1 with fill),signoff,-0.62,not reported,-0.005 (shift fast),0,0 (DRC clean),2051073,88301
 signoff-2,sign-off of final-1 (postroute-2 with fill),signoff,-0.147,-0.24,met,0,0 (DRC clean),2051309,88316
+place-6,clean checkout at c6b4a99 (fitted layer RC; place margin 0.60 ns),place,-0.03,-0.03,not repaired,0,not run,1969405,85578
+scan-6,stitched from place-6 (scan margin 0.65 ns),scan,0.24,0.00,not repaired,not run,not run,not reported,85822
+cts-6,tree on scan-6 (cts margin 0.68 ns),cts,0.20,0.00,0.02,not run,not run,2046205,88122
+groute-3,global route of cts-6 at bf3cc0e with 172 read-data buffers (groute margin 0.57 ns),groute,-0.02,-0.02,0.03,0,not run,2068605,89287
+droute-2,detailed route of groute-3,droute,not timed,not timed,not timed,0,0,not reported,not reported
+postroute-3,one ECO round on droute-2 with sign-off's extraction settings,postroute,0.184,0.00,0.034,0,0,not reported,not reported
+final-2,fill and views of postroute-3,final,0.18,0.00,0.03,0,0,2068725,89394
+signoff-3,make signoff from the clean checkout at bf3cc0e on final-2,signoff,0.437,0.00,-0.071 (shift fast),0,0 (DRC clean),2068725,89394

@@ -7,38 +7,44 @@ despreader. The core runs at 115.2 MHz (30 cycles a chip), the AHB-Lite register
 is one flat level in IHP SG13G2 with nine kit SRAM macros, built with the block's own Yosys and OpenROAD
 Tcl flow from RTL to GDS.
 
-![placed block, run place-5](runs/place-5.png)
+![global route of run groute-3](runs/groute-3.png)
 
-The picture is the placed design of run place-5: the nine SRAMs stand along the outline with their pin
-edges facing the core. The routed and filled layout of run final-1 is in `runs/route-1.png`.
+The picture is the globally routed design of run groute-3: the nine SRAMs stand along the outline with
+their pin edges facing the core. Its congestion map is `runs/groute-3-congestion.png`, and the filled
+layout of run final-2 is `runs/final-2.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit a175c8d. The block has been taken through
-every stage to GDS, and the whole `signoff run` (run signoff-2, on the database of run final-1 and the
-flow of commit 958694f) passes every check but two: setup slack at the slow corner (-0.147 ns at 4
-endpoints) and the capacitance on 11 SRAM read-data pins. Both are listed in `signoff/pending`, with
-two targets of the project's own scripts (stage margins and layer RC). DRC and LVS of that run are clean
-(`runs/signoff-2.rst`).
+The design is **not signed off**. The RTL is frozen at commit a175c8d. The figures below come from run
+signoff-3, a `make signoff` that rebuilt every stage from synthesis to GDS in a clean checkout of
+commit bf3cc0e and then ran the whole `signoff run` and the project's own checks (`runs/signoff-3.rst`).
+It passes every check but one item: shift-mode hold at one endpoint (scan_in[0] into the first register
+of chain 0, -0.071 ns at the fast corner), listed in `signoff/pending`. Two more items of that run
+failed only because signoff-2's pending rows for setup and read-data capacitance no longer failed; those
+rows are removed. The shift-mode hold ECO stage that answers the last miss came after that run (see
+open items).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| bench block cycles (six users, tap updates) | at most 3,840 | 3,736 | signoff-2 |
-| bench, coverage, mutants, gate simulation | pass | pass (lines 99.9%, mutants 27 of 30 and 20 of 20) | signoff-2 |
-| equivalence, RTL match, structure, crossings | pass | pass | signoff-2 |
-| setup slack, func, slow corner, 5% OCV, 0.26 ns uncertainty | at least 0 | **-0.147 ns** (4 of 15,371 endpoints) | signoff-2 |
-| setup slack, typical and fast corners, and shift mode | at least 0 | met | signoff-2 |
-| hold slack, every mode and corner | at least 0 | met | signoff-2 |
-| slew, capacitance, fanout | Liberty and SDC limits | **11 SRAM read-data pins over 64 fF**, worst 91.4 fF | signoff-2 |
-| clock insertion delay, every sink of clk | at most 2.7 ns | 0.84 to 2.16 ns slow, 0.42 to 1.09 ns fast | final-1, `flow/checks/insertion_delay.tcl` |
-| static IR drop | at most 3% a rail | 0.12% (fed over the TopMetal1 block pins) | signoff-1 |
-| router, antenna, grid, macros, LVS | clean | clean | signoff-2 |
-| DRC (kit deck, no waiver) | clean | clean | signoff-2 |
-| layer RC against extraction, worst 1,000 paths | median within 3%, 95% within 8% | fitted file: 1.84%, 100%; the flow's present file: 7.58%, 61.3% | rc-1 |
-| stage margins | cover the loss to sign-off, at most 0.868 ns | **cts loss 0.960 ns** with the present RC | margins-1 |
-| scan chains (shift simulation) | all eight shift | 7 x 1,030 or 1,031 on clk, 171 on hclk, all pass | `make scan-sim` on scan-5 |
-| four-state check after each reset | no X on control outputs | pass | `make fourstate` on the synthesized netlist |
-| logic cells (buffers and ties aside) | planned about 32,000, ceiling 96,000 | 67,757 | synthesis of place-5 |
+| bench block cycles (six users, tap updates) | at most 3,840 | 3,736 | signoff-3 |
+| bench, coverage, mutants, gate simulation | pass | pass (lines 99.9%, branches 99.8%, mutants 27 of 30 and 20 of 20) | signoff-3 |
+| equivalence, RTL match, structure, crossings | pass | pass | signoff-3 |
+| setup slack, func, slow corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.437 ns | signoff-3 |
+| setup slack, typical and fast corners, and shift mode | at least 0 | +2.16, +2.86, +33.5 ns | signoff-3 |
+| hold slack, func, every corner | at least 0 | +0.056 ns (fast) | signoff-3 |
+| hold slack, shift | at least 0 | **-0.071 ns fast, -0.028 ns typical** (1 endpoint) | signoff-3 |
+| slew, capacitance, fanout | Liberty and SDC limits | met; worst SRAM read-data load 29.8 fF of 64 | signoff-3 |
+| clock insertion delay, every sink of clk, routed | at most 2.7 ns | 0.99 to 2.18 ns slow, 0.44 to 1.02 ns fast | signoff-3, `flow/checks/insertion_delay.tcl` |
+| static IR drop | at most 3% a rail | 0.16% (fed over the TopMetal1 block pins) | signoff-3 |
+| router, antenna, grid, macros, LVS | clean | clean | signoff-3 |
+| DRC (kit deck, no waiver) | clean | clean | signoff-3 |
+| power, workload | reported | 90.3 mW | signoff-3 |
+| layer RC against extraction, worst 1,000 paths | median within 3%, 95% within 8% | 2.45%, 99.7% | signoff-3, `flow/checks/rc_correlation.tcl` |
+| stage margins | cover the loss to sign-off, at most 0.868 ns | losses 0.25, 0.31, 0.24, 0.12 ns (place, scan, cts, groute) | signoff-3, `flow/checks/stage_margins.py` |
+| scan chains (shift simulation) | all eight shift | 7 x 1,030 or 1,031 on clk, 171 on hclk, all pass | signoff-3, `make scan-sim` |
+| four-state check after each reset | no X on control outputs | pass | signoff-3, `make fourstate` |
+| unit benches | pass | pass | signoff-3, `make unit` |
+| logic cells (buffers and ties aside) | planned about 32,000, ceiling 96,000 | 67,757 | synthesis of signoff-3 |
 
 ## RTL freeze and outline
 
@@ -54,7 +60,7 @@ test. The first synthesis fixed the outline:
 | core | 2,296.32 x 1,530.90 um (3:2), 3,515,436 um² |
 | die | 2,316.48 x 1,553.58 um |
 | utilization at the start (cells and macros over the core) | 52.0% |
-| utilization of the final layout | 58.3% (88,292 placed cells) |
+| utilization of the final layout | 58.8% (89,394 placed cells, run signoff-3) |
 
 LANES stays at 2. The tail unit at LANES = 1 saves about 5,000 cells, which leaves the count far above
 32,000 either way, because the kit has no full-adder cell and the transform, the combiner and the tail
@@ -63,33 +69,34 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 
 ## Open items
 
-- Setup at the slow corner (-0.147 ns, run signoff-2): the combiner's first product stage behind a long
-  net from the spectrum read registers. The next step is an ECO on the routed database, or a split of
-  that stage. The weight unit's product path also has about 58 cell levels in one cycle, which passes
-  after extraction but needs another pipeline stage.
-- Capacitance on SRAM read-data pins: the capture registers of the weights and spectrum reads sit up to
-  1 mm from the macros. They should be placed next to the macro pins.
-- The flow estimates with the platform's layer RC and extracts with 2 ohm a via, so its own timing reads
-  about 0.4 ns better than sign-off. `flow/rc/layer_rc_fitted.tcl` meets the correlation target but no
-  flow run has used it yet, and the stage margins in `flow/rc/stage_margins.tcl` are predictions until a
-  full run uses them.
+- Shift-mode hold at scan_in[0] (-0.071 ns, run signoff-3). `flow/eco.tcl` times the post-route
+  database with the shift SDC on sign-off's extraction settings and repairs hold with delay cells. Its
+  result is given below; no whole `signoff run` has read that layout yet, so the rows stay in
+  `signoff/pending`.
 - The core grid has Metal5 straps only over the SRAMs, with the Metal1 rails tied to TopMetal1 by via
   stacks elsewhere, because the grid generator stopped on core Metal5 straps (run floorplan-1).
 - The IR drop figure feeds every TopMetal1 block pin as a source; no chip-level bump map was given.
-- `make signoff` from a clean checkout has not been run end to end. Synthesis to scan stitching ran
-  through `make`; the back-end stages from the clock tree on ran from copies identical to the committed
-  stage scripts, started by hand, so `make` has not yet rebuilt those databases itself.
-- Three mutants survive (a long block counter, a busy flag that only gates a clock, and a redundant
-  capture load); `tb/README.rst` says why each is out of reach of a short bench.
+- At the clock-tree stage the insertion-delay check reads the placement estimate, which gave up to
+  2.90 ns at the slow corner for 2.18 ns once routed and extracted. There it reports without stopping
+  the flow, and `make signoff` judges the routed layout.
+- The margins re-measured on signoff-3 (0.25, 0.31, 0.24 and 0.12 ns) are smaller than the committed
+  ones (0.60, 0.65, 0.68 and 0.57 ns), which closed setup with 0.44 ns to spare. The smaller values
+  have not been tried. The flow's own final timing now reads 0.25 ns below sign-off.
+- Three mutants survive in the sign-off draw (a long block counter, a busy flag that only holds a clock
+  gate open, and a repeated capture write). `tb/README.rst` gives the reasons; the block counter is
+  caught by a unit bench, which the sign-off check does not run.
+- The weight unit's product path has about 58 cell levels in one cycle. It passes after extraction
+  but leaves the least room of the weight unit's paths.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the flow through global placement, the floorplan check, and `signoff run --early` on the placed database |
-| `make` | every result from the committed files: synthesis, floorplan, placement, scan, clock tree, routing, post-route repair, fill, GDS |
-| `make signoff` | `make`, then the whole `signoff run` and the project's own scripts (floorplan and scan check, scan shift simulation, four-state check, insertion delay, layer RC correlation, stage margins, cell count); it takes hours |
-| `make place`, `make scan`, `make cts`, `make groute`, `make droute`, `make final` | one stage and those before it |
+| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the unit benches, the flow through global placement, the floorplan check, and `signoff run --early` on the placed database |
+| `make` | every result from the committed files: synthesis, floorplan, placement, scan, clock tree, routing, post-route repair, shift-mode hold ECO, fill, GDS |
+| `make signoff` | `make`, then the whole `signoff run --record` and the project's own checks (floorplan and scan check, scan shift simulation, four-state check, unit benches, insertion delay, layer RC refit and correlation, stage margins, cell count); about 3 hours on 8 threads |
+| `make unit` | the unit benches of the transform, tail, weight, engine and interfaces |
+| `make place`, `make scan`, `make cts`, `make groute`, `make droute`, `make postroute`, `make eco`, `make final` | one stage and those before it |
 | `python3 model/cases.py` | regenerates the test vectors in `tests/cases/` from the reference model |
 
 Tools the project needs, as installed on the machine: `signoff` (the sign-off command), Yosys with
