@@ -32,3 +32,36 @@ with no violation after one antenna round (1 net). The final stage then read set
 
 A ``make final`` at commit d6a1196 in that checkout rebuilt nothing, so the layout is the one that
 the committed files give.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/fde.toml --record`` on that layout (run signoff-4), with the pending
+list emptied in d6a1196, passed every check:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 462 s
+   PASS  electrical   19 of 19 items passed, 453 s
+   PASS  lvs          12 of 12 items passed, 1015 s
+   PASS  drc          3 of 3 items passed, 3253 s
+   SIGNOFF PASS fde: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==================================  ==========  ==========
+Figure                              signoff-3   signoff-4
+==================================  ==========  ==========
+setup, func, slow (ns)              +0.437      +0.448
+hold, shift, fast (ns)              -0.071      +0.080
+hold, shift, typical (ns)           -0.028      +0.152
+hold, func, fast (ns)               +0.056      +0.080
+placed cells                        89,394      89,416
+cell area (um²)                     1,281,767   1,282,115
+power (mW)                          90.3        90.3
+==================================  ==========  ==========
+
+A first attempt of this run read the pending list of 5aaf3d3, whose rows of signoff-2 no longer
+failed; it was stopped after its timing checks, which all passed but for those rows. ``runs/signoff.csv``
+holds signoff-4's figures. The project's own checks of ``make signoff`` were not run as a whole on this
+layout: the routed insertion delay (0.987 to 2.175 ns slow, PASS) and the floorplan and scan check
+(8 chains, 7,383 registers, PASS) were started by hand on it, while the scan, four-state and unit
+benches read databases that the ECO does not change.
