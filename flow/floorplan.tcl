@@ -56,14 +56,12 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set row_height 3.78
 set site_width 0.48
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.1f%%, die %.2f x %.2f um" $cell_area $macro_area \
+    $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}] $die_width $die_height]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
@@ -126,7 +124,9 @@ foreach {inst orientation x y} $plan {
 }
 
 # Keep rows clear of macro halos
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Row pieces under 20 um wide lie in blocked channels between macros, where no TopMetal1 strap reaches
+# their rails, so they are removed.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 20
 
 # Block narrow channels
 # A channel wider than the halos but narrower than the router needs, between two macros or between a
@@ -217,13 +217,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
-# Metal5 straps in the core grid left the rails beside them without vias (PDN-0179), so the rails go
-# straight up to TopMetal1 and Metal5 carries straps over the SRAMs only.
+# The Metal5 straps lie midway between two rails and are narrow enough that the rails' via stacks to
+# TopMetal1 pass beside them, so every rail keeps its own stack at each TopMetal1 strap. Straps laid on a
+# rail of their own net would be joined to it by a via array along their whole length.
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer_vertical
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $strap_layer_horizontal -width $core_strap_width -pitch $core_strap_pitch \
+    -offset [expr {10.5 * $row_height - $core_strap_width / 2}] \
+    -spacing [expr {$core_strap_pitch / 2 - $core_strap_width}] -starts_with POWER
 add_pdn_stripe -grid core -layer $strap_layer_vertical -width 4.0 -pitch 80.0 -offset 20.0 -spacing 36.0 \
     -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers [list Metal1 $strap_layer_vertical]
+add_pdn_connect -grid core -layers [list $strap_layer_horizontal $strap_layer_vertical]
 
 # Build the SRAM grids
 # The SRAM supply pins run upright on Metal4 over the lower part (VDD!) and upper part (VDDARRAY!) of

@@ -29,9 +29,13 @@ set core_period_ps 8680
 # Floorplan
 set utilization 0.52
 set aspect_ratio 1.5
-# Margins keep the core on the site and track grid
-set core_margin_x 10.08
-set core_margin_y 11.34
+# Outline fixed at RTL freeze
+# The core is 3:2 at 52% starting utilization. The margins keep the core on the site and track grid
+# and make the die 3:2 within a site (2,319.36 x 1,546.02 um).
+set core_width 2296.32
+set core_height 1530.90
+set core_margin_x 11.52
+set core_margin_y 7.56
 set macro_halo 15.0
 set channel_minimum 100.0
 set pin_layer_horizontal Metal3
@@ -41,6 +45,8 @@ set pin_layer_vertical Metal2
 set rail_width 0.44
 set strap_layer_horizontal Metal5
 set strap_layer_vertical TopMetal1
+set core_strap_width 1.0
+set core_strap_pitch 75.6
 set sram_strap_pitch 20.0
 
 # Placement

@@ -24,6 +24,11 @@ setattr -set keep 1 w:*.stage1 w:*sync.data_out %u %ci1 t:\$*dff* %i
 # Synthesize flat to generic gates
 synth -top $top -flatten -booth -extra-map +/choices/kogge-stone.v
 
+# Name set registers after their outputs
+# Legalizing a register that sets on reset puts inverters around a resetting flop, after which the flop
+# no longer drives its named wire and would keep a generated name.
+yosys rename -wire -move-to-cell t:\$_*DFF*_PN1*
+
 # Legalize registers for the scan map
 dfflegalize -cell {$_DFF_P_} x -cell {$_DFF_PN0_} x
 opt_clean

@@ -62,8 +62,8 @@ reason = "hresetn is asserted asynchronously and released through the bus reset 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_status_sync.request", "u_status_sync.acknowledge", "_263753_"]
-reason = "four-phase request and acknowledge levels of the configuration and status handshakes, and the core's need-configuration level (flop _263753_ is u_config_sync.need_config, renamed by synthesis because its set maps to an inverted reset flop)"
+from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_status_sync.request", "u_status_sync.acknowledge", "u_config_sync.need_config"]
+reason = "four-phase request and acknowledge levels of the configuration and status handshakes, and the core's need-configuration level"
 
 [[crossing]]
 scheme = "qualified"

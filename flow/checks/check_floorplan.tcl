@@ -55,6 +55,16 @@ if {abs($shape - 1.5) < 0.01} {
     fail [format "core %.1f x %.1f um has a ratio of %.3f" $core_width $core_height $shape]
 }
 
+# Measure the die
+# The die is the outline that the chip sees, so it must be 3:2 to within one site in width.
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+if {abs($die_width - 1.5 * $die_height) <= 0.48} {
+    pass [format "die %.2f x %.2f um is 3:2 within a site" $die_width $die_height]
+} else {
+    fail [format "die %.2f x %.2f um is %.2f um off 3:2" $die_width $die_height [expr {$die_width - 1.5 * $die_height}]]
+}
+
 # Sort instances
 set macros {}
 set cells {}
