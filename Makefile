@@ -19,7 +19,7 @@ KIT_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef \
 		$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
-.PHONY: all tech synth floorplan global place scan check ci fourstate scan-sim own-checks unit signoff FORCE
+.PHONY: all tech synth floorplan global place scan check ci fourstate scan-sim own-checks margins unit signoff FORCE
 all: final
 
 # Record input content
@@ -108,7 +108,7 @@ include flow/backend.mk
 
 # Project checks on the final layout
 # Each runs even after another fails, so that one pass lists every miss; the log is read for FAIL.
-# The layer RC fit is made again on this layout, into build/rc, for the correlation and margin checks.
+# The layer RC fit is made again on this layout, into build/rc, for the correlation check.
 own-checks: final
 	@mkdir -p build/signoff
 	-$(MAKE) check scan-sim fourstate unit
@@ -116,18 +116,25 @@ own-checks: final
 	-CHECK_DATABASE=build/final/$(TOP).odb $(OPENROAD) flow/checks/insertion_delay.tcl 2>&1 | tee build/final/insertion_delay.rpt
 	-RC_FITTED=build/rc/layer_rc_refit.tcl $(OPENROAD) flow/rc/fit_layer_rc.tcl
 	-LAYER_RC=flow/rc/layer_rc_fitted.tcl tclsh flow/checks/rc_correlation.tcl
-	-python3 flow/checks/stage_margins.py --layer-rc flow/rc/layer_rc_fitted.tcl --report build/signoff/fde/report.json \
-		--output build/rc/stage_margins.tcl
 	cat build/synth/cells.rpt
 
+# Stage margin check
+# It measures each stage's setup against the slack that sign-off reports, so it reads signoff's report.
+margins:
+	python3 flow/checks/stage_margins.py --layer-rc flow/rc/layer_rc_fitted.tcl --report build/signoff/fde/report.json \
+		--output build/rc/stage_margins.tcl
+
 # Full sign-off from a clean checkout
-# signoff runs beside the project checks; the margin check reads its report, so it waits for it.
+# signoff runs beside the project checks and the views, and the margin check waits for its report.
 signoff: final
 	@mkdir -p build/signoff
-	-signoff run signoff/fde.toml --record --out build/signoff/fde -j 10 2>&1 | tee build/signoff/fde.log
-	-$(MAKE) own-checks 2>&1 | tee build/signoff/scripts.log
+	signoff run signoff/fde.toml --record --out build/signoff/fde -j 10 > build/signoff/fde.log 2>&1 & \
+	$(MAKE) own-checks views views-check 2>&1 | tee build/signoff/scripts.log; \
+	wait $$!; true
+	-$(MAKE) margins 2>&1 | tee -a build/signoff/scripts.log
+	tail -n 3 build/signoff/fde.log
 	grep -q "^SIGNOFF PASS" build/signoff/fde.log
-	! grep -E -q "^(CHECK|SCAN|FOURSTATE) FAIL|^FAIL:|^UNIT .* FAIL|unit tests: .*fail|Error [0-9]+ \(ignored\)" build/signoff/scripts.log
+	! grep -E -q "^(CHECK|SCAN|FOURSTATE|VIEWS) FAIL|^FAIL:|^UNIT .* FAIL|unit tests: .*fail|Error [0-9]+ \(ignored\)|^make.*Error" build/signoff/scripts.log
 
 .DELETE_ON_ERROR:
 FORCE:

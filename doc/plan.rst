@@ -508,7 +508,13 @@ cells and macros over the core. The nine macros take 786,959 µm² (four 1P 256x
 of 150,100 µm² and three 2P 256x32 of 96,270 µm²). The first synthesis gave 67,757 logic cells (buffers and
 ties aside) with 1,040,171 µm² of logic, which sets the core at 2,296.32 × 1,530.90 µm and a starting
 utilization of 51.97% (run place-5). The estimate of about 2,020 × 1,345 µm before synthesis assumed about
-32,000 cells.
+32,000 cells. The core size was fixed at RTL freeze and is set in flow/settings.tcl, not recomputed.
+
+The die is the outline that the chip sees, so it is 3:2 as well. The core must start on a row boundary
+(a multiple of 3.78 µm) and on the site grid (0.48 µm), so the margins are 7.56 µm in y and 11.52 µm in x.
+This gives a die of 2,319.36 × 1,546.02 µm, whose width is 0.33 µm over 1.5 times its height (less than
+one site), and 3,585,800 µm² against the 3,600,000 µm² goal. The earlier die of 2,316.48 × 1,553.58 µm had
+equal margins of 10.08 and 11.34 µm and a ratio of 1.491.
 
 Data flows from west to east. Every macro has all its signal pins on one long edge and stands along the
 outline with that edge facing the core. A macro on the north side is placed R0 and one on the south side
@@ -561,12 +567,53 @@ enables are gated instead.
 Power grid
 ----------
 
-Standard-cell rails are on Metal1. Vertical straps on TopMetal1 cover the core, with a via stack from every
-rail to each strap it crosses, and the block's supply pins are on TopMetal1. Metal5 straps are placed only
-over the SRAMs, where they cross the macros' VDD!, VDDARRAY! and VSS! pins on Metal4 and connect them to
-TopMetal1. Metal5 straps over the standard cells were dropped because the grid generator stopped on them
-with PDN-0179 (run floorplan-1). Signal routing stays on Metal1 to Metal5, and TopMetal2 is left to the chip.
-Static IR drop must be at most 3% on each rail, and it has not yet been analysed for this grid.
+Standard-cell rails are on Metal1, with horizontal straps on Metal5 and vertical straps on TopMetal1, and
+the block's supply pins are the TopMetal1 straps. Signal routing stays on Metal1 to Metal5, and TopMetal2 is
+left to the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Layer
+     - Width
+     - Pitch
+     - Connection
+   * - Metal1 rails
+     - 0.44 µm
+     - 3.78 µm
+     - a via stack to every TopMetal1 strap of their net
+   * - Metal5 straps
+     - 1.0 µm
+     - 75.6 µm a net
+     - midway between two rails, tied to every TopMetal1 strap of their net
+   * - TopMetal1 straps
+     - 4.0 µm
+     - 80 µm a net
+     - block pins, extended to the die edge
+   * - Metal5 over SRAMs
+     - 2.0 µm
+     - 20 µm
+     - cross every VDD!, VDDARRAY! and VSS! pin on Metal4, tied to TopMetal1
+
+The supply current at the workload is 90.3 mW / 1.2 V = 75 mA (run signoff-4). The 3% limit is 36 mV
+on each rail. Spread over the core, the current density is 2.1 × 10⁻⁵ mA/µm², and one rail carries
+the current of one row height, 8 × 10⁻⁵ mA/µm. A rail fed from a stack every 80 µm then drops
+I·R·L²/8 = 20 µV (Metal1 0.135 Ω/sq, 0.44 µm wide), and a TopMetal1 strap carries 75 mA / 29 = 2.6 mA,
+a twentieth of its current limit (15 mA/µm). The Metal5 straps join the TopMetal1 straps across the
+core, and the current of the cells in the band between two of them (75.6 × 80 µm, up to three times the
+mean density near the multiplier arrays) is at most 0.4 mA, within the 2 mA/µm limit of a 0.2 µm strap.
+Their width is therefore set by the vias and the rails. A strap of 1.0 µm holds one row of four TopVia1
+cuts where it crosses a TopMetal1 strap and leaves 1.17 µm to the nearest rail, so the rails' via stacks
+to TopMetal1 pass beside it. A pitch of 20 rows puts each strap midway between two rails, and two straps
+of 1.0 µm with their spacing take about 7 of the 180 Metal5 tracks in each 75.6 µm, or 4%.
+
+The grid generator builds the other arrangements badly. Straps of 1.6 µm midway between rails, or 4.0 µm
+straps as in the first floorplans, left the rails beside each strap without a stack (PDN-0178, then
+PDN-0179, run floorplan-1). Straps laid on a rail of their own net are joined to it by a via array along
+their whole length, which walls off Metal2 to Metal4 under every strap. Row pieces narrower than 20 µm,
+in the blocked channel between u_taps and u_tails, have no TopMetal1 strap over them and are cut, since
+the generator otherwise stops on them.
 
 Verification
 ------------

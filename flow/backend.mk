@@ -56,4 +56,6 @@ build/final/inputs.sha256: build/eco/$(TOP).odb FORCE
 build/final/$(TOP).odb: build/final/inputs.sha256
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee build/final/finish.log
 	PICTURE_DEF=build/final/$(TOP).def PICTURE_FILE=build/final/$(TOP).png klayout -zz -r flow/picture.py
+	PICTURE_DEF=build/final/$(TOP).def PICTURE_FILE=build/final/$(TOP)_nofill.png PICTURE_SKIP='^sg13g2_fill_' \
+		klayout -zz -r flow/picture.py
 final: build/final/$(TOP).odb

@@ -1,6 +1,7 @@
 # Layout picture
 
 import os
+import re
 import pya
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -32,13 +33,14 @@ with open(lefs[1]) as lef:
         elif words[:1] == ["SIZE"] and name:
             sizes[name] = (float(words[1]), float(words[3]))
 cells = layout.layer(pya.LayerInfo(1000, 0, "CELLS"))
+skipped = re.compile(os.environ.get("PICTURE_SKIP", "^$"))
 units = 1000.0
 with open(os.environ["PICTURE_DEF"]) as design:
     for line in design:
         words = line.split()
         if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
             units = float(words[3])
-        if len(words) > 2 and words[0] == "-" and words[2] in sizes and "(" in words:
+        if len(words) > 2 and words[0] == "-" and words[2] in sizes and "(" in words and not skipped.search(words[2]):
             at = words.index("(")
             x, y = float(words[at + 1]) / units, float(words[at + 2]) / units
             width, height = sizes[words[2]]

@@ -1,0 +1,204 @@
+Block flow user guide
+=====================
+
+The flow takes a block from SystemVerilog to a signed-off GDS on IHP SG13G2 with Yosys and OpenROAD. Each
+stage is one Tcl script in flow/ that reads the database of the stage before it and writes its own into
+build/STAGE/, and make runs the stages in order. A stage runs again only when the hash of its inputs
+changes (build/STAGE/inputs.sha256), so an edit to one script restarts the flow from that stage. Make
+build/ a link to a folder outside the checkout, since a full run writes about 20 GB.
+
+You need the kit in $PDK_ROOT (ihp-sg13g2), OpenROAD with sta, Yosys with read_slang, KLayout, Verilator,
+Icarus Verilog and the installed ``signoff`` command. ``.ci/run`` installs the rest.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Target
+     - Script
+     - What it does
+   * - ``tech``
+     - flow/tech/generate.tcl
+     - writes the cell lists, tracks and layer set-up from the kit
+   * - ``synth``
+     - flow/synth.tcl
+     - flat synthesis, registers mapped straight to scan flops, ABC for delay at the core period
+   * - ``floorplan``
+     - flow/floorplan.tcl
+     - outline, macros, channel blockages, pins and the power grid
+   * - ``global``
+     - flow/global_place.tcl
+     - global placement with timing and routability
+   * - ``place``
+     - flow/place.tcl
+     - repair to the place margin and detailed placement
+   * - ``scan``
+     - flow/scan.tcl
+     - scan stitching by location into eight chains, and repair to the scan margin
+   * - ``cts``
+     - flow/cts.tcl
+     - register and macro trees, a buffered trunk, repair to the tree margin, insertion-delay check
+   * - ``groute``
+     - flow/global_route.tcl
+     - SRAM read-data buffers, antenna protection, global route and repair to the route margin
+   * - ``droute``
+     - flow/detail_route.tcl
+     - decap cells, detailed route and antenna repair
+   * - ``postroute``
+     - flow/postroute.tcl
+     - up to two ECO rounds of repair on extracted parasitics
+   * - ``eco``
+     - flow/eco.tcl
+     - shift-mode hold ECO on the routed database
+   * - ``final``
+     - flow/finish.tcl
+     - fill, final timing, DEF, netlist and GDS
+   * - ``views``
+     - flow/views.mk
+     - hand-off views from the final database, and their read-back check
+   * - ``signoff``
+     - Makefile
+     - the sign-off command beside the project checks, then the stage-margin check
+
+``make ci`` runs the checks that a landing needs in about 20 minutes (bench, coverage, mutants, unit
+benches, the floorplan check and the early sign-off on global placement). ``make signoff`` runs the whole
+flow and every check, which takes about three and a half hours on 15 cores.
+
+Scripts of the block and scripts of the flow
+--------------------------------------------
+
+The block's own files are the RTL, constraints/ (one SDC a mode), flow/floorplan.tcl (macro plan, pin
+regions, grid), the macro clock branches and trunk in flow/cts.tcl, flow/macro_buffers.tcl, and the
+settings in flow/settings.tcl. Every other script in flow/ serves any block on this kit: it finds cells,
+nets and macros by query and takes its numbers from flow/settings.tcl. For a new block, write its
+floorplan and constraints, set the outline, margins and grid in flow/settings.tcl, and fit the layer RC
+and the stage margins again once it has routed once.
+
+Technology set-up
+-----------------
+
+flow/tech/generate.tcl reads the kit's slow Liberty files and the technology LEF and writes three files
+into flow/tech/, each marked as generated. The set-up only removes or restricts what the kit offers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Contents
+   * - cells.tcl
+     - cells that synthesis and repair never use (pads, fill, decap, latches, clock gates, flops without
+       scan), the delay cells for hold repair only, the buffers and inverters allowed on clock nets, the
+       scan flops and their pins, ties, fill and decap
+   * - tracks.tcl
+     - routing tracks at 0.48 µm in x and 0.42 µm in y on Metal1 to Metal5, on the cells' own grid
+   * - layers.tcl
+     - signal routing on Metal1 to Metal5, supplies up to TopMetal1, TopMetal2 left to the chip
+
+Run ``make tech`` after a kit update and commit the three files with the change.
+
+Settings by stage
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Stage
+     - Setting
+     - Value
+   * - synth
+     - core period for ABC
+     - 8,680 ps
+   * - floorplan
+     - core, margins
+     - 2,296.32 × 1,530.90 µm, 11.52 µm in x and 7.56 µm in y
+   * - floorplan
+     - macro halo, narrowest open channel
+     - 15 µm, 100 µm
+   * - floorplan
+     - Metal5 straps, TopMetal1 straps, SRAM straps
+     - 1.0 µm at 75.6 µm, 4.0 µm at 80 µm, 2.0 µm at 20 µm
+   * - global, place
+     - target density, threads
+     - 0.60, 4 (8 from the tree stage on)
+   * - place to groute
+     - setup margins
+     - flow/rc/stage_margins.tcl
+   * - cts
+     - leaf cluster, buffer distance
+     - 8 sinks within 60 µm, 400 µm
+   * - postroute
+     - setup margin, hold margin, capacitance margin
+     - 0.15 ns, 0.03 ns, 15%
+   * - eco
+     - shift-mode hold margin
+     - 0.05 ns
+
+Runs repeat exactly only at the same thread count, so keep the counts in the Makefile and backend.mk.
+
+Layer RC
+--------
+
+Every stage before extraction estimates wires with flow/rc/layer_rc_fitted.tcl, which holds a resistance
+and capacitance per layer and per via at the slow and fast corners, and the clock and signal wire RC.
+flow/rc/fit_layer_rc.tcl makes it from a routed database. It restores the technology LEF's cut
+resistance, extracts with the platform's rcx_patterns.rules as sign-off does, and fits each layer's R and C
+per µm of routed wire by least squares over the signal nets, the fast corner at 0.88 times the nominal
+capacitance and the slow at 1.12 times. flow/checks/rc_correlation.tcl then compares the path delays of
+the estimate on the global-routed database with those on the extracted database.
+
+To fit again, route the block once and run::
+
+    RC_FITTED=flow/rc/layer_rc_fitted.tcl openroad -exit flow/rc/fit_layer_rc.tcl
+    tclsh flow/checks/rc_correlation.tcl
+
+The limits are a median path-delay error within 3% and 95% of the worst 1,000 paths within 8%.
+``make signoff`` fits again into build/rc/ and checks the committed fit against the new layout, so a
+drift shows up without changing the committed file. The figures of the final run are in the README.
+
+The clock wire RC is set apart, in flow/rc/clock_rc.tcl, from the layers that the router gives clock nets.
+The tree stage's insertion-delay estimate is checked against extraction at every sink of clk by
+flow/checks/clock_rc.tcl.
+
+Stage margins
+-------------
+
+Each stage from placement to global route repairs setup to a margin, so that what it loses to the
+stages after it still leaves the block at or above zero at sign-off. flow/checks/stage_margins.py
+measures the loss: it times each stage's database with the fitted layer RC and compares its worst slack
+and its endpoints with the slack that sign-off reports on the final layout. ``make margins`` runs it after
+sign-off and writes the measured values into build/rc/stage_margins.tcl, which you can compare with the
+committed flow/rc/stage_margins.tcl. The derivation of the committed values is in the plan.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target or script
+     - Check
+   * - ``make check``
+     - floorplan and scan structure on the floorplan and the stitched database
+   * - ``make scan-sim``
+     - shift through every chain on the stitched netlist
+   * - ``make fourstate``
+     - no control output unknown after reset (Icarus, synthesized netlist)
+   * - ``make unit``
+     - unit benches of the transform, tail, weight, engine and interfaces
+   * - flow/checks/insertion_delay.tcl
+     - clock insertion delay at every sink, and register skew, at each corner
+   * - flow/checks/rc_correlation.tcl
+     - layer RC against extraction
+   * - ``make margins``
+     - stage margins against their measured loss
+   * - ``make views-check``
+     - hand-off views read back against the final layout
+
+Each prints PASS or FAIL lines and ends with a verdict, and ``make signoff`` fails on any FAIL line or on
+any failed command.
