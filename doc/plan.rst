@@ -615,6 +615,54 @@ their whole length, which walls off Metal2 to Metal4 under every strap. Row piec
 in the blocked channel between u_taps and u_tails, have no TopMetal1 strap over them and are cut, since
 the generator otherwise stops on them.
 
+Stage setup margins
+-------------------
+
+Every stage ahead of routing repairs setup to a margin above zero on its own estimate, so that what the later
+stages lose still leaves the extracted layout meeting setup at sign-off. Placement, scan and the tree stage
+time the placement estimate with the fitted layer RC (``flow/rc/layer_rc_fitted.tcl``), with ideal clocks
+before the tree and propagated clocks after it. Global routing times its own estimate. The margins are set in
+``flow/rc/stage_margins.tcl``.
+
+The loss of a stage is measured by ``flow/checks/stage_margins.py``. It times each stage's database the way
+that stage timed it, and the final layout with its extraction, all with the functional SDC at the slow corner.
+A stage's loss is the larger of its worst-slack drop to sign-off and the 95th percentile of the drop at the
+1,000 endpoints that are worst at sign-off. The check fails when the final layout, timed there, and sign-off
+disagree by more than 0.03 ns, when a committed margin is below its measured loss, and when a loss or a margin
+exceeds 0.868 ns (10% of the period). The flow and sign-off must time the cells with the same Liberty view for
+the first condition to hold (run timing-1).
+
+============  =============  =============  ==========
+Stage         Loss, run      Loss, run      Margin
+              margins-1      margins-2
+============  =============  =============  ==========
+place         0.59 ns        0.27 ns        0.75 ns
+scan          0.54 ns        0.37 ns        0.70 ns
+cts           0.34 ns        0.27 ns        0.65 ns
+groute        0.11 ns        0.10 ns        0.30 ns
+============  =============  =============  ==========
+
+Run margins-1 measured the first full run, and run margins-2 the second, whose layout after the shift-mode
+hold ECO was signed off as signoff-4. A margin is the larger of the two losses plus an allowance, rounded up
+to 0.05 ns. For margins-1 the 95th percentile is taken. Its worst-slack drop (0.56 to 0.68 ns) is left out,
+because global-route repair of that run stopped at −0.53 ns and its final layout missed setup by 0.86 ns, so
+the drop measures a run that was not closed rather than the estimates. The earlier margins (0.60, 0.65, 0.68
+and 0.57 ns) were that drop.
+
+Taking the larger loss of two runs covers the spread seen between them, up to 0.32 ns at place, 0.17 ns at
+scan, 0.07 ns at cts and 0.01 ns at global routing. The allowance covers what the next full run changes and
+neither run has measured: the die, the Metal5 straps over the core and the decap cells. Metal5 carries 19% of
+the signal wire of the signoff-4 layout, so the straps move or lengthen part of the routing. The allowance is
+0.15 ns at every stage. It is the largest loss from global routing to sign-off measured so far (0.12 ns, run
+signoff-3), which is the whole effect of detailed routing over the global-route estimate, and the 0.03 ns by
+which the flow may disagree with sign-off. At the tree stage it is doubled to 0.30 ns, because a new clock
+wire RC would change the estimated tree, and its skew enters every path at launch and at capture.
+
+Note that the margins are targets that repair does not always reach. On the second full run, placement ended
+at +0.16 ns and global routing at +0.24 ns (run margins-2), so the post-route repair on extracted parasitics
+(0.15 ns margin, up to two rounds) closes what remains. The margins must be measured again on each full run.
+When a loss comes out above its margin, the check fails and that margin must be raised.
+
 Verification
 ------------
 

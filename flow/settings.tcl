@@ -52,5 +52,5 @@ set sram_strap_pitch 20.0
 # Placement
 set thread_count 4
 set place_density 0.60
-# Setup margins of place, scan, cts and groute, measured from each stage to sign-off
+# Setup margins of place, scan, cts and groute, from the loss of each stage to sign-off
 source flow/rc/stage_margins.tcl

@@ -10,6 +10,7 @@ import sys
 
 PERIOD_NS = 8.680
 MARGIN_LIMIT_NS = 0.1 * PERIOD_NS
+AGREEMENT_NS = 0.03
 ENDPOINT_COUNT = 1000
 TOP = "fde"
 
@@ -59,6 +60,24 @@ def signoff_slack(path):
     return float(figures[key])
 
 
+def committed_margins(path):
+    margins = {}
+    with open(path) as margin_file:
+        for line in margin_file:
+            match = re.fullmatch(r"set (\w+)_setup_margin ([0-9.]+)\s*", line)
+            if match:
+                margins[match.group(1)] = float(match.group(2))
+            elif line.strip() and not line.startswith("#"):
+                fail(f"{path}: cannot read '{line.strip()}'")
+    missing = [stage for stage, _, _ in STAGES if stage not in margins]
+    if missing:
+        fail(f"{path} sets no margin for {', '.join(missing)}")
+    over = [stage for stage, margin in margins.items() if margin > MARGIN_LIMIT_NS]
+    if over:
+        fail(f"{path} sets margins above {MARGIN_LIMIT_NS:.3f} ns at {', '.join(over)}")
+    return margins
+
+
 def percentile(values, fraction):
     ordered = sorted(values)
     return ordered[min(len(ordered) - 1, math.ceil(fraction * len(ordered)) - 1)]
@@ -71,11 +90,13 @@ def main():
     parser.add_argument("--reference", default=default_reference, help="routed database timed with extraction")
     parser.add_argument("--spef", help="slow-corner SPEF of the reference (default from flow/rc/fit_layer_rc.tcl)")
     parser.add_argument("--layer-rc", default="flow/rc/layer_rc_fitted.tcl", help="layer RC that the stages used")
-    parser.add_argument("--output", default="flow/rc/stage_margins.tcl")
+    parser.add_argument("--margins", default="flow/rc/stage_margins.tcl", help="committed margins")
+    parser.add_argument("--output", default="build/rc/stage_margins.tcl", help="measured losses as margins")
     arguments = parser.parse_args()
 
     reference_stage = os.path.basename(os.path.dirname(arguments.reference))
     spef = arguments.spef or f"build/rc/{reference_stage}/{TOP}_slow.spef"
+    margins = committed_margins(arguments.margins)
     for path in [arguments.reference, spef, arguments.layer_rc, *(f"build/{stage}/{TOP}.odb" for stage, _, _ in STAGES)]:
         if not os.path.exists(path):
             fail(f"{path} is missing")
@@ -92,6 +113,12 @@ def main():
     if arguments.report:
         wns = signoff_slack(arguments.report)
         print(f"extraction here against sign-off: {reference_wns - wns:+.3f} ns")
+        # Stop when the reference and sign-off disagree
+        # The WNS loss takes stage slack from this timer and the worst slack from sign-off, so any
+        # disagreement between the two (a Liberty view, an SDC setting) would enter every margin.
+        if abs(reference_wns - wns) > AGREEMENT_NS:
+            fail(f"{reference_stage} reads {reference_wns:.3f} ns here and {wns:.3f} ns at sign-off, "
+                 f"more than {AGREEMENT_NS:.2f} ns apart; time the stages as sign-off does")
         source = arguments.report
     else:
         wns = reference_wns
@@ -115,13 +142,16 @@ def main():
         print(f"{stage}: worst slack {stage_wns:.3f} ns, loss {loss:.3f} ns", flush=True)
 
     # Report the margins
-    print(f"\n{'stage':8} {'WNS':>7} {'WNS loss':>9} {'p95 loss':>9} {'max loss':>9} {'margin':>7}")
+    print(f"\n{'stage':8} {'WNS':>7} {'WNS loss':>9} {'p95 loss':>9} {'max loss':>9} {'margin':>7} {'committed':>9}")
     for stage, stage_wns, wns_loss, endpoint_loss, largest, loss, margin in rows:
-        print(f"{stage:8} {stage_wns:7.3f} {wns_loss:9.3f} {endpoint_loss:9.3f} {largest:9.3f} {margin:7.2f}")
+        print(f"{stage:8} {stage_wns:7.3f} {wns_loss:9.3f} {endpoint_loss:9.3f} {largest:9.3f} {margin:7.2f} {margins[stage]:9.2f}")
     print(f"sign-off {wns:7.3f}   limit {MARGIN_LIMIT_NS:.3f} ns (10% of {PERIOD_NS} ns)")
     over = [row[0] for row in rows if row[5] > MARGIN_LIMIT_NS]
     if over:
         fail(f"slack loss above {MARGIN_LIMIT_NS:.3f} ns at {', '.join(over)}; no margins written")
+    short = [row[0] for row in rows if margins[row[0]] < row[5]]
+    if short:
+        fail(f"the margins of {arguments.margins} are below the measured loss at {', '.join(short)}")
 
     # Write the margins
     stages = ",".join(stage for stage, _, _ in STAGES)
@@ -130,7 +160,7 @@ def main():
     lines += [f"set {stage}_setup_margin {margin:.2f}" for stage, *_, margin in rows]
     with open(arguments.output, "w") as output:
         output.write("\n".join(lines) + "\n")
-    print(f"PASS: margins written to {arguments.output}")
+    print(f"PASS: every committed margin covers its loss; measured margins written to {arguments.output}")
 
 
 if __name__ == "__main__":
