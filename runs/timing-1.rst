@@ -23,10 +23,13 @@ Of the 0.284 ns, the data path from the launch register takes 0.266 ns (7.844 ag
 launch clock 0.029 ns, and the required time gives back 0.012 ns. The same session with only the cell
 Liberty swapped for the platform's read +0.4483 ns and hold +0.0801 ns, as sign-off does.
 
-``flow/settings.tcl`` now reads the cell Liberty from ``$FLOW_HOME/platforms/ihp-sg13g2/lib``, so every
-stage, the post-route repair and the shift-mode hold ECO included, repairs against the figure that is
-signed off. The timing of ``flow/finish.tcl`` (functional SDC) and of ``flow/eco.tcl`` (shift SDC) was
-run again on the signoff-4 layout, with ``extract_for_signoff`` extracting it afresh:
+The flow keeps the kit's view in $PDK_ROOT, and signoff/fde.toml now names the same three Liberty files
+under [[corner]], so that sign-off times the cells as every stage, the post-route repair and the
+shift-mode hold ECO do. The comparison below was made by swapping the view in the flow's own timing
+(``flow/finish.tcl`` with the functional SDC, ``flow/eco.tcl`` with the shift SDC) on the signoff-4
+layout, with ``extract_for_signoff`` extracting it afresh. "After" is the flow with the platform's view,
+which is what sign-off read in signoff-4, so the two views agree to 0.016 ns wherever the Liberty is the
+same:
 
 =============================  ==========  ==========  ==========
 Figure (ns)                    Before      After       Sign-off
@@ -47,5 +50,6 @@ paths far from any limit.
 Not checked
 -----------
 
-No stage was run again with the new view, so the layout is unchanged and the next full run is the first
-to repair against it. The typical corner, which only sign-off times, was not compared.
+No stage was run again, and sign-off has not yet been run with the kit's view named under [[corner]]. On
+the signoff-4 layout the flow reads +0.164 ns of setup and +0.048 ns of hold with it, which is what
+sign-off is expected to read there. The typical corner, which only sign-off times, was not compared.

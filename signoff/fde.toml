@@ -86,3 +86,24 @@ reason = "scan mode takes both resets straight from their ports, and the tester 
 [[retimed]]
 registers = ["u_fft.g_stage[3].u_stage.u_delay.g_flops.line*", "u_fft.g_stage[4].u_stage.u_delay.g_flops.line*", "u_tap_input.current_slot"]
 reason = "synthesis maps the 8- and 16-word flop delay lines into wide shift vectors under other bit names, and recodes the tap input's slot register; gatesim and the bench on the final netlist pass, and equivalence with the synthesized netlist is proved"
+
+# Corners
+# The flow times the cells with the kit's Liberty in $PDK_ROOT (sg13g2_stdcell 0.1.4), whose cells are
+# about 3.5% slower than those of the ORFS platform's copy, so sign-off reads the same views.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
