@@ -194,6 +194,11 @@ foreach net [clock_nets] {
 puts "clock nets: [llength [clock_nets]], split buffers added: $split_count"
 detailed_placement
 
+# Time the built tree with the routed clock wire
+# The tree builder and its wire repair above keep the signal-fitted clock values, so that the tree is built
+# as before. The clock values of the routed layer mix replace them for timing and repair from here on.
+source flow/rc/clock_rc.tcl
+
 # Re-read the constraints on the built tree
 # Port budgets count from the mean clock arrival, which the SDC can measure only once the tree exists.
 set ::clock_tree_built 1

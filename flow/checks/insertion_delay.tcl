@@ -27,6 +27,15 @@ if {$clock_wire ne "NULL"} {
     puts "parasitics extracted from the routed wires"
 } else {
     source flow/rc/layer_rc_fitted.tcl
+
+    # Give every net the clock values
+    # estimate_parasitics leaves part of the tree on the signal values, more of it with both corners loaded.
+    # Clock arrivals depend on the tree's nets only, so the signal nets take the clock values too.
+    set file [open flow/rc/clock_rc.tcl]
+    set clock_rc [read $file]
+    close $file
+    eval $clock_rc
+    eval [string map {" -clock " " -signal "} $clock_rc]
     estimate_parasitics -placement
     puts "parasitics estimated from placement"
 }
