@@ -558,6 +558,46 @@ with a fanout of at most 8. The block has three clock gates, one each for the tr
 ``advance``), the tail unit and the weight unit. The delay-line macro of the transform stays on clk, and its
 enables are gated instead.
 
+Clock wire RC
+-------------
+
+The tree stage times its clock nets on placement estimates, which see a Steiner tree with one resistance
+and capacitance per micron. The signal value of the layer fit is the extracted resistance of every net over
+its Steiner length, via stacks included. A via stack is in series with one pin only, so that value put
+3.15 ohm/um under the whole clock net, and the tree stage estimated 2.90 ns for 2.18 ns extracted.
+
+The clock value is instead the layers' own RC, weighted by the layers that the router gives the clock nets
+and scaled by the routed length over the Steiner length. The layer values are the routed fit that
+``flow/rc/fit_layer_rc.tcl`` prints (C routed and R routed). The values in ``flow/rc/layer_rc_fitted.tcl``
+are fitted to the global-route lengths, which carry about twice the routed length on Metal2, so they do
+not suit routed lengths. ``flow/rc/fit_clock_rc.tcl`` walks the nets of clk from its port through the clock
+buffers, inverters and gates and writes ``flow/rc/clock_rc.tcl``. On layout final-3, with the routed fit
+of run signoff-4, the router gave the 1,243 nets of clk only default-width wire (0.20 um) and no
+non-default rule:
+
+=========  ========  ============
+Layer      clk       Signal nets
+=========  ========  ============
+Metal2     29.6%     25.8%
+Metal3     47.9%     41.8%
+Metal4     13.1%     13.1%
+Metal5     9.3%      19.3%
+=========  ========  ============
+
+The routed clock wire was 1.010 times its Steiner length. This gives 0.453 ohm/um at both corners and
+0.173 fF/um at the slow corner (0.136 fF/um at the fast corner). Via resistance is left out for the reason
+above. The tree builder and its wire repair in ``flow/cts.tcl`` keep the old clock value, so that the tree is
+built as before, and the clock value is loaded for timing and repair once the tree exists.
+
+Note that ``estimate_parasitics -placement`` gives part of the tree the signal value, and more of it with both
+corners loaded. The checks that read clock arrivals therefore give every net the clock value, because
+arrivals at clock pins depend on the tree's nets only. Timing inside ``flow/cts.tcl`` still sees part of the
+tree at the signal value.
+
+You can compare the tree estimate with extraction at every sink of clk with ``flow/checks/clock_rc.tcl``.
+It must hold the median sink and the latest sink within 5% at each corner. The values were fitted on the
+same layout that the check compares against, and the results are given in run clock-1.
+
 Power grid
 ----------
 
