@@ -114,6 +114,8 @@ own-checks: final
 	-$(MAKE) check scan-sim fourstate unit
 	-CHECK_DATABASE=build/final/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
 	-CHECK_DATABASE=build/final/$(TOP).odb $(OPENROAD) flow/checks/insertion_delay.tcl 2>&1 | tee build/final/insertion_delay.rpt
+	-tclsh flow/checks/clock_skew.tcl 2>&1 | tee build/final/clock_skew.rpt
+	-tclsh flow/checks/clock_rc.tcl 2>&1 | tee build/final/clock_rc.rpt
 	-RC_FITTED=build/rc/layer_rc_refit.tcl $(OPENROAD) flow/rc/fit_layer_rc.tcl
 	-LAYER_RC=flow/rc/layer_rc_fitted.tcl tclsh flow/checks/rc_correlation.tcl
 	cat build/synth/cells.rpt

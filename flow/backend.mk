@@ -6,17 +6,15 @@ OPENROAD_WIDE := openroad -threads 8 -no_init -no_splash -exit
 
 # Clock tree
 build/cts/inputs.sha256: build/scan/$(TOP).odb FORCE
-	$(call record_inputs,build/scan/$(TOP).odb flow/cts.tcl flow/repair.tcl constraints/fde_func.sdc $(SETTINGS) $(KIT_VIEWS))
+	$(call record_inputs,build/scan/$(TOP).odb flow/cts.tcl flow/repair.tcl flow/rc/clock_rc.tcl constraints/fde_func.sdc $(SETTINGS) $(KIT_VIEWS))
 build/cts/$(TOP).odb: build/cts/inputs.sha256
 	$(OPENROAD_WIDE) flow/cts.tcl 2>&1 | tee build/cts/cts.log
 
 # Insertion delay check
 build/cts/check.sha256: build/cts/$(TOP).odb FORCE
-	$(call record_inputs,build/cts/$(TOP).odb flow/checks/insertion_delay.tcl constraints/fde_func.sdc flow/settings.tcl)
-# The tree's check reads the placement estimate, which ran 0.37 ns above the extracted figure on the
-# first routed run, so here it reports without stopping the flow. make signoff judges the routed layout.
+	$(call record_inputs,build/cts/$(TOP).odb flow/checks/insertion_delay.tcl flow/rc/layer_rc_fitted.tcl flow/rc/clock_rc.tcl constraints/fde_func.sdc flow/settings.tcl)
 build/cts/insertion_delay.rpt: build/cts/check.sha256
-	-CHECK_DATABASE=build/cts/$(TOP).odb $(OPENROAD) flow/checks/insertion_delay.tcl 2>&1 | tee $@
+	CHECK_DATABASE=build/cts/$(TOP).odb $(OPENROAD) flow/checks/insertion_delay.tcl 2>&1 | tee $@
 cts: build/cts/insertion_delay.rpt
 
 # Global route

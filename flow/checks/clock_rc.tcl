@@ -112,14 +112,17 @@ foreach corner $corners {
         [expr {100 * $median}] [expr {100 * $signed}] [expr {100 * $worst}] $worst_pin [expr {100 * $max_error}]]
 
     # Compare with the tolerance
-    # The tree check judges the latest sink, so it and the median sink must both be within the tolerance.
-    if {$median > $tolerance || abs($max_error) > $tolerance} {
+    # The tree check judges the latest sink against the cap, which binds only at the slow corner, so the
+    # latest sink is judged there and the median sink at every corner.
+    if {$median > $tolerance || ($corner eq "slow" && abs($max_error) > $tolerance)} {
         puts [format "%s: estimate off by more than %.0f%%" $corner [expr {100 * $tolerance}]]
         set failed 1
+    } elseif {abs($max_error) > $tolerance} {
+        puts [format "%s: note: latest sink off by %+.1f%%, judged only at the slow corner" $corner [expr {100 * $max_error}]]
     }
 }
 if {$failed} {
     puts "FAIL: clock tree estimate against extraction"
     exit 1
 }
-puts [format "PASS: clock tree estimate within %.0f%% of extraction at every corner" [expr {100 * $tolerance}]]
+puts [format "PASS: clock tree estimate within %.0f%% of extraction, median sink at every corner and latest sink at the slow corner" [expr {100 * $tolerance}]]
