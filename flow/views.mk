@@ -1,0 +1,39 @@
+# fde hand-off views and their read-back check
+
+STA := sta -threads 4 -no_init -no_splash -exit
+VIEW_CORNERS := slow typ fast
+TYPICAL_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+VIEW_SCRIPTS := flow/views.tcl flow/views_clock.tcl flow/views_model.tcl flow/views_setup.tcl flow/views_sdc.tcl flow/pin_table.py
+
+.PHONY: views views-check views-fault
+
+# Views of the final layout
+build/views/inputs.sha256: build/final/$(TOP).odb FORCE
+	$(call record_inputs,build/final/$(TOP).odb build/final/$(TOP).gds build/final/$(TOP).def $(VIEW_SCRIPTS) \
+		constraints/fde_func.sdc constraints/fde_shift.sdc /opt/signoff/sdc.tcl $(SETTINGS) $(KIT_VIEWS) $(TYPICAL_VIEWS))
+build/views/done: build/views/inputs.sha256
+	@rm -f $@
+	time $(OPENROAD) flow/views.tcl 2>&1 | tee build/views/views.log
+	time $(OPENROAD) flow/views_clock.tcl 2>&1 | tee build/views/views_clock.log
+	for corner in $(VIEW_CORNERS); do \
+		time VIEWS_CORNER=$$corner $(OPENROAD) flow/views_model.tcl 2>&1 | tee build/views/model_$$corner.log || exit 1; \
+	done
+	python3 flow/pin_table.py build/final/$(TOP).def build/views/pins.rst
+	touch $@
+views: build/views/done
+
+# Read the views back against the block
+views-check: build/views/done
+	@mkdir -p build/views/check
+	for corner in $(VIEW_CORNERS); do \
+		for side in flat model; do \
+			time CHECK_CORNER=$$corner CHECK_SIDE=$$side $(STA) flow/checks/check_views.tcl 2>&1 \
+				| tee build/views/check/$${side}_$$corner.log || exit 1; \
+		done; \
+	done
+	python3 flow/checks/check_views.py build/views build/final/$(TOP).def 2>&1 | tee build/views/check/check_views.rpt
+
+# Show the check failing on bad views
+views-fault: build/views/done
+	tests/views/fault.sh
