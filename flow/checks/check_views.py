@@ -203,10 +203,10 @@ def check_timing(views, corner):
                 report(False, item, f"flat {flat_slack}, model {model_slack}: constrained on one side only")
                 continue
             difference = model_slack - flat_slack
-            worst[check] = max(worst[check], abs(difference), key=abs)
+            worst[check] = max(worst[check], difference, key=abs)
             report(abs(difference) <= TOLERANCE_NS, item,
                    f"flat {flat_slack:.4f}, model {model_slack:.4f}, difference {difference * 1000:+.1f} ps")
-    print(f"{corner}: worst difference setup/late {worst['setup'] * 1000:.1f} ps, hold/early {worst['hold'] * 1000:.1f} ps, "
+    print(f"{corner}: worst difference setup/late {worst['setup'] * 1000:+.1f} ps, hold/early {worst['hold'] * 1000:+.1f} ps, "
           f"{unconstrained} port checks unconstrained on both sides, tolerance {TOLERANCE_NS * 1000:.0f} ps")
     return worst
 
@@ -252,7 +252,7 @@ def main():
         check_files(views, corners)
         check_lef(views, final_def)
         die_box, def_pins = read_def_pins(final_def)
-        port_names = {name for name, pin in def_pins.items() if pin["use"] == "signal"}
+        port_names = set(def_pins)
         worst = {}
         for corner in corners:
             check_liberty(views, corner, port_names)
