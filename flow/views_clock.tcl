@@ -22,5 +22,6 @@ foreach mode {func shift} {
     set header [insertion_delay_header $latency_table]
     set latency [mean_latency $latency_table]
     write_handoff_sdc $mode constraints/fde_$mode.sdc $views/${top}_$mode.sdc handoff $latency $header
+    write_handoff_sdc $mode constraints/fde_$mode.sdc $views/model/${top}_$mode.check.sdc check $latency $header
     write_handoff_sdc $mode constraints/fde_$mode.sdc $views/model/${top}_$mode.sdc model $latency $header
 }

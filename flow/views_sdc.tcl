@@ -1,8 +1,10 @@
 # Hand-off constraints
 
 # Write a stand-alone SDC for one mode from its constraints file
-# kind is handoff, model (no driving cells, since the model's pins carry their own load) or clocks
-# (clocks and case analysis only, for measuring the tree). latency holds {clock {corner mean_ns}}.
+# kind is handoff; check, without driving cells, which the Liberty model's pins let the chip time for
+# itself; model, without driving cells or loads, because the model adds the load it sees at the chip to
+# delays already taken with the SDC's load; or clocks, with clocks and case analysis only, for measuring
+# the tree. latency holds {clock {corner mean_ns}}.
 proc write_handoff_sdc {mode source target kind latency {header {}}} {
     set input [open $source]
     # Drop the title line, which names the source mode
@@ -57,11 +59,13 @@ proc write_handoff_sdc {mode source target kind latency {header {}}} {
 
         # Drive the data inputs only
         if {$command eq "set_driving_cell"} {
-            if {$kind eq "model"} continue
+            if {$kind in {check model}} continue
             if {![regsub {\[all_inputs\]$} $text {[all_inputs -no_clocks]} text]} {
                 error "$source: unexpected driving cell line: $text"
             }
         }
+
+        if {$command eq "set_load" && $kind eq "model"} continue
 
         # Expand port groups
         dict for {name ports} $port_sets {
