@@ -11,9 +11,9 @@ from pin_table import read_def_pins, side_of  # noqa: E402
 
 TOP = "fde"
 CORNERS = {
-    "slow": {"library": "fde_slow_1p08V_125C", "voltage": 1.08, "temperature": 125.0, "capacitance": "1.12"},
-    "typ": {"library": "fde_typ_1p20V_25C", "voltage": 1.20, "temperature": 25.0, "capacitance": "1.00"},
-    "fast": {"library": "fde_fast_1p32V_m40C", "voltage": 1.32, "temperature": -40.0, "capacitance": "0.88"},
+    "slow": {"library": "fde_slow_1p08V_125C", "voltage": 1.08, "temperature": 125.0, "capacitance": "1.12", "output": "late"},
+    "typ": {"library": "fde_typ_1p20V_25C", "voltage": 1.20, "temperature": 25.0, "capacitance": "1.00", "output": "late"},
+    "fast": {"library": "fde_fast_1p32V_m40C", "voltage": 1.32, "temperature": -40.0, "capacitance": "0.88", "output": "early"},
 }
 # The model's arcs come from the same delay calculation as the flat timing, so they differ only where the
 # model reduces it: scalar checks, rise and fall merged per arc, and output delays re-tabled on the load.
@@ -188,12 +188,17 @@ def check_timing(views, corner):
     for name in sorted(excluded):
         print(f"NOTE timing/{corner} {name}: not compared, {excluded[name]} "
               f"(flat {flat[name][1:]}, model {model.get(name, (None, None, None))[1:]})")
+    # A model carries one clock-to-output per arc: the late one at slow and typical, the early one at fast
+    carried = CORNERS[corner]["output"]
+    print(f"NOTE timing/{corner}: outputs compared at their {carried} arrival, which this model carries")
     worst = {"setup": 0.0, "hold": 0.0}
     unconstrained = 0
     for name in sorted((set(flat) & set(model)) - set(excluded)):
         direction = flat[name][0]
         for index, check in ((1, "setup"), (2, "hold")):
             label = check if direction == "input" else {"setup": "late", "hold": "early"}[check]
+            if direction == "output" and label != carried:
+                continue
             flat_slack, model_slack = flat[name][index], model[name][index]
             item = f"timing/{corner}/{label} {name}"
             if flat_slack is None and model_slack is None:

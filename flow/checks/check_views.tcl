@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/views_setup.tcl
 set corner $::env(CHECK_CORNER)
 set side $::env(CHECK_SIDE)
-set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$views/model/${top}_func.sdc"}]
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$views/model/${top}_func.check.sdc"}]
 set model [expr {[info exists ::env(CHECK_MODEL)] ? $::env(CHECK_MODEL) : "$views/[dict get $corner_library_names $corner].lib"}]
 set out $views/check
 file mkdir $out
