@@ -105,6 +105,7 @@ unit:
 
 # Back end from clock tree to GDS
 include flow/backend.mk
+include flow/views.mk
 
 # Project checks on the final layout
 # Each runs even after another fails, so that one pass lists every miss; the log is read for FAIL.
