@@ -7,6 +7,7 @@ export TMPDIR := /tmp
 TOP := fde
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OPENROAD := openroad -threads 4 -no_init -no_splash -exit
+OPENROAD_WIDE := openroad -threads 8 -no_init -no_splash -exit
 YOSYS := yosys
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -51,21 +52,21 @@ synth: build/synth/$(TOP).v
 build/floorplan/inputs.sha256: build/synth/$(TOP).v FORCE
 	$(call record_inputs,build/synth/$(TOP).v flow/floorplan.tcl constraints/fde_func.sdc $(SETTINGS) $(KIT_VIEWS))
 build/floorplan/$(TOP).odb: build/floorplan/inputs.sha256
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee build/floorplan/floorplan.log
+	$(OPENROAD_WIDE) flow/floorplan.tcl 2>&1 | tee build/floorplan/floorplan.log
 floorplan: build/floorplan/$(TOP).odb
 
 # Global placement
 build/global/inputs.sha256: build/floorplan/$(TOP).odb FORCE
 	$(call record_inputs,build/floorplan/$(TOP).odb flow/global_place.tcl constraints/fde_func.sdc $(SETTINGS))
 build/global/$(TOP).odb: build/global/inputs.sha256
-	$(OPENROAD) flow/global_place.tcl 2>&1 | tee build/global/global_place.log
+	$(OPENROAD_WIDE) flow/global_place.tcl 2>&1 | tee build/global/global_place.log
 global: build/global/$(TOP).odb
 
 # Placement
 build/place/inputs.sha256: build/global/$(TOP).odb FORCE
 	$(call record_inputs,build/global/$(TOP).odb flow/place.tcl flow/repair.tcl flow/picture.py constraints/fde_func.sdc $(SETTINGS))
 build/place/$(TOP).odb: build/place/inputs.sha256
-	$(OPENROAD) flow/place.tcl 2>&1 | tee build/place/place.log
+	$(OPENROAD_WIDE) flow/place.tcl 2>&1 | tee build/place/place.log
 	PICTURE_DEF=build/place/$(TOP).def PICTURE_FILE=build/place/$(TOP).png klayout -zz -r flow/picture.py
 place: build/place/$(TOP).odb
 
@@ -73,7 +74,7 @@ place: build/place/$(TOP).odb
 build/scan/inputs.sha256: build/place/$(TOP).odb FORCE
 	$(call record_inputs,build/place/$(TOP).odb flow/scan.tcl flow/repair.tcl constraints/fde_func.sdc $(SETTINGS))
 build/scan/$(TOP).odb: build/scan/inputs.sha256
-	$(OPENROAD) flow/scan.tcl 2>&1 | tee build/scan/scan.log
+	$(OPENROAD_WIDE) flow/scan.tcl 2>&1 | tee build/scan/scan.log
 scan: build/scan/$(TOP).odb
 
 # Floorplan and scan check

@@ -123,8 +123,8 @@ Settings by stage
      - Metal5 straps, TopMetal1 straps, SRAM straps
      - 1.0 µm at 75.6 µm, 4.0 µm at 80 µm, 2.0 µm at 20 µm
    * - global, place
-     - target density, threads
-     - 0.60, 4 (8 from the tree stage on)
+     - target density
+     - 0.60
    * - place to groute
      - setup margins
      - flow/rc/stage_margins.tcl
@@ -138,7 +138,8 @@ Settings by stage
      - shift-mode hold margin
      - 0.05 ns
 
-Runs repeat exactly only at the same thread count, so keep the counts in the Makefile and backend.mk.
+Every stage runs at 8 threads and the checks at 4. Runs repeat exactly only at the same thread count, so keep
+the counts in the Makefile and flow/settings.tcl.
 
 Layer RC
 --------

@@ -1,7 +1,5 @@
 # fde back end, from the stitched database to the final views
 
-OPENROAD_WIDE := openroad -threads 8 -no_init -no_splash -exit
-
 .PHONY: cts groute droute postroute eco final
 
 # Clock tree

@@ -50,7 +50,7 @@ set core_strap_pitch 75.6
 set sram_strap_pitch 20.0
 
 # Placement
-set thread_count 4
+set thread_count 8
 set place_density 0.60
 # Setup margins of place, scan, cts and groute, from the loss of each stage to sign-off
 source flow/rc/stage_margins.tcl
