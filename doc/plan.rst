@@ -568,6 +568,61 @@ TopMetal1. Metal5 straps over the standard cells were dropped because the grid g
 with PDN-0179 (run floorplan-1). Signal routing stays on Metal1 to Metal5, and TopMetal2 is left to the chip.
 Static IR drop must be at most 3% on each rail, and it has not yet been analysed for this grid.
 
+Decoupling capacitance
+----------------------
+
+Decap cells are placed in the free sites of the rows after global routing and before detailed routing, because
+the kit's sg13g2_decap_4 and sg13g2_decap_8 break M1.b when they are placed beside routed Metal1. They go
+first beside the clock leaf buffers (the buffers and inverters that drive register clock pins) and the
+multiplier registers (``u_fft`` twiddle multipliers, ``u_tail`` MAC lanes and ``u_feed.u_combiner``), and then
+evenly over the rest of the core. Plain fill takes the sites that remain when the layout is finished.
+
+The block draws 90.3 mW at the workload, 1.2 V and 115.2 MHz (run signoff-4), so the charge switched in one
+cycle is Q = P / (V f) = 653 pC. The dynamic droop target is 60 mV (5% of the supply), on top of the 3% static
+IR drop of the specification. The grid is assumed to supply most of the charge within the cycle, and the local
+decap must supply the share s = 10% that is drawn at the clock edge before the grid responds. The share is an
+assumption and not a measurement, since no dynamic IR analysis has been run. The capacitance that the decap
+cells must add is therefore
+
+    C = s Q / ΔV = 0.1 × 653 pC / 60 mV = 1.09 nF.
+
+The capacitance of the cells' own devices is not counted, which errs on the side of more decap.
+
+The capacitance of a decap cell is estimated from its gate area in the kit's SPICE netlist of the standard
+cells and from the oxide thickness of the kit's ngspice models of the low-voltage MOS devices (2.24 nm for the
+NMOS, 1.97 nm for the PMOS, a relative permittivity of 3.9). These give 15.4 fF/µm² and 17.5 fF/µm².
+The figures are an upper estimate, because depletion in the gate and the channel lowers the effective
+capacitance, and the overlap and junction capacitances are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 16 16 20
+
+   * - Cell
+     - Gates (W × L, µm)
+     - Capacitance
+     - Area
+     - Density
+   * - sg13g2_decap_4
+     - NMOS 0.42 × 1.0, PMOS 1.0 × 1.0
+     - 24.0 fF
+     - 7.26 µm²
+     - 3.3 fF/µm²
+   * - sg13g2_decap_8
+     - NMOS 0.84 × 1.0, PMOS 2.0 × 1.0
+     - 48.0 fF
+     - 12.70 µm²
+     - 3.8 fF/µm²
+
+With sg13g2_decap_8, 1.09 nF takes about 288,000 µm². On the global-routed database of run groute-3,
+the rows hold 1,240,900 µm² of free gaps that are at least four sites wide and outside the placement
+blockages, so the decap takes about 23% of the free area. No gap is filled beyond half its width, which keeps
+sites beside every cell for the hold ECO and for the legalizer.
+
+On a copy of that database (run decap-1), 27,865 decap cells were placed (13,889 beside the targets), with
+291,763 µm² and an estimated 1.06 nF. The total stays 2% under the target because the even spread is sized
+with the density of sg13g2_decap_8 while the short gaps take sg13g2_decap_4.
+
 Verification
 ------------
 

@@ -21,6 +21,12 @@ source flow/rc/layer_rc_fitted.tcl
 set_dont_use [get_lib_cells -quiet $dont_use_cells]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
 
+# Place decap ahead of routing
+# Decap cells placed after routing break M1.b beside routed Metal1, so they go in while the rows are open.
+source flow/decap.tcl
+check_placement -verbose
+global_connect
+
 # Route in detail
 set route_arguments [list \
     -output_drc $out/drc.rpt \
