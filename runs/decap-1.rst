@@ -44,3 +44,10 @@ the last full build, with 8 threads), so the decaps cost the router no extra pas
    [INFO DRT-0199]   Number of violations = 0.
    [INFO DRT-0267] cpu time = 02:14:34, elapsed time = 00:34:29, memory = 3859.28 (MB), peak = 4164.16 (MB)
    [INFO ANT-0002] Found 8 net violations.
+
+One round of antenna diodes on those 8 nets and a second routing round, 8 minutes long, left no DRC
+violation (drc.rpt empty) and no antenna violation. The whole stage took 60 minutes, from 16:48 to 17:48.
+
+Not run on this layout: post-route repair, the hold ECO, fill, and sign-off. LVS and DRC of sign-off with
+the decaps, the cell-area figure in runs/signoff.csv (the decaps add about 23% to it), and any dynamic IR
+analysis that would test the 10% share are still to come.

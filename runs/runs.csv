@@ -31,4 +31,4 @@ signoff-3,make signoff from the clean checkout at bf3cc0e on final-2,signoff,0.4
 eco-1,shift-mode hold ECO on postroute-3 at 5aaf3d3 (21 delay cells),eco,0.16,0.00,0.048 (shift fast),0,0,not reported,not reported
 final-3,fill and views of eco-1,final,0.16,0.00,0.05,0,0,2069074,not reported
 signoff-4,whole signoff run on final-3 at d6a1196,signoff,0.448,0.00,0.080 (shift and func fast),0,0 (DRC clean),not reported,89416
-decap-1,27865 decap cells (1.06 nF) on groute-3 before detailed routing,droute,not timed,not timed,not timed,0,0,not reported,117245
+decap-1,27865 decap cells (1.06 nF) on groute-3 before detailed routing and one antenna round,droute,not timed,not timed,not timed,0,0,not reported,117245
