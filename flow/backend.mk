@@ -26,7 +26,7 @@ groute: build/groute/$(TOP).odb
 
 # Detailed route
 build/droute/inputs.sha256: build/groute/$(TOP).odb FORCE
-	$(call record_inputs,build/groute/$(TOP).odb flow/detail_route.tcl constraints/fde_func.sdc $(SETTINGS))
+	$(call record_inputs,build/groute/$(TOP).odb flow/detail_route.tcl flow/decap.tcl constraints/fde_func.sdc $(SETTINGS))
 build/droute/$(TOP).odb: build/droute/inputs.sha256
 	$(OPENROAD_WIDE) flow/detail_route.tcl 2>&1 | tee build/droute/detail_route.log
 droute: build/droute/$(TOP).odb
