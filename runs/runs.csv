@@ -33,3 +33,4 @@ final-3,fill and views of eco-1,final,0.16,0.00,0.05,0,0,2069074,not reported
 signoff-4,whole signoff run on final-3 at d6a1196,signoff,0.448,0.00,0.080 (shift and func fast),0,0 (DRC clean),not reported,89416
 decap-1,27865 decap cells (1.06 nF) on groute-3 before detailed routing and one antenna round,droute,not timed,not timed,not timed,0,0,not reported,117245
 cts-7,cts-6 rerun on scan-6 in the working tree of b05843f with the first clock wire RC loaded after the tree,cts,0.21,0.00,0.03,not run,not run,2039116,not reported
+groute-4,trial at 4b22e77 with core Metal5 straps and the 3:2 die,groute,0.14,0.00,0.03,0,not run,not reported,88698
