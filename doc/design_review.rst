@@ -1,10 +1,11 @@
 FDE design review
 =================
 
-The plan has been reviewed three times. The first review was made before design work by reviewers who had
+The plan has been reviewed four times. The first review was made before design work by reviewers who had
 no part in the plan and saw only the requirements and the plan. The second came from a reading of the plan
 and the requirements during design. The third was made after the design changes listed below, by a reviewer
-with no part in the design, against the requirements and the plan. Each review worked concrete cases
+with no part in the design, against the requirements and the plan. The fourth, made the same way, covers the
+layout changes for closure. Each review worked concrete cases
 through the plan and reported only faults that it could show, and the plan was then fixed. Each table row
 gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 Case names refer to the testbench cases of the verification section of the specification.
@@ -244,6 +245,49 @@ the tails memory, and the core grid without Metal5 straps over the standard cell
      - The specification now describes them.
      - cases backpressure and backpressure_drop; tail unit test; run floorplan-1
 
+Fourth review
+-------------
+
+This review covers the layout changes made for closure: the 3:2 die, Metal5 straps over the core, decap
+cells before detailed routing, the clock wire RC of the tree stage and the stage setup margins. It recomputed
+the macro and core areas, the die, the grid's current and drop, the Metal5 track cost, the margins and the
+decap charge and capacitance, which agree with the plan except as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The margins of run margins-1 were set without its worst-slack drop, which the check counts. Counted,
+       its tree and global-route losses (0.68 and 0.57 ns) exceed the new margins of 0.65 and 0.30 ns.
+     - moderate
+     - The plan defines the worst-slack drop and states the rule that a run whose final layout misses setup
+       sets no margin. Each full run's check judges both terms on that run.
+     - ``make margins`` in the final full run
+   * - 2
+     - The IR estimate left out the TopMetal1 straps and the feed points. A strap of 8.0 Ω at 2.6 mA, fed
+       from one end, drops 10.5 mV, and 31 mV in a column at three times the mean density.
+     - minor
+     - The plan and the integration notes state that the figure feeds every strap along its length, and
+       that the chip's TopMetal2 must land on every strap at most every 200 µm.
+     - sign-off ir in the final full run
+   * - 3
+     - The Metal5 straps connect only to TopMetal1, so the band current given for them flows in no strap.
+     - minor
+     - The plan says that they tie the TopMetal1 straps together and carry no rail current.
+     - none needed
+   * - 4
+     - The tree estimate is 0.10 ns early at the latest fast-corner sinks (0.915 for 1.015 ns), twice the
+       hold uncertainty, so hold on those registers is under-repaired before routing.
+     - minor
+     - The plan states that hold is closed on extracted parasitics at the fast corner after routing.
+     - post-route repair and shift-mode hold ECO; sign-off slack in the final full run
+
 Changes to the plan
 -------------------
 
@@ -288,9 +332,15 @@ Changes to the plan
        held in flops
      - Four jobs of 15 chips in flops would take 1,920 flops
      - tail unit test at LANES 1, 2 and 4
-   * - Core grid of Metal1 rails and TopMetal1 straps, with Metal5 straps only over the SRAMs
-     - The grid generator stopped on core Metal5 straps with PDN-0179
-     - run floorplan-1; IR drop not yet analysed
+   * - Core grid of Metal1 rails, 1.0 µm Metal5 straps between the rails at 75.6 µm and TopMetal1 straps,
+       with Metal5 straps over the SRAMs
+     - Wider straps left rails without a stack (PDN-0179), and straps on a rail were joined to it by
+       core-long via arrays
+     - runs floorplan-2 and groute-4; sign-off grid and ir
+   * - Die of 2,319.36 × 1,546.02 µm (3:2 within a site), decap cells before detailed routing, clock wire
+       RC for the tree stage, stage margins from two runs' losses
+     - fourth review cases 1 to 4
+     - runs decap-1, clock-1, margins-2 and the final full run
    * - Freeze limits, sustained back-pressure limits, tail unit figures, reset length derivation and the
        scope of the 3,840-cycle limit stated
      - third review cases 1, 3, 6, 7 and 8

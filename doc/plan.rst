@@ -605,7 +605,10 @@ It must hold the median sink within 5% at each corner, and the latest sink withi
 where the 2.7 ns cap binds. At the fast corner the latest sink is only reported: on final-3 it was 9.9%
 early (0.915 ns estimated for 1.015 ns), at transform registers behind the transform's clock gate, and the
 cause was not found. The values were fitted on the same layout that the check compares against (run
-clock-1), so the full run that follows is their first independent test.
+clock-1), so the full run that follows is their first independent test. A capture clock that arrives up to
+0.10 ns later than estimated at the fast corner leaves hold on those registers under-repaired before routing,
+so hold is closed on extracted parasitics at the fast corner by the post-route repair and the shift-mode
+hold ECO.
 
 Power grid
 ----------
@@ -643,10 +646,14 @@ The supply current at the workload is 90.3 mW / 1.2 V = 75 mA (run signoff-4). T
 on each rail. Spread over the core, the current density is 2.1 × 10⁻⁵ mA/µm², and one rail carries
 the current of one row height, 8 × 10⁻⁵ mA/µm. A rail fed from a stack every 80 µm then drops
 I·R·L²/8 = 20 µV (Metal1 0.135 Ω/sq, 0.44 µm wide), and a TopMetal1 strap carries 75 mA / 29 = 2.6 mA,
-a twentieth of its current limit (15 mA/µm). The Metal5 straps join the TopMetal1 straps across the
-core, and the current of the cells in the band between two of them (75.6 × 80 µm, up to three times the
-mean density near the multiplier arrays) is at most 0.4 mA, within the 2 mA/µm limit of a 0.2 µm strap.
-Their width is therefore set by the vias and the rails. A strap of 1.0 µm holds one row of four TopVia1
+a twentieth of its current limit (15 mA/µm). A strap of 1,530.9 µm is 8.0 Ω, so its own drop depends on
+where the chip feeds it. The sign-off figure feeds every TopMetal1 strap along its whole length, as a block
+pin. Fed only from the south end, a strap would drop 10.5 mV (0.9%), and a column at three times the mean
+density, near the multiplier arrays, 31 mV. The chip's TopMetal2 must therefore cross the block and land on
+every TopMetal1 strap at most every 200 µm, where the strap adds 0.05 mV between two feeds. The Metal5 straps
+lie between rails and are joined only to TopMetal1, so they carry no rail current and do not lower the rail
+drop. They tie the TopMetal1 straps together across the core, and their width is set by the vias and the
+rails. A strap of 1.0 µm holds one row of four TopVia1
 cuts where it crosses a TopMetal1 strap and leaves 1.17 µm to the nearest rail, so the rails' via stacks
 to TopMetal1 pass beside it. A pitch of 20 rows puts each strap midway between two rails, and two straps
 of 1.0 µm with their spacing take about 7 of the 180 Metal5 tracks in each 75.6 µm, or 4%.
@@ -691,6 +698,10 @@ to 0.05 ns. For margins-1 the 95th percentile is taken. Its worst-slack drop (0.
 because global-route repair of that run stopped at −0.53 ns and its final layout missed setup by 0.86 ns, so
 the drop measures a run that was not closed rather than the estimates. The earlier margins (0.60, 0.65, 0.68
 and 0.57 ns) were that drop.
+
+The worst-slack drop compares the stage's worst slack with sign-off's worst slack. A run whose final layout
+misses setup is not used to set a margin, because its drop measures the repair that stopped rather than the
+estimates. Each full run's check measures both terms on that run and fails when either exceeds its margin.
 
 Taking the larger loss of two runs covers the spread seen between them, up to 0.32 ns at place, 0.17 ns at
 scan, 0.07 ns at cts and 0.01 ns at global routing. The allowance covers what the next full run changes and
