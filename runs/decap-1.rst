@@ -51,3 +51,11 @@ violation (drc.rpt empty) and no antenna violation. The whole stage took 60 minu
 Not run on this layout: post-route repair, the hold ECO, fill, and sign-off. LVS and DRC of sign-off with
 the decaps, the cell-area figure in runs/signoff.csv (the decaps add about 23% to it), and any dynamic IR
 analysis that would test the 10% share are still to come.
+
+Metal1 rules on the routed copy
+-------------------------------
+
+The routed copy (build/droute/fde.def of this run, without fill) was streamed with flow/stream.py and the
+kit's DRC run on it with the metal1 table only (run_drc.py --table=metal1 --no_density), as a probe of
+M1.b beside the decap cells before the full run. It passed in 233 s with no marker (M1.a, M1.b, M1.e and
+the rest of the table). The other tables, fill and the sign-off DRC were not run on this copy.
