@@ -7,10 +7,14 @@ source flow/extract.tcl
 set out build/eco
 file mkdir $out
 
-# Read the repaired route at both corners in shift mode
+# Read the repaired route in shift mode
 # Every earlier stage times the functional SDC, where scan_in has no hold check. In shift mode the
 # tester drives scan_in against the mean clock arrival, so a chain whose first register sits on a late
 # leaf misses hold (scan_in[0] by 0.071 ns at the fast corner on the first full run).
+# Time the fast corner alone. With both corners in one session the port delays, which count from the mean
+# clock arrival, take the slow corner's arrival, and the flow read +0.007 ns where sign-off read -0.027 ns
+# (scan_en to u_status_sync.holding[14], run signoff-5).
+set corner_names {fast}
 define_corners {*}$corner_names
 foreach corner $corner_names {
     foreach lib [dict get $corner_libs $corner] {
@@ -39,6 +43,7 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_b
 if {$hold_misses == 0} {
     file copy -force build/postroute/$top.odb $out/$top.odb
     file copy -force build/postroute/$top.def $out/$top.def
+    file mtime $out/$top.odb [clock seconds]
     puts "no shift hold miss; route kept"
     exit 0
 }

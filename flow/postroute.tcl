@@ -106,6 +106,8 @@ if {$misses == 0} {
     # Extraction drops the router's patches from the database in memory, so the routed files are copied.
     file copy -force build/droute/$top.odb $out/$top.odb
     file copy -force build/droute/$top.def $out/$top.def
+    # Date the copy now, since make would otherwise find it older than its inputs and run the stage again
+    file mtime $out/$top.odb [clock seconds]
 }
 for {set round 1} {$round <= $postroute_rounds && $misses > 0} {incr round} {
     source flow/rc/layer_rc_fitted.tcl
