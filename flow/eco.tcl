@@ -50,7 +50,13 @@ if {$hold_misses == 0} {
 
 # Repair hold with delay cells
 set eco_hold_margin 0.05
-source flow/rc/layer_rc_fitted.tcl
+
+# Load the fast corner's layer RC
+# The fitted file sets the slow corner too, which this session does not define, so its slow lines are left out.
+set channel [open flow/rc/layer_rc_fitted.tcl]
+set fitted [lsearch -all -inline -not [split [read $channel] \n] {*-corner slow *}]
+close $channel
+eval [join $fitted \n]
 global_route -start_incremental
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
