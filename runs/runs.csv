@@ -34,3 +34,4 @@ signoff-4,whole signoff run on final-3 at d6a1196,signoff,0.448,0.00,0.080 (shif
 decap-1,27865 decap cells (1.06 nF) on groute-3 before detailed routing and one antenna round,droute,not timed,not timed,not timed,0,0,not reported,117245
 cts-7,cts-6 rerun on scan-6 in the working tree of b05843f with the first clock wire RC loaded after the tree,cts,0.21,0.00,0.03,not run,not run,2039116,not reported
 groute-4,trial at 4b22e77 with core Metal5 straps and the 3:2 die,groute,0.14,0.00,0.03,0,not run,not reported,88698
+signoff-5,make signoff from the clean checkout at e94c6d3,signoff,0.0008,0.00,-0.027 (shift fast),0,0 (DRC clean),1266932 (no fill or decap),88120
