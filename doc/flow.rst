@@ -58,14 +58,15 @@ Stages
      - fill, final timing, DEF, netlist and GDS
    * - ``views``
      - flow/views.mk
-     - hand-off views from the final database, and their read-back check
+     - hand-off views from the final database (flow/views*.tcl, flow/pin_table.py), and
+       ``views-check`` reads them back
    * - ``signoff``
      - Makefile
      - the sign-off command beside the project checks, then the stage-margin check
 
 ``make ci`` runs the checks that a landing needs in about 20 minutes (bench, coverage, mutants, unit
 benches, the floorplan check and the early sign-off on global placement). ``make signoff`` runs the whole
-flow and every check, which takes about three and a half hours on 15 cores.
+flow and every check, which took 148 minutes on 15 cores in run signoff-5.
 
 Scripts of the block and scripts of the flow
 --------------------------------------------
@@ -159,7 +160,10 @@ To fit again, route the block once and run::
 
 The limits are a median path-delay error within 3% and 95% of the worst 1,000 paths within 8%.
 ``make signoff`` fits again into build/rc/ and checks the committed fit against the new layout, so a
-drift shows up without changing the committed file. The figures of the final run are in the README.
+drift shows up without changing the committed file. On the layout of run signoff-5 the committed fit had a
+median path-delay error of 2.20% (signed +2.05%), and all of the worst 1,000 paths were within 8%. The
+refit on that layout had a median net error of 15.7% in capacitance and 0.2% in resistance against
+extraction, per net and on routed lengths.
 
 The clock wire RC is set apart, in flow/rc/clock_rc.tcl, from the layers that the router gives clock nets.
 The tree stage's insertion-delay estimate is checked against extraction at every sink of clk by
@@ -174,6 +178,19 @@ measures the loss: it times each stage's database with the fitted layer RC and c
 and its endpoints with the slack that sign-off reports on the final layout. ``make margins`` runs it after
 sign-off and writes the measured values into build/rc/stage_margins.tcl, which you can compare with the
 committed flow/rc/stage_margins.tcl. The derivation of the committed values is in the plan.
+
+==========  ================  ======================
+Stage       Margin            Loss in run signoff-5
+==========  ================  ======================
+place       0.75 ns           0.33 ns
+scan        0.70 ns           0.30 ns
+cts         0.65 ns           0.40 ns
+groute      0.30 ns           0.12 ns
+==========  ================  ======================
+
+To measure them again, run ``make signoff`` (or ``make final``, ``signoff run`` and ``make margins``) and
+compare build/rc/stage_margins.tcl with the committed file. A margin must be raised when its loss exceeds
+it, and may be lowered to the loss plus an allowance for the spread between runs.
 
 Checks
 ------

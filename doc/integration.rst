@@ -1,10 +1,11 @@
 FDE integration notes
 =====================
 
-The block ``fde`` is one hardened level of @DIE@ µm with nine SRAM macros inside. The chip places six
+The block ``fde`` is one hardened level of 2,319.36 × 1,546.02 µm with nine SRAM macros inside. The chip places six
 instances, one for each sector-carrier, and supplies the two clocks, the two resets, the power on
 TopMetal2 and the scan controls. This guide gives what you need for that. The figures come from run
-@RUN@ (commit @COMMIT@), the full ``make signoff`` from a clean checkout, unless a row says otherwise.
+signoff-5 (commit e94c6d3), the full ``make signoff`` from a clean checkout, and the views and their figures
+from the layout of run eco-2 (commit 525fedf), which adds 59 delay cells to it for shift-mode hold.
 
 Views
 -----
@@ -19,11 +20,38 @@ Views
    * - File
      - Corner
      - Use
-@VIEWS@
+   * - fde.gds
+     - all
+     - the final layout with fill, for the chip's stream-out and DRC
+   * - fde.lef
+     - all
+     - abstract for placement and routing: size, pins, supply pins on TopMetal1, obstructions on Metal1 to
+       TopMetal1
+   * - fde_slow_1p08V_125C.lib, fde_typ_1p20V_25C.lib, fde_fast_1p32V_m40C.lib
+     - slow, typical, fast
+     - timing models of the functional mode for the chip's STA
+   * - fde.v
+     - all
+     - netlist of the final layout without fill and decap, for the chip's STA with the SPEF
+   * - fde.pwr.v
+     - all
+     - netlist with the supply connections and every cell, for LVS at the chip
+   * - fde.slow.spef, fde.typ.spef, fde.fast.spef
+     - slow (RC max), typical, fast (RC min)
+     - parasitics for flat timing of the chip with fde.v
+   * - fde_func.sdc, fde_shift.sdc
+     - all
+     - stand-alone constraints by mode, with the insertion delay at each corner in the header
+   * - pins.rst
+     - all
+     - the pin table below
 
 The Liberty models are written one corner to a session and from an SDC without set_driving_cell on the
 clock ports, so the chip's own clock driver is not counted twice. They hold the port arcs only, with the
-block's clock insertion delay inside. The read-back check compares each model's setup, hold and
+block's clock insertion delay inside. They carry no OCV derate, and they are written without output load,
+so the chip's STA applies both. A model keeps one arrival for each clocked output, so the fast model's
+output tables take the early arrival, for hold at the chip, and are optimistic for setup at the fast corner
+by up to 1.07 ns (hrdata). Use the slow model for setup and the fast model for hold. The read-back check compares each model's setup, hold and
 clock-to-output at every port with flat timing of the final netlist and its SPEF at the same corner.
 
 Pins
@@ -41,7 +69,58 @@ clk runs at 115.2 MHz (8.680 ns) and hclk at 76.8 MHz (13.020 ns). Both enter on
 insertion delay below is measured from the port to the clock pin of every register and macro, with
 extracted parasitics, one corner to a session.
 
-@CLOCKS@
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - Clock
+     - Corner
+     - Minimum
+     - Mean
+     - Maximum
+     - Spread
+   * - clk
+     - slow
+     - 0.891 ns
+     - 1.853 ns
+     - 2.043 ns
+     - 1.152 ns
+   * - clk
+     - typical
+     - 0.565 ns
+     - 1.193 ns
+     - 1.333 ns
+     - 0.768 ns
+   * - clk
+     - fast
+     - 0.386 ns
+     - 0.822 ns
+     - 0.938 ns
+     - 0.552 ns
+   * - hclk
+     - slow
+     - 0.476 ns
+     - 0.473 ns
+     - 0.492 ns
+     - 0.016 ns
+   * - hclk
+     - typical
+     - 0.309 ns
+     - 0.306 ns
+     - 0.321 ns
+     - 0.012 ns
+   * - hclk
+     - fast
+     - 0.210 ns
+     - 0.208 ns
+     - 0.220 ns
+     - 0.010 ns
+
+The figures above are those of the hand-off SDC of run eco-2, timed without a driving cell on the clock
+port. Minimum and maximum are late arrivals, and the mean is the midpoint of early and late arrival that
+the port budgets count from, which is why hclk's mean lies below its minimum. Timed
+with the SDC's driving cell, as sign-off does, clk reaches its registers 0.1 to 0.16 ns later (1.000 to
+2.195 ns slow). Sign-off gives a register-to-register skew of 0.343 ns for clk.
 
 The port budgets count from the mean clock arrival at the port registers, so the chip must balance its
 clock to the block's mean insertion delay, and each budget already includes it. The insertion delay must
@@ -51,15 +130,15 @@ Supplies
 --------
 
 The block's supply pins are its TopMetal1 straps. Each net has a 4.0 µm strap every 80 µm, running the
-full height of the die, with VDD first at x = @VDDX@ µm and VSS 40 µm to its right. Metal5 straps of
+full height of the die, centred at x = 31.52 + 80·k µm for VDD (29 straps) and x = 71.52 + 80·k µm for VSS (28 straps). Metal5 straps of
 1.0 µm every 75.6 µm a net cross the core and join every TopMetal1 strap of their net, and the SRAMs have
 Metal5 straps of their own at a 20 µm pitch.
 
-The static IR drop of @IR@ (limit 3%) is computed with every TopMetal1 strap fed along its whole length. The
+The static IR drop of 0.154% (1.85 mV, limit 3%) is computed with every TopMetal1 strap fed along its whole length. The
 chip's TopMetal2 straps must therefore cross the block at a pitch of at most 200 µm for each net and land
 on every TopMetal1 strap of their net with TopVia2 cuts. At that pitch a TopMetal1 strap adds less than
 0.1 mV between two feeds (2.6 mA a strap, 0.021 Ω/sq). The chip's own drop comes on top, since the drops
-of the two levels add. The block draws @POWER@ mW at the workload (six users, tap updates).
+of the two levels add. The block draws 91.2 mW at the workload (six users, tap updates).
 
 Scan
 ----
@@ -68,7 +147,25 @@ Scan shifts at 20 MHz (50 ns) in ``shift`` mode, with scan_mode held at 1 and sc
 scan_mode opens the clock gates and takes the resets straight from their ports, so hold rst_n and hresetn
 high while you shift. Each chain is on one clock.
 
-@CHAINS@
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Chain
+     - Clock
+     - Registers
+     - Ports
+   * - 0 to 6
+     - clk
+     - 1,030 or 1,031
+     - scan_in[0] to scan_in[6], scan_out[0] to scan_out[6]
+   * - 7
+     - hclk
+     - 171
+     - scan_in[7], scan_out[7]
+
+Chains 3 and 6 hold 1,031 registers and the other clk chains 1,030. The scan ports are on the south edge
+(Metal2).
 
 The tester drives every input and strobes every output within 10 ns of the shift clock's edge at the
 port, and the block is timed to that budget in ``shift`` mode.
@@ -107,4 +204,13 @@ the macros was run.
 Not checked
 -----------
 
-@OPEN@
+These have not been checked, and rest on the kit's views or on assumptions:
+
+- the SRAMs inside, whose timing, power and layout are the kit's Liberty, LEF and GDS (DRC and LVS treat
+  them as black boxes)
+- dynamic IR drop, and the chip's own share of the static drop
+- the LEF abstract in a chip router, in particular vias dropped onto the TopMetal1 supply pins under the
+  full-die obstruction
+- the Liberty models in shift mode, which have none, and on the ports that only set_max_delay bounds (rst_n,
+  hresetn, scan_in, scan_out), whose arcs the read-back check does not compare
+- the density rules of the kit's DRC deck, and the stricter antenna deck
