@@ -33,7 +33,11 @@ set_global_routing_layer_adjustment Metal4-$signal_layer_top 0.15
 set block [ord::get_db_block]
 
 # Time shift-mode hold on extracted parasitics
+# The port delays count from a register that the SDC picks when it is read, nearest the mean clock
+# arrival, so the SDC is read again once the extracted parasitics are in, as sign-off reads it.
 extract_for_signoff $out shift
+read_sdc constraints/fde_shift.sdc
+set_propagated_clock [all_clocks]
 set hold_misses [sta::endpoint_violation_count min]
 puts [format "shift hold before the ECO: %.3f ns, %d endpoints" [expr {[sta::worst_slack_cmd min] * 1e9}] $hold_misses]
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 3 > $out/hold_before.rpt
@@ -88,5 +92,7 @@ puts "ECO written to $out/$top.odb"
 
 # Time the result in shift mode
 extract_for_signoff $out eco
+read_sdc constraints/fde_shift.sdc
+set_propagated_clock [all_clocks]
 puts [format "shift hold after the ECO: %.3f ns, %d endpoints" [expr {[sta::worst_slack_cmd min] * 1e9}] [sta::endpoint_violation_count min]]
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 3 > $out/hold_after.rpt

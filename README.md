@@ -15,7 +15,21 @@ vertical) of the grid, and the standard cells and decap cells (green). The die i
 
 ## Status
 
-@STATUS@
+The block is **not signed off**. The closure run, signoff-5, is one `make signoff` from a clean checkout
+at commit e94c6d3 that ran from synthesis to its verdict without a restart (`runs/signoff-5.rst`). It
+ended in `SIGNOFF FAIL` on one item, shift-mode hold at the fast corner (-0.027 ns, one endpoint from
+scan_en), with every other sign-off check passing, DRC and LVS included. Of the project's own checks
+only the tree-stage clock estimate missed, at the fast corner. The table gives signoff-5's figures.
+
+The shift-mode hold ECO then ran on signoff-5's layout at commit 525fedf, timing the fast corner alone
+(run eco-2, 59 delay cells), and the whole `signoff run` on that layout (run signoff-6) read the scan_en
+path as met but found a new hold miss of 0.0005 ns at the fast corner, from tap_i[2] to the u_taps SRAM's
+A_DIN[18], in both modes. @SIGNOFF6@
+
+Release 1.0 has not been made: it needs a `make signoff` from a clean checkout that ends in
+`SIGNOFF PASS` with every project check passing, and `signoff run --release` on that layout. Neither
+signoff-5 nor signoff-6 passed, so `--release` was not run. The commits after e94c6d3 change the ECO
+stage (c219355, 525fedf), records and documents.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -68,7 +82,10 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 
 ## Open items
 
-@OPENSTATUS@
+- Hold at the fast corner misses by 0.0005 ns from tap_i[2] to u_tap_input.u_taps.u_macro/A_DIN[18]
+  in both modes, on the layout of eco-2 (run signoff-6). The ECO stage rerouted every signal net, which
+  moved this path from +0.0065 ns on signoff-5; the ECO's own timing of input-port paths at the fast
+  corner reads about 0.025 ns above sign-off's. It stands in `signoff/pending`.
 - The tree-stage clock estimate is 5.3% early at the median sink at the fast corner, against the 5%
   limit of `flow/checks/clock_rc.tcl` (run signoff-5). At the slow corner, where the 2.7 ns cap binds and
   the tree check stops the flow, it is within 1.0% at the median and 2.5% at the latest sink. The clock
