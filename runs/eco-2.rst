@@ -34,8 +34,10 @@ took 59 delay cells, and the worst ended at +0.027 ns. Every signal net was rout
 with one antenna round (3 nets). The flow's functional timing of the new final layout reads setup
 +0.05 ns and hold +0.04 ns, against +0.00 and +0.01 ns on signoff-5's.
 
-The fast corner timed alone in the flow still reads 0.024 ns more hold on this endpoint than sign-off
-(-0.003 against -0.027 ns). The cause was not found; the 0.05 ns margin covers it.
+The fast corner timed alone in the flow still read 0.024 ns more hold on this endpoint than sign-off
+(-0.003 against -0.027 ns). The shift SDC picks the register that its port delays count from, nearest the
+mean clock arrival, when it is read, and the ECO read it before extraction, on the placement estimate.
+Read again after extraction (commit after 525fedf, run eco-3), the ECO reads -0.027 ns, as sign-off does.
 
 =============================  ============  ============
 Figure                         signoff-5     eco-2
