@@ -37,7 +37,7 @@ with one antenna round (3 nets). The flow's functional timing of the new final l
 The fast corner timed alone in the flow still read 0.024 ns more hold on this endpoint than sign-off
 (-0.003 against -0.027 ns). The shift SDC picks the register that its port delays count from, nearest the
 mean clock arrival, when it is read, and the ECO read it before extraction, on the placement estimate.
-Read again after extraction (commit after 525fedf, run eco-3), the ECO reads -0.027 ns, as sign-off does.
+Read again after extraction (commit 39859d7, run eco-3), the ECO reads -0.027 ns, as sign-off does.
 
 =============================  ============  ============
 Figure                         signoff-5     eco-2

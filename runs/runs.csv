@@ -35,3 +35,6 @@ decap-1,27865 decap cells (1.06 nF) on groute-3 before detailed routing and one 
 cts-7,cts-6 rerun on scan-6 in the working tree of b05843f with the first clock wire RC loaded after the tree,cts,0.21,0.00,0.03,not run,not run,2039116,not reported
 groute-4,trial at 4b22e77 with core Metal5 straps and the 3:2 die,groute,0.14,0.00,0.03,0,not run,not reported,88698
 signoff-5,make signoff from the clean checkout at e94c6d3,signoff,0.0008,0.00,-0.027 (shift fast),0,0 (DRC clean),1266932 (no fill or decap),88120
+eco-2,shift-mode hold ECO at the fast corner alone on signoff-5 at 525fedf (59 delay cells),eco,0.05,0.00,0.027 (shift fast; flow),0,0,2054870,not reported
+signoff-6,whole signoff run on eco-2 at 525fedf,signoff,0.050,0.00,-0.0005 (func and shift fast),0,0 (DRC clean),1267900 (no fill or decap),88182
+eco-3,shift-mode hold ECO with the SDC read after extraction on signoff-5 at 39859d7 (88 delay cells),eco,0.01,0.00,0.042 (shift fast; flow),0,0,not reported,not reported
