@@ -5,7 +5,7 @@ The block ``fde`` is one hardened level of 2,319.36 × 1,546.02 µm with nine SR
 instances, one for each sector-carrier, and supplies the two clocks, the two resets, the power on
 TopMetal2 and the scan controls. This guide gives what you need for that. The figures come from run
 signoff-5 (commit e94c6d3), the full ``make signoff`` from a clean checkout, and the views and their figures
-from the layout of run eco-2 (commit 525fedf), which adds 59 delay cells to it for shift-mode hold.
+from the layout of run eco-3 (commit 39859d7), which adds 88 delay cells to it for shift-mode hold.
 
 Views
 -----
@@ -81,33 +81,33 @@ extracted parasitics, one corner to a session.
      - Spread
    * - clk
      - slow
-     - 0.891 ns
-     - 1.853 ns
-     - 2.043 ns
-     - 1.152 ns
+     - 0.897 ns
+     - 1.855 ns
+     - 2.037 ns
+     - 1.140 ns
    * - clk
      - typical
-     - 0.565 ns
-     - 1.193 ns
-     - 1.333 ns
-     - 0.768 ns
+     - 0.569 ns
+     - 1.196 ns
+     - 1.328 ns
+     - 0.759 ns
    * - clk
      - fast
-     - 0.386 ns
-     - 0.822 ns
-     - 0.938 ns
-     - 0.552 ns
+     - 0.389 ns
+     - 0.825 ns
+     - 0.932 ns
+     - 0.543 ns
    * - hclk
      - slow
-     - 0.476 ns
-     - 0.473 ns
+     - 0.474 ns
+     - 0.472 ns
      - 0.492 ns
-     - 0.016 ns
+     - 0.018 ns
    * - hclk
      - typical
-     - 0.309 ns
+     - 0.308 ns
      - 0.306 ns
-     - 0.321 ns
+     - 0.320 ns
      - 0.012 ns
    * - hclk
      - fast
@@ -116,11 +116,11 @@ extracted parasitics, one corner to a session.
      - 0.220 ns
      - 0.010 ns
 
-The figures above are those of the hand-off SDC of run eco-2, timed without a driving cell on the clock
+The figures above are those of the hand-off SDC of run eco-3, timed without a driving cell on the clock
 port. Minimum and maximum are late arrivals, and the mean is the midpoint of early and late arrival that
 the port budgets count from, which is why hclk's mean lies below its minimum. Timed
-with the SDC's driving cell, as sign-off does, clk reaches its registers 0.1 to 0.16 ns later (1.000 to
-2.195 ns slow). Sign-off gives a register-to-register skew of 0.343 ns for clk.
+with the SDC's driving cell, as sign-off does, clk reaches its registers 0.1 to 0.16 ns later (1.003 to
+2.200 ns slow, 0.431 to 1.001 ns fast). Sign-off gives a register-to-register skew of 0.343 ns for clk.
 
 The port budgets count from the mean clock arrival at the port registers, so the chip must balance its
 clock to the block's mean insertion delay, and each budget already includes it. The insertion delay must
