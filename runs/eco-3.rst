@@ -32,4 +32,4 @@ The ECO now reads the scan_en path at -0.027 ns, exactly as sign-off read it on 
 margin 92 endpoints were repaired with 88 delay cells, and the worst ended at +0.042 ns. The flow's
 functional timing of the final layout reads setup +0.01 ns and hold +0.04 ns.
 
-@SIGNOFF7@
+The whole signoff run on this layout is run signoff-7.

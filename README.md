@@ -24,7 +24,8 @@ only the tree-stage clock estimate missed, at the fast corner. The table gives s
 The shift-mode hold ECO then ran on signoff-5's layout at commit 525fedf, timing the fast corner alone
 (run eco-2, 59 delay cells), and the whole `signoff run` on that layout (run signoff-6) read the scan_en
 path as met but found a new hold miss of 0.0005 ns at the fast corner, from tap_i[2] to the u_taps SRAM's
-A_DIN[18], in both modes. @SIGNOFF6@
+A_DIN[18], in both modes.The ECO read input-port hold from an SDC read before extraction, 0.025 ns above sign-off; run eco-3
+reads it again after extraction and then matches sign-off (`runs/eco-3.rst`).
 
 Release 1.0 has not been made: it needs a `make signoff` from a clean checkout that ends in
 `SIGNOFF PASS` with every project check passing, and `signoff run --release` on that layout. Neither
@@ -39,7 +40,7 @@ stage (c219355, 525fedf), records and documents.
 | setup slack, func, slow corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.0008 ns | signoff-5 |
 | setup slack, typical and fast corners, and shift mode | at least 0 | +2.07, +2.77, +13.4 ns | signoff-5 |
 | hold slack, func, every corner | at least 0 | +0.0065 ns (fast) | signoff-5 |
-| hold slack, shift, every corner | at least 0 | -0.027 ns (fast, 1 endpoint, scan_en); @SHIFT6@ after the ECO | signoff-5, @RUN6@ |
+| hold slack, shift, every corner | at least 0 | -0.027 ns (fast, 1 endpoint, scan_en); -0.0005 ns (fast, tap_i[2]) after eco-2 | signoff-5, signoff-6 |
 | slew, capacitance, fanout | Liberty and SDC limits | met | signoff-5 |
 | clock insertion delay, every sink of clk, routed | at most 2.7 ns | 1.000 to 2.194 ns slow, 0.429 to 0.999 ns fast | signoff-5, `flow/checks/insertion_delay.tcl` |
 | clock skew, registers of clk | reported | 0.343 ns (sign-off); spread 0.354 ns slow, 0.191 ns fast | signoff-5, `flow/checks/clock_skew.tcl` |
