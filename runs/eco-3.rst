@@ -32,4 +32,31 @@ The ECO now reads the scan_en path at -0.027 ns, exactly as sign-off read it on 
 margin 92 endpoints were repaired with 88 delay cells, and the worst ended at +0.042 ns. The flow's
 functional timing of the final layout reads setup +0.01 ns and hold +0.04 ns.
 
-The whole signoff run on this layout is run signoff-7.
+The whole ``signoff run --record`` on this layout (run signoff-7) met every hold and setup item, and
+found the ECO's delay cells had slowed one SRAM input beyond its slew limit:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 248 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_tap_input.u_taps.u_macro/A_DIN[20] 0.649 ns (at most 0.5952)
+           fail slew/shift/slow_1p08V_125C: 1 pins over; worst u_tap_input.u_taps.u_macro/A_DIN[20] 0.649 ns (at most 0.5952)
+   PASS  slack        39 of 39 items passed, 252 s
+   (drc and the verdict line had not been printed when this record was written)
+
+The ECO inserts delay cells for hold and does not repair slew after them, and a delay cell in front of the
+SRAM's data input drives it at 0.649 ns at the slow corner, over the pin's 0.595 ns limit. The fix, a slew
+repair after the hold repair with delay cells kept off the SRAM input pins' last stage, has not been tried.
+
+==========================  ============  ============  ============
+Figure                      signoff-5     signoff-6     signoff-7
+==========================  ============  ============  ============
+setup, func, slow           +0.0008 ns    +0.050 ns     see figures
+hold, func, fast            +0.0065 ns    -0.0005 ns    met
+hold, shift, fast           -0.027 ns     -0.0005 ns    met
+slew, SRAM input, slow      met           met           0.649 ns (limit 0.595)
+==========================  ============  ============  ============
+
+On this layout the floorplan and scan check and the routed insertion-delay check passed (clk 1.003 to
+2.200 ns slow, 0.431 to 1.001 ns fast), and the views' read-back check passed. The other project checks
+were not run on it.
+

@@ -25,7 +25,10 @@ The shift-mode hold ECO then ran on signoff-5's layout at commit 525fedf, timing
 (run eco-2, 59 delay cells), and the whole `signoff run` on that layout (run signoff-6) read the scan_en
 path as met but found a new hold miss of 0.0005 ns at the fast corner, from tap_i[2] to the u_taps SRAM's
 A_DIN[18], in both modes.The ECO read input-port hold from an SDC read before extraction, 0.025 ns above sign-off; run eco-3
-reads it again after extraction and then matches sign-off (`runs/eco-3.rst`).
+reads it again after extraction and then matches sign-off (`runs/eco-3.rst`). On the eco-3 layout, which
+the committed flow builds, the whole `signoff run` (run signoff-7) met every setup and hold item, but the
+ECO's delay cells drive the u_taps SRAM's A_DIN[20] at 0.649 ns against its 0.595 ns slew limit at the
+slow corner; that miss stands in `signoff/pending`.
 
 Release 1.0 has not been made: it needs a `make signoff` from a clean checkout that ends in
 `SIGNOFF PASS` with every project check passing, and `signoff run --release` on that layout. Neither
@@ -83,10 +86,12 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 
 ## Open items
 
-- Hold at the fast corner misses by 0.0005 ns from tap_i[2] to u_tap_input.u_taps.u_macro/A_DIN[18]
-  in both modes, on the layout of eco-2 (run signoff-6). The ECO stage rerouted every signal net, which
-  moved this path from +0.0065 ns on signoff-5; the ECO's own timing of input-port paths at the fast
-  corner reads about 0.025 ns above sign-off's. It stands in `signoff/pending`.
+- Slew at u_tap_input.u_taps.u_macro/A_DIN[20] is 0.649 ns against 0.595 ns at the slow corner on the
+  layout of eco-3 (run signoff-7), behind a delay cell of the shift-mode hold ECO, which repairs no slew
+  after its hold repair. It stands in `signoff/pending`. The layout of eco-2 (run signoff-6) missed hold
+  by 0.0005 ns at one input-port path instead, and signoff-5's by 0.027 ns at scan_en.
+- The ECO stage reroutes every signal net, which moves marginal paths (+0.0065 to -0.0005 ns from
+  signoff-5 to signoff-6).
 - The tree-stage clock estimate is 5.3% early at the median sink at the fast corner, against the 5%
   limit of `flow/checks/clock_rc.tcl` (run signoff-5). At the slow corner, where the 2.7 ns cap binds and
   the tree check stops the flow, it is within 1.0% at the median and 2.5% at the latest sink. The clock
@@ -94,8 +99,6 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 - Setup closed with 0.0008 ns to spare at sign-off on signoff-5, and func hold at the fast corner with
   0.0065 ns. The post-route stage repairs only when an endpoint is below zero, so it left the routed
   layout as it was; it does not repair to its 0.15 ns margin.
-- The ECO stage, timing the fast corner alone, still reads 0.024 ns more shift hold than sign-off on the
-  scan_en path (run eco-2). The cause was not found.
 - The static IR figure feeds every TopMetal1 strap along its length. It holds only if the chip's
   TopMetal2 lands on every strap at most every 200 um (`doc/integration.rst`); no chip bump map was given.
 - The decap density rests on an assumed 10% share of the charge per cycle; no dynamic IR analysis was run.
