@@ -24,16 +24,16 @@ only the tree-stage clock estimate missed, at the fast corner. The table gives s
 The shift-mode hold ECO then ran on signoff-5's layout at commit 525fedf, timing the fast corner alone
 (run eco-2, 59 delay cells), and the whole `signoff run` on that layout (run signoff-6) read the scan_en
 path as met but found a new hold miss of 0.0005 ns at the fast corner, from tap_i[2] to the u_taps SRAM's
-A_DIN[18], in both modes.The ECO read input-port hold from an SDC read before extraction, 0.025 ns above sign-off; run eco-3
+A_DIN[18], in both modes. The ECO read input-port hold from an SDC read before extraction, 0.025 ns above sign-off; run eco-3
 reads it again after extraction and then matches sign-off (`runs/eco-3.rst`). On the eco-3 layout, which
 the committed flow builds, the whole `signoff run` (run signoff-7) met every setup and hold item, but the
 ECO's delay cells drive the u_taps SRAM's A_DIN[20] at 0.649 ns against its 0.595 ns slew limit at the
 slow corner; that miss stands in `signoff/pending`.
 
 Release 1.0 has not been made: it needs a `make signoff` from a clean checkout that ends in
-`SIGNOFF PASS` with every project check passing, and `signoff run --release` on that layout. Neither
-signoff-5 nor signoff-6 passed, so `--release` was not run. The commits after e94c6d3 change the ECO
-stage (c219355, 525fedf), records and documents.
+`SIGNOFF PASS` with every project check passing, and `signoff run --release` on that layout. None of
+signoff-5, -6 and -7 passed, so `--release` was not run. The commits after e94c6d3 change the ECO
+stage (c219355, 525fedf, 39859d7), records and documents.
 
 | target | limit | measured | run |
 |---|---|---|---|
