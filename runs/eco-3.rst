@@ -41,7 +41,11 @@ found the ECO's delay cells had slowed one SRAM input beyond its slew limit:
            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_tap_input.u_taps.u_macro/A_DIN[20] 0.649 ns (at most 0.5952)
            fail slew/shift/slow_1p08V_125C: 1 pins over; worst u_tap_input.u_taps.u_macro/A_DIN[20] 0.649 ns (at most 0.5952)
    PASS  slack        39 of 39 items passed, 252 s
-   (drc and the verdict line had not been printed when this record was written)
+   PASS  drc          3 of 3 items passed, 3084 s
+   figures: bench_block_cycles=3736 synth_cells=1.4005e+05 die_area_um2=3.5858e+06 core_area_um2=3.5154e+06
+   cell_area_um2=1.2684e+06 wire_length_um=3.4696e+06 power_mw=91.271 period_ns=8.68 setup_slack_ns=0.006503
+   hold_slack_ns=0.042226 timed_endpoints=39741 exceptions=23 excepted_endpoints=16794 max_delays_ns=71.7
+   SIGNOFF FAIL fde (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 The ECO inserts delay cells for hold and does not repair slew after them, and a delay cell in front of the
 SRAM's data input drives it at 0.649 ns at the slow corner, over the pin's 0.595 ns limit. The fix, a slew
@@ -50,9 +54,8 @@ repair after the hold repair with delay cells kept off the SRAM input pins' last
 ==========================  ============  ============  ============
 Figure                      signoff-5     signoff-6     signoff-7
 ==========================  ============  ============  ============
-setup, func, slow           +0.0008 ns    +0.050 ns     see figures
-hold, func, fast            +0.0065 ns    -0.0005 ns    met
-hold, shift, fast           -0.027 ns     -0.0005 ns    met
+setup, func, slow           +0.0008 ns    +0.050 ns     +0.0065 ns
+hold, worst                 -0.027 ns     -0.0005 ns    +0.042 ns
 slew, SRAM input, slow      met           met           0.649 ns (limit 0.595)
 ==========================  ============  ============  ============
 

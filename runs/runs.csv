@@ -38,4 +38,4 @@ signoff-5,make signoff from the clean checkout at e94c6d3,signoff,0.0008,0.00,-0
 eco-2,shift-mode hold ECO at the fast corner alone on signoff-5 at 525fedf (59 delay cells),eco,0.05,0.00,0.027 (shift fast; flow),0,0,2054870,not reported
 signoff-6,whole signoff run on eco-2 at 525fedf,signoff,0.050,0.00,-0.0005 (func and shift fast),0,0 (DRC clean),1267900 (no fill or decap),88182
 eco-3,shift-mode hold ECO with the SDC read after extraction on signoff-5 at 39859d7 (88 delay cells),eco,0.01,0.00,0.042 (shift fast; flow),0,0,not reported,not reported
-signoff-7,whole signoff run on eco-3 at 39859d7,signoff,met,0.00,met,0,see runs/eco-3.rst,not reported,not reported
+signoff-7,whole signoff run on eco-3 at 39859d7 (slew miss at one SRAM input),signoff,0.0065,0.00,0.042,0,0 (DRC clean),1268400 (no fill or decap),not reported

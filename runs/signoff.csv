@@ -1,15 +1,15 @@
 name,figure,value
 fde,bench_block_cycles,3736
-fde,cell_area_um2,1.26693e+06
+fde,cell_area_um2,1.2684e+06
 fde,core_area_um2,3.51544e+06
 fde,die_area_um2,3.58578e+06
 fde,excepted_endpoints,16794
 fde,exceptions,23
-fde,hold_slack_ns,-0.027411
+fde,hold_slack_ns,0.042226
 fde,max_delays_ns,71.7
 fde,period_ns,8.68
-fde,power_mw,91.2267
-fde,setup_slack_ns,0.000845
+fde,power_mw,91.2712
+fde,setup_slack_ns,0.006503
 fde,synth_cells,140050
 fde,timed_endpoints,39741
-fde,wire_length_um,3.46867e+06
+fde,wire_length_um,3.46961e+06
