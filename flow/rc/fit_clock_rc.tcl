@@ -44,6 +44,7 @@ foreach lib [dict get $corner_libs slow] {
 }
 puts "reading $database"
 read_db $database
+restore_cut_resistance
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -85,6 +86,7 @@ proc measure_wire {wire rule} {
     $decoder begin $wire
     set lengths {}
     set vias 0.0
+    set via_ohms 0.0
     set layer ""
     set width ""
     set last ""
@@ -109,20 +111,28 @@ proc measure_wire {wire rule} {
             $::odb::dbWireDecoder_TECH_VIA - $::odb::dbWireDecoder_VIA {
                 set via [expr {$opcode == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
                 set cuts 0
+                set cut_layer ""
                 foreach box [$via getBoxes] {
                     set box_layer [$box getTechLayer]
-                    if {$box_layer ne "NULL" && [$box_layer getType] eq "CUT"} { incr cuts }
+                    if {$box_layer ne "NULL" && [$box_layer getType] eq "CUT"} {
+                        incr cuts
+                        set cut_layer $box_layer
+                    }
                 }
-                if {$cuts} { set vias [expr {$vias + 1.0 / $cuts}] }
+                if {$cuts} {
+                    set vias [expr {$vias + 1.0 / $cuts}]
+                    set via_ohms [expr {$via_ohms + [$cut_layer getResistance] / $cuts}]
+                }
                 set tech_layer [$decoder getLayer]
                 set layer [$tech_layer getName]
                 set width [$tech_layer getWidth]
             }
     }
-    return [list $lengths $vias]
+    return [list $lengths $vias $via_ohms]
 }
 set routed [dict create]
 set via_count [dict create clk 0.0 hclk 0.0 signal 0.0]
+set via_resistance [dict create clk 0.0 hclk 0.0 signal 0.0]
 set rules [dict create]
 set unrouted 0
 foreach net [$block getNets] {
@@ -134,7 +144,8 @@ foreach net [$block getNets] {
     }
     set rule [$net getNonDefaultRule]
     if {$kind ne "signal" && $rule ne "NULL"} { dict incr rules [$rule getName] }
-    lassign [measure_wire [$net getWire] $rule] lengths vias
+    lassign [measure_wire [$net getWire] $rule] lengths vias ohms
+    dict set via_resistance $kind [expr {[dict get $via_resistance $kind] + $ohms}]
     dict for {key step} $lengths { dict set routed $kind $key [expr {([dict exists $routed $kind $key] ? [dict get $routed $kind $key] : 0) + $step}] }
     dict set via_count $kind [expr {[dict get $via_count $kind] + $vias}]
 }
@@ -180,8 +191,10 @@ foreach kind {clk hclk signal} {
     set total 0.0
     dict for {key step} [dict get $routed $kind] { set total [expr {$total + double($step) / $dbu}] }
     dict set mix $kind total $total
-    puts [format "%-6s routed %9.1f um, Steiner %9.1f um, detour %.3f, %.3f vias per um" $kind $total \
-        [dict get $steiner $kind] [expr {$total / [dict get $steiner $kind]}] [expr {[dict get $via_count $kind] / $total}]]
+    dict set mix $kind via_ohms_per_um [expr {[dict get $via_resistance $kind] / $total}]
+    puts [format "%-6s routed %9.1f um, Steiner %9.1f um, detour %.3f, %.3f vias per um, %.3f ohm of via per um" $kind $total \
+        [dict get $steiner $kind] [expr {$total / [dict get $steiner $kind]}] [expr {[dict get $via_count $kind] / $total}] \
+        [dict get $mix $kind via_ohms_per_um]]
     foreach key [lsort [dict keys [dict get $routed $kind]]] {
         lassign $key layer width
         set length [expr {double([dict get $routed $kind $key]) / $dbu}]
@@ -192,8 +205,16 @@ foreach kind {clk hclk signal} {
 
 # Weight the layer values
 # The placement estimate sees the Steiner length only, so the weighted values are scaled by the routed
-# length over the Steiner length. Via resistance is left out because a via stack sits in series with one
-# pin's capacitance only, while the per-micron value would put it under the whole net.
+# length over the Steiner length.
+#
+# Via resistance enters with a share. A via stack at a sink sits in series with that pin's capacitance
+# only, while a via at a layer change carries the load downstream of it, so a per-micron value that
+# holds all of it puts every stack under the whole net: the value extracted over Steiner length (3.15
+# ohm/um) made the estimate 18% late at the slow corner and 37% at the fast one (runs/clock-1.rst).
+# Without vias the estimate came out 0.9% early at the slow corner and 5.3% early at the fast one, where
+# the stronger drivers make wire resistance weigh more (run signoff-5). The share was fitted on the tree
+# of signoff-5 against its extraction: it puts both corners' median sink within 1.5% (runs/clock-2.rst).
+set via_share 0.115
 set clock_total [dict get $mix clk total]
 set detour [expr {$clock_total / [dict get $steiner clk]}]
 set source $database
@@ -206,6 +227,7 @@ foreach layer $layers {
 }
 lappend lines "# Clock wire by layer: [join $shares {, }]"
 lappend lines [format "# Routed over Steiner length of clk: %.3f" $detour]
+lappend lines [format "# Via resistance of clk: %.3f ohm per routed um, of which a share of %.2f is added" [dict get $mix clk via_ohms_per_um] $via_share]
 foreach corner $corner_names {
     set r 0.0
     set c 0.0
@@ -215,6 +237,7 @@ foreach corner $corner_names {
         set r [expr {$r + $layer_r * $length / $clock_total}]
         set c [expr {$c + $layer_c * $length / $clock_total}]
     }
+    set r [expr {$r + $via_share * [dict get $mix clk via_ohms_per_um] / 1000}]
     set command [format "set_wire_rc -corner %s -clock -resistance %.5E -capacitance %.5E" $corner [expr {$r * $detour}] [expr {$c * $detour}]]
     puts $command
     if {$corner eq "slow"} {
