@@ -1,6 +1,6 @@
 # fde back end, from the stitched database to the final views
 
-.PHONY: cts groute droute postroute eco final
+.PHONY: cts groute droute postroute eco eco-electrical final
 
 # Clock tree
 build/cts/inputs.sha256: build/scan/$(TOP).odb FORCE
@@ -45,9 +45,16 @@ build/eco/$(TOP).odb: build/eco/inputs.sha256
 	$(OPENROAD_WIDE) flow/eco.tcl 2>&1 | tee build/eco/eco.log
 eco: build/eco/$(TOP).odb
 
+# Electrical ECO on the hold ECO's layout
+build/eco_electrical/inputs.sha256: build/eco/$(TOP).odb FORCE
+	$(call record_inputs,build/eco/$(TOP).odb flow/eco_electrical.tcl constraints/fde_func.sdc $(SETTINGS))
+build/eco_electrical/$(TOP).odb: build/eco_electrical/inputs.sha256
+	$(OPENROAD_WIDE) flow/eco_electrical.tcl 2>&1 | tee build/eco_electrical/eco_electrical.log
+eco-electrical: build/eco_electrical/$(TOP).odb
+
 # Fill, final checks and views
-build/final/inputs.sha256: build/eco/$(TOP).odb FORCE
-	$(call record_inputs,build/eco/$(TOP).odb flow/finish.tcl flow/stream.py flow/picture.py constraints/fde_func.sdc $(SETTINGS) \
+build/final/inputs.sha256: build/eco_electrical/$(TOP).odb FORCE
+	$(call record_inputs,build/eco_electrical/$(TOP).odb flow/finish.tcl flow/stream.py flow/picture.py constraints/fde_func.sdc $(SETTINGS) \
 		$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds))
 build/final/$(TOP).odb: build/final/inputs.sha256
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee build/final/finish.log

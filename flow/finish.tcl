@@ -14,7 +14,7 @@ foreach corner $corner_names {
         read_liberty -corner $corner $lib
     }
 }
-read_db build/eco/$top.odb
+read_db build/eco_electrical/$top.odb
 set ::clock_tree_built 1
 read_sdc constraints/fde_func.sdc
 set_propagated_clock [all_clocks]

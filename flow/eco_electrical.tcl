@@ -1,0 +1,93 @@
+# Electrical ECO after the shift-mode hold ECO
+#
+# The hold ECO times the fast corner alone (flow/eco.tcl), so it cannot see the slew that its delay
+# cells give at the slow corner. On the eco-3 layout one of them drove an SRAM data input at 0.649 ns
+# against the macro's 0.595 ns (u_tap_input.u_taps.u_macro/A_DIN[20], run signoff-7). This stage reads
+# the ECO's layout at both corners, extracts it the way sign-off times it, and repairs slew,
+# capacitance and fanout only; it repairs no timing, so the hold repair stands. When nothing misses,
+# the layout passes through unchanged.
+
+source flow/settings.tcl
+source flow/tech/cells.tcl
+source flow/tech/layers.tcl
+source flow/extract.tcl
+set out build/eco_electrical
+file mkdir $out
+
+# Read the ECO's layout at both corners
+define_corners {*}$corner_names
+foreach corner $corner_names {
+    foreach lib [dict get $corner_libs $corner] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db build/eco/$top.odb
+set ::clock_tree_built 1
+read_sdc constraints/fde_func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells -quiet $dont_use_cells]
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$signal_layer_top 0.15
+set block [ord::get_db_block]
+
+# Report the electrical violators, and timing for the record
+proc report_electrical {name} {
+    upvar out out
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_$name.rpt
+    set electrical [regexp -all {VIOLATED} [exec cat $out/electrical_$name.rpt]]
+    puts [format "%s: electrical violators %d, functional setup %.3f ns (%d endpoints), hold %.3f ns (%d endpoints)" \
+        $name $electrical [expr {[sta::worst_slack_cmd max] * 1e9}] [sta::endpoint_violation_count max] \
+        [expr {[sta::worst_slack_cmd min] * 1e9}] [sta::endpoint_violation_count min]]
+    return $electrical
+}
+
+extract_for_signoff $out eco
+set violators [report_electrical eco]
+if {$violators == 0} {
+    # Extraction drops the router's patches from the database in memory, so the routed files are copied.
+    file copy -force build/eco/$top.odb $out/$top.odb
+    file copy -force build/eco/$top.def $out/$top.def
+    file mtime $out/$top.odb [clock seconds]
+    puts "no electrical violator; route kept"
+    exit 0
+}
+
+# Repair slew, capacitance and fanout
+# Nets that repair changes are estimated with the fitted layer RC until the next extraction. The margins
+# are those of the post-route stage.
+source flow/rc/layer_rc_fitted.tcl
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 15
+detailed_placement
+check_placement -verbose
+
+# Route every signal net again from the guides
+# The router stops on its own off-grid patches at the macro pins when it reads routed nets back
+# (DRT-1010), as in the post-route stage.
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+set route_arguments [list -output_drc $out/drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_arguments
+for {set pass 0} {$pass < 3 && [check_antennas -report_file $out/antennas_$pass.rpt] > 0} {incr pass} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    detailed_route {*}$route_arguments
+}
+check_antennas -report_file $out/antennas.rpt
+global_connect
+
+# Save ahead of extraction, which drops the router's patches
+write_db $out/$top.odb
+write_def $out/$top.def
+puts "electrical ECO written to $out/$top.odb"
+
+# Time the result
+extract_for_signoff $out repaired
+report_electrical repaired
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 3 > $out/setup_after.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 3 > $out/hold_after.rpt
