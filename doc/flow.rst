@@ -52,7 +52,10 @@ Stages
      - up to two ECO rounds of repair on extracted parasitics
    * - ``eco``
      - flow/eco.tcl
-     - shift-mode hold ECO on the routed database
+     - shift-mode hold ECO on the routed database, timed at the fast corner alone
+   * - ``eco-electrical``
+     - flow/eco_electrical.tcl
+     - slew, capacitance and fanout repair at both corners on the hold ECO's layout; passes a clean layout through
    * - ``final``
      - flow/finish.tcl
      - fill, final timing, DEF, netlist and GDS

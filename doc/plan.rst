@@ -591,8 +591,12 @@ Metal5     9.3%      19.3%
 =========  ========  ============
 
 The routed clock wire was 1.010 times its Steiner length. This gives 0.453 ohm/um at both corners and
-0.173 fF/um at the slow corner (0.136 fF/um at the fast corner). Via resistance is left out for the reason
-above. The tree builder and its wire repair in ``flow/cts.tcl`` keep the old clock value, so that the tree is
+0.173 fF/um at the slow corner (0.136 fF/um at the fast corner). With the layers' resistance alone, the
+estimate on the tree of run signoff-5 was 0.9% early at the median sink at the slow corner and 5.3% early at
+the fast one, where the stronger drivers make wire resistance weigh more. The via resistance is therefore
+added with a share: all of it (2.632 ohm per routed um of clk on signoff-5, at 0.132 vias per um) would put
+every via stack under the whole net, as the signal value does, while a share of 0.115, fitted on that tree
+against its extraction (run clock-2), gives 0.763 ohm/um and puts both corners' median sink within 1.5%. The tree builder and its wire repair in ``flow/cts.tcl`` keep the old clock value, so that the tree is
 built as before, and the clock value is loaded for timing and repair once the tree exists.
 
 Note that ``estimate_parasitics -placement`` gives part of the tree the signal value, and more of it with both

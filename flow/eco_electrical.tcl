@@ -4,8 +4,10 @@
 # cells give at the slow corner. On the eco-3 layout one of them drove an SRAM data input at 0.649 ns
 # against the macro's 0.595 ns (u_tap_input.u_taps.u_macro/A_DIN[20], run signoff-7). This stage reads
 # the ECO's layout at both corners, extracts it the way sign-off times it, and repairs slew,
-# capacitance and fanout only; it repairs no timing, so the hold repair stands. When nothing misses,
-# the layout passes through unchanged.
+# capacitance and fanout. Routing every signal net again, as the hold ECO and this stage do, moved
+# functional setup by 0.038 ns on the layout of run eco-4, so the stage also repairs functional setup
+# and hold when either is below zero after the hold ECO, to the margins below. Shift-mode hold is repaired only by the hold ECO.
+# When nothing misses, the layout passes through unchanged.
 
 source flow/settings.tcl
 source flow/tech/cells.tcl
@@ -46,21 +48,30 @@ proc report_electrical {name} {
 
 extract_for_signoff $out eco
 set violators [report_electrical eco]
-if {$violators == 0} {
+set timing_misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
+if {$violators == 0 && $timing_misses == 0} {
     # Extraction drops the router's patches from the database in memory, so the routed files are copied.
     file copy -force build/eco/$top.odb $out/$top.odb
     file copy -force build/eco/$top.def $out/$top.def
     file mtime $out/$top.odb [clock seconds]
-    puts "no electrical violator; route kept"
+    puts "no electrical violator and no functional timing miss; route kept"
     exit 0
 }
+puts "electrical violators $violators, functional timing misses $timing_misses: repairing"
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout, and timing where it misses
 # Nets that repair changes are estimated with the fitted layer RC until the next extraction. The margins
 # are those of the post-route stage.
 source flow/rc/layer_rc_fitted.tcl
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 15
+if {$timing_misses > 0} {
+    # The setup margin covers the move that routing every net again brings (0.038 ns, above)
+    repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
+    set_dont_use [get_lib_cells $hold_cells]
+}
 detailed_placement
 check_placement -verbose
 
