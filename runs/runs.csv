@@ -39,3 +39,6 @@ eco-2,shift-mode hold ECO at the fast corner alone on signoff-5 at 525fedf (59 d
 signoff-6,whole signoff run on eco-2 at 525fedf,signoff,0.050,0.00,-0.0005 (func and shift fast),0,0 (DRC clean),1267900 (no fill or decap),88182
 eco-3,shift-mode hold ECO with the SDC read after extraction on signoff-5 at 39859d7 (88 delay cells),eco,0.01,0.00,0.042 (shift fast; flow),0,0,not reported,not reported
 signoff-7,whole signoff run on eco-3 at 39859d7 (slew miss at one SRAM input),signoff,0.0065,0.00,0.042,0,0 (DRC clean),1268400 (no fill or decap),not reported
+eco-4,electrical ECO stage on the eco-3 layout at b49bc70 (3 buffers in 5 nets),eco,0.045,0.00,0.044 (func; flow),0,0,not reported,not reported
+signoff-8,"signoff run --only slack,electrical,clocks,parasitics,routing,antenna,placement on eco-4",signoff,0.045,0.00,0.044,0,not run,1268400 (no fill or decap),not reported
+clock-2,via resistance share in the clock wire RC fitted on the signoff-5 tree (in-sample),rc,n/a,n/a,n/a,n/a,n/a,n/a,n/a
