@@ -69,7 +69,7 @@ Stages
 
 ``make ci`` runs the checks that a landing needs in about 20 minutes (bench, coverage, mutants, unit
 benches, the floorplan check and the early sign-off on global placement). ``make signoff`` runs the whole
-flow and every check, which took 148 minutes on 15 cores in run signoff-5.
+flow and every check, which took 161 minutes on 15 cores in run signoff-10.
 
 Scripts of the block and scripts of the flow
 --------------------------------------------
@@ -163,14 +163,17 @@ To fit again, route the block once and run::
 
 The limits are a median path-delay error within 3% and 95% of the worst 1,000 paths within 8%.
 ``make signoff`` fits again into build/rc/ and checks the committed fit against the new layout, so a
-drift shows up without changing the committed file. On the layout of run signoff-5 the committed fit had a
-median path-delay error of 2.20% (signed +2.05%), and all of the worst 1,000 paths were within 8%. The
-refit on that layout had a median net error of 15.7% in capacitance and 0.2% in resistance against
-extraction, per net and on routed lengths.
+drift shows up without changing the committed file. On the layout of run signoff-10 the committed fit had a
+median path-delay error of 2.51% (signed +2.40%), all of the worst 1,000 paths were within 8% (95th
+percentile 4.83%, worst 5.61%). The refit on that layout had a median net error of 15.5% in capacitance
+and 0.2% in resistance against extraction, per net and on routed lengths.
 
 The clock wire RC is set apart, in flow/rc/clock_rc.tcl, from the layers that the router gives clock nets.
-The tree stage's insertion-delay estimate is checked against extraction at every sink of clk by
-flow/checks/clock_rc.tcl.
+It holds the routed layers' resistance and capacitance and a share of 0.115 of the routed via resistance,
+fitted on one tree (runs/clock-2.rst). The tree stage's insertion-delay estimate is checked against
+extraction at every sink of clk by flow/checks/clock_rc.tcl; on run signoff-10 the median sink was
+within 1.0% at the slow corner and 1.5% at the fast one. To fit again on a routed layout, run
+``RC_RUN=name openroad -exit flow/rc/fit_clock_rc.tcl``, which writes flow/rc/clock_rc.tcl.
 
 Stage margins
 -------------
@@ -183,12 +186,12 @@ sign-off and writes the measured values into build/rc/stage_margins.tcl, which y
 committed flow/rc/stage_margins.tcl. The derivation of the committed values is in the plan.
 
 ==========  ================  ======================
-Stage       Margin            Loss in run signoff-5
+Stage       Margin            Loss in run signoff-10
 ==========  ================  ======================
 place       0.75 ns           0.33 ns
 scan        0.70 ns           0.30 ns
-cts         0.65 ns           0.40 ns
-groute      0.30 ns           0.12 ns
+cts         0.65 ns           0.34 ns
+groute      0.30 ns           0.13 ns
 ==========  ================  ======================
 
 To measure them again, run ``make signoff`` (or ``make final``, ``signoff run`` and ``make margins``) and

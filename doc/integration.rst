@@ -4,8 +4,7 @@ FDE integration notes
 The block ``fde`` is one hardened level of 2,319.36 × 1,546.02 µm with nine SRAM macros inside. The chip places six
 instances, one for each sector-carrier, and supplies the two clocks, the two resets, the power on
 TopMetal2 and the scan controls. This guide gives what you need for that. The figures come from run
-signoff-5 (commit e94c6d3), the full ``make signoff`` from a clean checkout, and the views and their figures
-from the layout of run eco-3 (commit 39859d7), which adds 88 delay cells to it for shift-mode hold.
+signoff-10 (commit 85ee042), the full ``make signoff`` from a clean checkout, which also built the views.
 
 Views
 -----
@@ -81,46 +80,46 @@ extracted parasitics, one corner to a session.
      - Spread
    * - clk
      - slow
-     - 0.897 ns
-     - 1.855 ns
-     - 2.037 ns
-     - 1.140 ns
+     - 0.907 ns
+     - 1.851 ns
+     - 2.013 ns
+     - 1.106 ns
    * - clk
      - typical
-     - 0.569 ns
-     - 1.196 ns
-     - 1.328 ns
-     - 0.759 ns
+     - 0.578 ns
+     - 1.193 ns
+     - 1.302 ns
+     - 0.724 ns
    * - clk
      - fast
-     - 0.389 ns
-     - 0.825 ns
-     - 0.932 ns
-     - 0.543 ns
+     - 0.396 ns
+     - 0.823 ns
+     - 0.918 ns
+     - 0.522 ns
    * - hclk
      - slow
-     - 0.474 ns
-     - 0.472 ns
-     - 0.492 ns
-     - 0.018 ns
+     - 0.473 ns
+     - 0.471 ns
+     - 0.489 ns
+     - 0.016 ns
    * - hclk
      - typical
      - 0.308 ns
-     - 0.306 ns
-     - 0.320 ns
-     - 0.012 ns
+     - 0.305 ns
+     - 0.319 ns
+     - 0.011 ns
    * - hclk
      - fast
-     - 0.210 ns
+     - 0.209 ns
      - 0.208 ns
-     - 0.220 ns
+     - 0.219 ns
      - 0.010 ns
 
-The figures above are those of the hand-off SDC of run eco-3, timed without a driving cell on the clock
+The figures above are those of the hand-off SDC of run signoff-10, timed without a driving cell on the clock
 port. Minimum and maximum are late arrivals, and the mean is the midpoint of early and late arrival that
 the port budgets count from, which is why hclk's mean lies below its minimum. Timed
-with the SDC's driving cell, as sign-off does, clk reaches its registers 0.1 to 0.16 ns later (1.003 to
-2.200 ns slow, 0.431 to 1.001 ns fast). Sign-off gives a register-to-register skew of 0.343 ns for clk.
+with the SDC's driving cell, as sign-off does, clk reaches its registers 0.04 to 0.16 ns later (1.013 to
+2.174 ns slow, 0.438 to 0.986 ns fast). Sign-off gives a register-to-register skew of 0.322 ns for clk.
 
 The port budgets count from the mean clock arrival at the port registers, so the chip must balance its
 clock to the block's mean insertion delay, and each budget already includes it. The insertion delay must
@@ -134,11 +133,11 @@ full height of the die, centred at x = 31.52 + 80·k µm for VDD (29 straps) and
 1.0 µm every 75.6 µm a net cross the core and join every TopMetal1 strap of their net, and the SRAMs have
 Metal5 straps of their own at a 20 µm pitch.
 
-The static IR drop of 0.154% (1.85 mV, limit 3%) is computed with every TopMetal1 strap fed along its whole length. The
+The static IR drop of 0.149% (1.79 mV, limit 3%) is computed with every TopMetal1 strap fed along its whole length. The
 chip's TopMetal2 straps must therefore cross the block at a pitch of at most 200 µm for each net and land
 on every TopMetal1 strap of their net with TopVia2 cuts. At that pitch a TopMetal1 strap adds less than
 0.1 mV between two feeds (2.6 mA a strap, 0.021 Ω/sq). The chip's own drop comes on top, since the drops
-of the two levels add. The block draws 91.2 mW at the workload (six users, tap updates).
+of the two levels add. The block draws 91.3 mW at the workload (six users, tap updates).
 
 Scan
 ----

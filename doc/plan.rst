@@ -719,6 +719,8 @@ wire RC would change the estimated tree, and its skew enters every path at launc
 Note that the margins are targets that repair does not always reach. On the second full run, placement ended
 at +0.16 ns and global routing at +0.24 ns (run margins-2), so the post-route repair on extracted parasitics
 (0.15 ns margin, up to two rounds) closes what remains. The margins must be measured again on each full run.
+On the closure run signoff-10 the losses were 0.33, 0.30, 0.34 and 0.13 ns at place, scan, tree and
+global route, each below its margin.
 When a loss comes out above its margin, the check fails and that margin must be raised.
 
 Decoupling capacitance

@@ -42,3 +42,5 @@ signoff-7,whole signoff run on eco-3 at 39859d7 (slew miss at one SRAM input),si
 eco-4,electrical ECO stage on the eco-3 layout at b49bc70 (3 buffers in 5 nets),eco,0.045,0.00,0.044 (func; flow),0,0,not reported,not reported
 signoff-8,"signoff run --only slack,electrical,clocks,parasitics,routing,antenna,placement on eco-4",signoff,0.045,0.00,0.044,0,not run,1268400 (no fill or decap),not reported
 clock-2,via resistance share in the clock wire RC fitted on the signoff-5 tree (in-sample),rc,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+signoff-9,make signoff from a clean checkout at b49bc70 (trial; stale pending rows),signoff,0.0734,0.00,0.0485,0,0 (DRC clean),1268652 (no fill or decap),88233
+signoff-10,make signoff from a clean checkout at 85ee042 (closure run; SIGNOFF PASS),signoff,0.0734,0.00,0.0485,0,0 (DRC clean),1268652 (no fill or decap),88233
