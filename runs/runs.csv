@@ -44,3 +44,4 @@ signoff-8,"signoff run --only slack,electrical,clocks,parasitics,routing,antenna
 clock-2,via resistance share in the clock wire RC fitted on the signoff-5 tree (in-sample),rc,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 signoff-9,make signoff from a clean checkout at b49bc70 (trial; stale pending rows),signoff,0.0734,0.00,0.0485,0,0 (DRC clean),1268652 (no fill or decap),88233
 signoff-10,make signoff from a clean checkout at 85ee042 (closure run; SIGNOFF PASS),signoff,0.0734,0.00,0.0485,0,0 (DRC clean),1268652 (no fill or decap),88233
+signoff-11,signoff run --release on the signoff-10 layout (85ee042; release 1.0),signoff,0.0734,0.00,0.0485,0,0 (DRC clean),1268652 (no fill or decap),88233

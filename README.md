@@ -23,7 +23,12 @@ simulation, four-state check, unit benches, insertion delay, the tree-stage cloc
 correlation, the views' read-back and the stage margins (`runs/signoff-10.rst`). The table gives
 signoff-10's figures.
 
-@RELEASE@
+This is **release 1.0**: the layout, RTL, constraints and flow of commit 85ee042, whose clean
+`make signoff` (signoff-10) was followed by `signoff run signoff/fde.toml --release` on that layout (run
+signoff-11, `runs/signoff-11.rst`), which ended in `SIGNOFF PASS` with the run's figures within 2% of
+`runs/signoff.csv` (record 16 of 16). The tag `release-1.0` marks the commit that records it; the commits
+after 85ee042 change only `runs/`, `doc/` and this README. At a release the tool leaves out the kit's
+extra DRC rules, which signoff-10 ran and passed on the same GDS.
 
 Closed: the core grid on Metal5 and TopMetal1, decap cells, the 3:2 outline within the area goal, the
 clock wire RC at the tree stage (within 1.5% of extraction at the median sink at both corners), the flow's
@@ -94,6 +99,8 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
   TopMetal2 lands on every strap at most every 200 um (`doc/integration.rst`); no chip bump map was given.
 - The decap density rests on an assumed 10% share of the charge per cycle; no dynamic IR analysis was run.
 - The kit deck's density rules were not run by sign-off, and the stricter antenna deck was not run.
+- DRC and LVS treat the kit's three SRAM macros as black boxes and do not check inside them (the tool's
+  note on signoff-10 and signoff-11).
 - The fast Liberty model carries the early clock-to-output at each output, for hold at the chip, and is
   optimistic for setup at the fast corner by up to 1.07 ns (hrdata). The models carry no derate.
 - Three mutants survive in the sign-off draw (a long block counter, a busy flag that only holds a clock
