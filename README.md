@@ -17,8 +17,8 @@ vertical) of the grid, and the standard cells and decap cells (green). The die i
 
 The block is **signed off**. The closure run, signoff-10, is one `make signoff` from a clean checkout
 at commit 85ee042 with an empty `HOME` and `build/`, which ran from synthesis to its verdict without a
-restart in 161 minutes and ended in `SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels, faults
-and record have nothing to judge), with every project check passing: floorplan and scan check, scan shift
+restart in 161 minutes and ended in `SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels and
+faults have nothing to judge, and record wrote `runs/signoff.csv` instead of comparing with it), with every project check passing: floorplan and scan check, scan shift
 simulation, four-state check, unit benches, insertion delay, the tree-stage clock estimate, layer RC
 correlation, the views' read-back and the stage margins (`runs/signoff-10.rst`). The table gives
 signoff-10's figures.
