@@ -26,7 +26,7 @@ signoff-10's figures.
 This is **release 1.0**: the layout, RTL, constraints and flow of commit 85ee042, whose clean
 `make signoff` (signoff-10) was followed by `signoff run signoff/fde.toml --release` on that layout (run
 signoff-11, `runs/signoff-11.rst`), which ended in `SIGNOFF PASS` with the run's figures within 2% of
-`runs/signoff.csv` (record 16 of 16). The tag `release-1.0` marks the commit that records it; the commits
+`runs/signoff.csv` (record 16 of 16). Release 1.0 is commit 85ee042 (its layout and flow), recorded by commit d6168d8; the commits
 after 85ee042 change only `runs/`, `doc/` and this README. At a release the tool leaves out the kit's
 extra DRC rules, which signoff-10 ran and passed on the same GDS.
 
