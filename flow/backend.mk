@@ -13,10 +13,16 @@ build/cts/check.sha256: build/cts/$(TOP).odb FORCE
 	$(call record_inputs,build/cts/$(TOP).odb flow/checks/insertion_delay.tcl flow/rc/layer_rc_fitted.tcl flow/rc/clock_rc.tcl constraints/fde_func.sdc flow/settings.tcl)
 build/cts/insertion_delay.rpt: build/cts/check.sha256
 	CHECK_DATABASE=build/cts/$(TOP).odb $(OPENROAD) flow/checks/insertion_delay.tcl 2>&1 | tee $@
-cts: build/cts/insertion_delay.rpt
+
+# Clock-pin slew check at the typical corner, with the slow corner reported beside it
+build/cts/clock_slew.rpt: build/cts/check.sha256 flow/checks/clock_slew.tcl
+	CHECK_DATABASE=build/cts/$(TOP).odb $(OPENROAD) flow/checks/clock_slew.tcl 2>&1 | tee $@.new
+	CHECK_DATABASE=build/cts/$(TOP).odb CHECK_CORNER=slow $(OPENROAD) flow/checks/clock_slew.tcl 2>&1 | tee -a $@.new
+	mv $@.new $@
+cts: build/cts/insertion_delay.rpt build/cts/clock_slew.rpt
 
 # Global route
-build/groute/inputs.sha256: build/cts/insertion_delay.rpt FORCE
+build/groute/inputs.sha256: build/cts/insertion_delay.rpt build/cts/clock_slew.rpt FORCE
 	$(call record_inputs,build/cts/$(TOP).odb flow/global_route.tcl flow/repair.tcl flow/macro_buffers.tcl flow/congestion.py flow/picture.py constraints/fde_func.sdc $(SETTINGS))
 build/groute/$(TOP).odb: build/groute/inputs.sha256
 	$(OPENROAD_WIDE) flow/global_route.tcl 2>&1 | tee build/groute/global_route.log

@@ -43,11 +43,20 @@ puts "macro clock pins taken off clk: [llength $macro_clock_pins]"
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters are 8 sinks at most. Buffers
 # 400 um apart, against the usual 100 to 200, take the register tree from 13 levels to 6 and keep the
 # insertion delay under its 2.7 ns cap.
+# Leaf buffers are buf_4, which drive clusters of 8 sinks (about 40 fF) at a median of 54 ps and at most
+# 102 ps at the typical corner, inside sign-off's 150 ps clock-pin slew with room for the slow corner.
+# Left to itself the tree builder took the root buffer, buf_16, for every leaf. Dummy loads are left out:
+# the builder added 323 of them to balance branch loads, for skew that the timing repair below does not
+# need. Tree buffers stay buf_16: with buf_8 inside the tree the longest
+# branches of the tail unit's tree reached 166 ps at the typical corner (run cts-2).
 set buffer_distance 400
 set cluster_diameter 60
+set leaf_buffer sg13g2_buf_4
 clock_tree_synthesis \
     -buf_list $clock_buffer_cells \
     -root_buf sg13g2_buf_16 \
+    -sink_clustering_buffer $leaf_buffer \
+    -dont_use_dummy_load \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter $cluster_diameter \
@@ -156,9 +165,24 @@ proc clock_nets {} {
     return $found
 }
 
-# Split clock nets above fanout 8
-# The tree builder leaves small trees such as hclk's unclustered, with up to 32 sinks on the root buffer.
-# Each such net gets a buffer for every 8 sinks, placed at their centre, in the order of a sweep across the die.
+# Split clock nets above fanout 8, and buffer every clock gate
+# The tree builder leaves small trees such as hclk's unclustered, with up to 32 sinks on the root buffer,
+# and builds no tree behind a gate with only a few registers. A gate that drives its bank itself gives
+# about 170 ps of slew at the typical corner, over sign-off's 150 ps. Each such net gets a leaf buffer
+# for every 8 sinks, placed at their centre, in the order of a sweep across the die. A group that holds
+# tree buffers gets buf_8, since eight buf_16 inputs are about 150 fF.
+proc drives_registers {net} {
+    upvar clock_gate_cells clock_gate_cells clock_buffer_cells clock_buffer_cells
+    set gated 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $clock_gate_cells} { set gated 1 }
+    }
+    if {!$gated} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $clock_buffer_cells} { return 1 }
+    }
+    return 0
+}
 set split_count 0
 foreach net [clock_nets] {
     set loads {}
@@ -168,8 +192,12 @@ foreach net [clock_nets] {
             lappend loads [list $iterm $x $y]
         }
     }
-    if {[llength $loads] <= 8} continue
+    if {[llength $loads] <= 8 && ![drives_registers $net]} continue
     set loads [lsort -integer -index 1 $loads]
+    set split_buffer $leaf_buffer
+    foreach load $loads {
+        if {[[[[lindex $load 0] getInst] getMaster] getName] in $clock_buffer_cells} { set split_buffer sg13g2_buf_8 }
+    }
     set groups [expr {int(ceil([llength $loads] / 8.0))}]
     for {set group 0} {$group < $groups} {incr group} {
         set members [lsort -integer -index 2 [lrange $loads [expr {$group * 8}] [expr {$group * 8 + 7}]]]
@@ -180,7 +208,7 @@ foreach net [clock_nets] {
             incr sum_y [lindex $member 2]
         }
         set name [regsub -all {[^A-Za-z0-9]+} [$net getName] _]_split_$group
-        set output [clock_buffer $name sg13g2_buf_8 $net [expr {double($sum_x) / [llength $members] / $dbu}] \
+        set output [clock_buffer $name $split_buffer $net [expr {double($sum_x) / [llength $members] / $dbu}] \
             [expr {double($sum_y) / [llength $members] / $dbu}]]
         foreach member $members {
             set iterm [lindex $member 0]
