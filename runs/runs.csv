@@ -45,3 +45,6 @@ clock-2,via resistance share in the clock wire RC fitted on the signoff-5 tree (
 signoff-9,make signoff from a clean checkout at b49bc70 (trial; stale pending rows),signoff,0.0734,0.00,0.0485,0,0 (DRC clean),1268652 (no fill or decap),88233
 signoff-10,make signoff from a clean checkout at 85ee042 (closure run; SIGNOFF PASS),signoff,0.0734,0.00,0.0485,0,0 (DRC clean),1268652 (no fill or decap),88233
 signoff-11,signoff run --release on the signoff-10 layout (85ee042; release 1.0),signoff,0.0734,0.00,0.0485,0,0 (DRC clean),1268652 (no fill or decap),88233
+cts-2a,"tree with buf_4 leaves and no dummy loads on the signoff-10 stitched database (clock-pin slew check fails, hclk split)",cts,0.27,0.00,0.03,not run,not run,not reported,not reported
+cts-2b,"as cts-2a with buf_8 inside the tree (clock-pin slew check fails, tail unit's tree)",cts,0.26,0.00,0.03,not run,not run,not reported,not reported
+cts-2c,"as cts-2a with buf_8 splits where a split drives tree buffers (committed tree)",cts,0.27,0.00,0.03,not run,not run,not reported,not reported
