@@ -6,7 +6,7 @@ TYPICAL_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 VIEW_SCRIPTS := flow/views.tcl flow/views_clock.tcl flow/views_model.tcl flow/views_setup.tcl flow/views_sdc.tcl flow/pin_table.py
 
-.PHONY: views views-check views-fault
+.PHONY: views views-check views-fault pins-check
 
 # Views of the final layout
 build/views/inputs.sha256: build/final/$(TOP).odb FORCE
@@ -37,3 +37,15 @@ views-check: build/views/done
 # Show the check failing on bad views
 views-fault: build/views/done
 	tests/views/fault.sh
+
+# Compare the pin table with the committed one
+# The chip's integration rests on the pins of release 1.0, so a layout that moves a pin fails here.
+pins-check: build/views/done
+	tail -n +2 doc/pins.rst > build/views/pins.committed
+	tail -n +2 build/views/pins.rst > build/views/pins.built
+	if cmp -s build/views/pins.committed build/views/pins.built; then \
+		echo "PINS PASS: the pin table equals doc/pins.rst"; \
+	else \
+		diff build/views/pins.committed build/views/pins.built | head -20; \
+		echo "PINS FAIL: the pin table differs from doc/pins.rst"; exit 1; \
+	fi
