@@ -181,6 +181,7 @@ module fde
   fde_regfile u_regfile (
     .hclk                  (hclk),
     .hresetn               (bus_rst_n),
+    .scan_mode             (scan_mode),
     .hsel                  (hsel),
     .haddr                 (haddr),
     .htrans                (htrans),
@@ -207,6 +208,7 @@ module fde
   fde_config_sync u_config_sync (
     .hclk       (hclk),
     .hresetn    (bus_rst_n),
+    .scan_mode  (scan_mode),
     .reg_enable (reg_enable),
     .reg_noise  (reg_noise),
     .reg_align  (reg_align),
@@ -222,6 +224,7 @@ module fde
   fde_status_sync u_status_sync (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_mode             (scan_mode),
     .valid                 (valid),
     .drop_event            (drop_event),
     .tap_error_event       (tap_error_event),
@@ -240,6 +243,7 @@ module fde
   fde_input u_input (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_mode        (scan_mode),
     .ant_valid        (ant_valid),
     .ant0_i           (ant0_i),
     .ant0_q           (ant0_q),
@@ -262,6 +266,7 @@ module fde
   fde_tap_input u_tap_input (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_mode       (scan_mode),
     .tap_valid       (tap_valid),
     .tap_ready       (tap_ready),
     .tap_user        (tap_user),
@@ -287,6 +292,7 @@ module fde
   fde_sequencer u_sequencer (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_mode      (scan_mode),
     .advance        (issue_advance),
     .cfg_enable     (cfg_enable),
     .block_pending  (block_pending),
@@ -366,6 +372,7 @@ module fde
   fde_writeback u_writeback (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_mode             (scan_mode),
     .advance               (advance),
     .job_push              (job_push),
     .job_push_descriptor   (job_push_descriptor),
@@ -468,6 +475,7 @@ module fde
   fde_output u_output (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_mode    (scan_mode),
     .chip_push    (chip_push),
     .chip_user    (chip_user),
     .chip_last    (chip_last),

@@ -3,6 +3,7 @@
 module fde_config_sync (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        scan_mode,
   input  logic [5:0]  reg_enable,
   input  logic [31:0] reg_noise,
   input  logic [6:0]  reg_align,
@@ -33,6 +34,8 @@ module fde_config_sync (
   logic             wanted;
   logic             start;
   logic             load;
+  logic             holding_clk;
+  logic             config_clk;
 
   assign register_word = {reg_enable, reg_noise, reg_align};
 
@@ -45,7 +48,14 @@ module fde_config_sync (
   // Load holding register
   // Keep the holding register without reset and frozen during hresetn. The core side may still
   // be loading it from a request that was in flight when the bus reset hit.
-  always_ff @(posedge hclk) begin
+  fde_clock_gate u_holding_gate (
+    .clock      (hclk),
+    .enable     (start),
+    .test_enable(scan_mode),
+    .gated_clock(holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
     if (start) begin
       holding <= register_word;
     end
@@ -112,7 +122,14 @@ module fde_config_sync (
   end
 
   // Load core configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  fde_clock_gate u_config_gate (
+    .clock      (clk),
+    .enable     (load),
+    .test_enable(scan_mode),
+    .gated_clock(config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable <= 6'd0;
       cfg_noise <= NOISE_RESET;

@@ -3,6 +3,7 @@
 module fde_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   input  logic        ant_valid,
   input  logic [11:0] ant0_i,
@@ -69,6 +70,8 @@ module fde_input (
   logic [ENTRY_WIDTH-1:0] head1;
   logic [31:0] write_word0;
   logic [31:0] write_word1;
+  logic        beat_clk;
+  logic        fifo_clk;
 
   // Register port inputs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -79,7 +82,14 @@ module fde_input (
     end
   end
 
-  always_ff @(posedge clk) begin
+  fde_clock_gate u_beat_gate (
+    .clock      (clk),
+    .enable     (ant_valid),
+    .test_enable(scan_mode),
+    .gated_clock(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (ant_valid) begin
       beat_data <= {ant0_i, ant0_q, ant1_i, ant1_q};
     end
@@ -185,7 +195,14 @@ module fde_input (
 
   // Push chips of both antennas
   // Both FIFOs share one entry array and write pointer, each antenna keeps its own read pointer.
-  always_ff @(posedge clk) begin
+  fde_clock_gate u_fifo_gate (
+    .clock      (clk),
+    .enable     (push),
+    .test_enable(scan_mode),
+    .gated_clock(fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
     if (push) begin
       fifo[write_pointer] <= {push_last, push_half, chip_index, beat_data};
     end

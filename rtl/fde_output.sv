@@ -3,6 +3,7 @@
 module fde_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        chip_push,
   input  logic [2:0]  chip_user,
   input  logic        chip_last,
@@ -26,9 +27,19 @@ module fde_output (
   logic [3:0]  count_next;
   logic        pop;
   logic [35:0] head;
+  logic        fifo_clk;
 
   // Store chips
-  always_ff @(posedge clk) begin
+  // Gate only the entries. The pointers, the count and the advance flags stay on clk, because
+  // issue_advance must be recomputed in cycles without a push or a pop.
+  fde_clock_gate u_fifo_gate (
+    .clock      (clk),
+    .enable     (chip_push),
+    .test_enable(scan_mode),
+    .gated_clock(fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
     if (chip_push) begin
       entries[write_pointer] <= {chip_user, chip_last, chip_data};
     end

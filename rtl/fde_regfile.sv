@@ -3,6 +3,7 @@
 module fde_regfile (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        scan_mode,
 
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -55,6 +56,7 @@ module fde_regfile (
   logic [1:0] irq_status;
   logic [1:0] irq_event;
   logic [1:0] irq_clear;
+  logic       register_clk;
 
   // Decode address phase
   assign address_legal = (hsize == 3'd2) && (haddr[1:0] == 2'b00) && (haddr[11:6] == 6'd0) && (haddr[5:2] <= INDEX_IRQ_STATUS);
@@ -89,7 +91,14 @@ module fde_regfile (
   assign write_strobe = data_valid && data_write && data_legal && !in_reset;
 
   // Write control registers
-  always_ff @(posedge hclk or negedge hresetn) begin
+  fde_clock_gate u_register_gate (
+    .clock      (hclk),
+    .enable     (write_strobe),
+    .test_enable(scan_mode),
+    .gated_clock(register_clk)
+  );
+
+  always_ff @(posedge register_clk or negedge hresetn) begin
     if (!hresetn) begin
       reg_enable <= 6'd0;
       reg_noise <= NOISE_RESET;

@@ -5,6 +5,7 @@ module fde_sequencer
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_mode,
   input  logic       advance,
   input  logic [5:0] cfg_enable,
   input  logic       block_pending,
@@ -52,6 +53,8 @@ module fde_sequencer
   logic       last_position;
   logic       take_taps;
   logic       ending;
+  logic       block_update;
+  logic       block_clk;
 
   logic [5:0] active;
   logic [5:0] prev_ok;
@@ -282,7 +285,18 @@ module fde_sequencer
     start_active = cfg_enable & start_valid;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the block-start bank
+  // It loads only at a block start and when a tap set is taken, which is at most twice a block.
+  assign block_update = advance && (start || take_taps);
+
+  fde_clock_gate u_block_gate (
+    .clock      (clk),
+    .enable     (block_update),
+    .test_enable(scan_mode),
+    .gated_clock(block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= 6'd0;
       active <= 6'd0;

@@ -3,6 +3,7 @@
 module fde_status_sync (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic [5:0]  valid,
   input  logic        drop_event,
   input  logic        tap_error_event,
@@ -39,6 +40,8 @@ module fde_status_sync (
   logic [15:0]      word_tap_errors;
   logic [15:0]      word_blocks;
   logic             compare;
+  logic             holding_clk;
+  logic             status_clk;
 
   // Count core events
   always_ff @(posedge clk or negedge rst_n) begin
@@ -65,7 +68,14 @@ module fde_status_sync (
   // Load holding register
   // Freeze the holding register during rst_n. The bus side may still be loading it from a
   // request that was in flight when the core reset hit.
-  always_ff @(posedge clk) begin
+  fde_clock_gate u_holding_gate (
+    .clock      (clk),
+    .enable     (start),
+    .test_enable(scan_mode),
+    .gated_clock(holding_clk)
+  );
+
+  always_ff @(posedge holding_clk) begin
     if (start) begin
       holding <= {first_word, valid, drops, tap_errors, blocks};
     end
@@ -117,15 +127,10 @@ module fde_status_sync (
   // Compare only against a word received since both resets
   assign compare = load && !bus_first && !word_first;
 
-  // Acknowledge and receive
+  // Acknowledge and flag count changes
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       acknowledge <= 1'b0;
-      bus_first <= 1'b1;
-      status_valid <= 6'd0;
-      status_drops <= 16'd0;
-      status_tap_errors <= 16'd0;
-      status_blocks <= 16'd0;
       drop_change_event <= 1'b0;
       tap_error_change_event <= 1'b0;
     end else begin
@@ -133,14 +138,33 @@ module fde_status_sync (
       tap_error_change_event <= compare && (word_tap_errors != status_tap_errors);
       if (load) begin
         acknowledge <= 1'b1;
-        bus_first <= 1'b0;
-        status_valid <= word_valid;
-        status_drops <= word_drops;
-        status_tap_errors <= word_tap_errors;
-        status_blocks <= word_blocks;
       end else if (!request_synced) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // Receive the status word
+  fde_clock_gate u_status_gate (
+    .clock      (hclk),
+    .enable     (load),
+    .test_enable(scan_mode),
+    .gated_clock(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      bus_first <= 1'b1;
+      status_valid <= 6'd0;
+      status_drops <= 16'd0;
+      status_tap_errors <= 16'd0;
+      status_blocks <= 16'd0;
+    end else if (load) begin
+      bus_first <= 1'b0;
+      status_valid <= word_valid;
+      status_drops <= word_drops;
+      status_tap_errors <= word_tap_errors;
+      status_blocks <= word_blocks;
     end
   end
 

@@ -3,6 +3,7 @@
 module fde_tap_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   input  logic        tap_valid,
   output logic        tap_ready,
@@ -59,6 +60,7 @@ module fde_tap_input (
   logic [2:0] queue_read;
   logic [3:0] queue_count;
   logic       queue_push;
+  logic       queue_clk;
 
   // Find lowest free slot
   always_comb begin
@@ -132,7 +134,14 @@ module fde_tap_input (
   // Queue complete sets
   assign queue_push = set_good;
 
-  always_ff @(posedge clk) begin
+  fde_clock_gate u_queue_gate (
+    .clock      (clk),
+    .enable     (queue_push),
+    .test_enable(scan_mode),
+    .gated_clock(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (queue_push) begin
       queue[queue_write] <= {beat_user, beat_slot};
     end

@@ -5,6 +5,7 @@ module fde_writeback
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        advance,
   input  logic        job_push,
   input  job_t        job_push_descriptor,
@@ -42,6 +43,7 @@ module fde_writeback
   logic        queue_read;
   logic [1:0]  queue_count;
   logic        queue_pop;
+  logic        queue_clk;
 
   job_t        job;
   logic        sample_valid;
@@ -57,7 +59,14 @@ module fde_writeback
   // less than two slots, so two entries are enough and each output job takes the oldest.
   assign queue_pop = advance && fft_out_valid && fft_out_first;
 
-  always_ff @(posedge clk) begin
+  fde_clock_gate u_queue_gate (
+    .clock      (clk),
+    .enable     (job_push),
+    .test_enable(scan_mode),
+    .gated_clock(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (job_push) begin
       queue[queue_write] <= job_push_descriptor;
     end

@@ -116,6 +116,7 @@ module crossing_tb;
   fde_regfile u_regfile (
     .hclk                  (hclk),
     .hresetn               (hresetn),
+    .scan_mode             (1'b0),
     .hsel                  (hsel),
     .haddr                 (haddr),
     .htrans                (htrans),
@@ -142,6 +143,7 @@ module crossing_tb;
   fde_config_sync u_config_sync (
     .hclk       (hclk),
     .hresetn    (hresetn),
+    .scan_mode  (1'b0),
     .reg_enable (reg_enable),
     .reg_noise  (reg_noise),
     .reg_align  (reg_align),
@@ -157,6 +159,7 @@ module crossing_tb;
   fde_status_sync u_status_sync (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_mode             (1'b0),
     .valid                 (valid),
     .drop_event            (drop_event),
     .tap_error_event       (tap_error_event),

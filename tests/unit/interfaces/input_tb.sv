@@ -34,6 +34,7 @@ module input_tb;
   fde_input dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_mode        (1'b0),
     .ant_valid        (ant_valid),
     .ant0_i           (ant0_i),
     .ant0_q           (ant0_q),

@@ -85,6 +85,7 @@ module regfile_tb;
   fde_regfile dut (
     .hclk                  (hclk),
     .hresetn               (hresetn),
+    .scan_mode             (1'b0),
     .hsel                  (hsel),
     .haddr                 (haddr),
     .htrans                (htrans),

@@ -66,10 +66,11 @@ icarus primitives $here/primitives_tb.sv rtl/fde_reset_sync.sv rtl/fde_sync_bit.
   $sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $cells/verilog/sg13g2_stdcell.v $cells/verilog/sg13g2_udp.v
 
-icarus regfile $here/regfile_tb.sv $here/ahb_test_master.sv rtl/fde_regfile.sv rtl/fde_reset_sync.sv rtl/fde_sync_bit.sv
+icarus regfile $here/regfile_tb.sv $here/ahb_test_master.sv rtl/fde_regfile.sv rtl/fde_reset_sync.sv rtl/fde_sync_bit.sv \
+  rtl/fde_clock_gate.sv tests/unit/tail/sg13g2_slgcp_1.sv
 
 icarus crossing $here/crossing_tb.sv $here/ahb_test_master.sv rtl/fde_regfile.sv rtl/fde_reset_sync.sv \
-  rtl/fde_sync_bit.sv rtl/fde_config_sync.sv rtl/fde_status_sync.sv
+  rtl/fde_sync_bit.sv rtl/fde_config_sync.sv rtl/fde_status_sync.sv rtl/fde_clock_gate.sv tests/unit/tail/sg13g2_slgcp_1.sv
 
 # Plant bit 10 of the block count stuck at 0, which the crossing test must report at count 0x0400
 echo "interfaces: crossing with block count bit 10 stuck at 0 (Icarus)"
@@ -83,7 +84,7 @@ if [ "$(grep -c "1'b0, blocks\[9:0\]" "$planted/fde_status_sync.sv")" != 2 ]; th
   failed=1
 elif iverilog -g2012 -gspecify -DFUNCTIONAL -o "$out/planted.vvp" $here/crossing_tb.sv $here/ahb_test_master.sv \
        rtl/fde_regfile.sv rtl/fde_reset_sync.sv rtl/fde_sync_bit.sv rtl/fde_config_sync.sv \
-       "$planted/fde_status_sync.sv" >"$out/planted.build.log" 2>&1 \
+       "$planted/fde_status_sync.sv" rtl/fde_clock_gate.sv tests/unit/tail/sg13g2_slgcp_1.sv >"$out/planted.build.log" 2>&1 \
      && vvp -n "$out/planted.vvp" >"$out/planted.log" 2>&1 \
      && grep -q "count 0x0400: BLOCKS 0x0, core 0x400" "$out/planted.log" \
      && grep -q "^crossing: FAIL" "$out/planted.log"; then
@@ -93,10 +94,10 @@ else
   failed=1
 fi
 
-verilated input input_tb $here/input_tb.sv rtl/fde_input.sv rtl/fde_sram_1p_256x32.sv \
+verilated input input_tb $here/input_tb.sv rtl/fde_input.sv rtl/fde_sram_1p_256x32.sv rtl/fde_clock_gate.sv tests/unit/tail/sg13g2_slgcp_1.sv \
   $sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-verilated tap_input tap_input_tb $here/tap_input_tb.sv rtl/fde_tap_input.sv rtl/fde_sram_1p_256x32.sv \
+verilated tap_input tap_input_tb $here/tap_input_tb.sv rtl/fde_tap_input.sv rtl/fde_sram_1p_256x32.sv rtl/fde_clock_gate.sv tests/unit/tail/sg13g2_slgcp_1.sv \
   $sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # Read every unit with read_slang
@@ -106,8 +107,9 @@ for macro in RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_
 done
 for unit in \
   "fde_sram_1p_256x32" "fde_sram_1p_512x64" "fde_sram_2p_256x32" "fde_clock_gate" "fde_sync_bit" \
-  "fde_reset_sync fde_sync_bit" "fde_input fde_sram_1p_256x32" "fde_tap_input fde_sram_1p_256x32" \
-  "fde_regfile" "fde_config_sync fde_sync_bit" "fde_status_sync fde_sync_bit"; do
+  "fde_reset_sync fde_sync_bit" "fde_input fde_sram_1p_256x32 fde_clock_gate" \
+  "fde_tap_input fde_sram_1p_256x32 fde_clock_gate" "fde_regfile fde_clock_gate" \
+  "fde_config_sync fde_sync_bit fde_clock_gate" "fde_status_sync fde_sync_bit fde_clock_gate"; do
   top=${unit%% *}
   files=$(for m in $unit; do printf 'rtl/%s.sv ' $m; done)
   if yosys -q -l "$out/yosys_$top.log" -p "$libs; read_slang $files; hierarchy -check -top $top; proc; check -assert" \

@@ -36,6 +36,7 @@ module tap_input_tb;
   fde_tap_input dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_mode       (1'b0),
     .tap_valid       (tap_valid),
     .tap_ready       (tap_ready),
     .tap_user        (tap_user),
