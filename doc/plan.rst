@@ -560,9 +560,58 @@ The clock enters at the middle of the south edge, and a buffered trunk takes it 
 before it branches. Its wires have the default width, as every clock net does. The branches to the macros leave the trunk first.
 The insertion delay to every sink of clk, the macro clock pins included, is at most 2.7 ns at every corner.
 The kit has no dedicated clock buffers, so the tree is built from its buffers, inverters and clock gates,
-with a fanout of at most 8. The block has three clock gates, one each for the transform (enabled by
-``advance``), the tail unit and the weight unit. The delay-line macro of the transform stays on clk, and its
-enables are gated instead.
+with a fanout of at most 8. The transform (enabled by ``advance``), the tail unit and the weight unit each
+have a clock gate, and the banks that load on few cycles have gates of their own (see Clock gates). The
+delay-line macro of the transform stays on clk, and its enables are gated instead.
+
+Clock gates
+~~~~~~~~~~~
+
+The power report of release 1.0 gave 91.3 mW at the workload, with 2,229 registers outside every clock gate,
+so the register banks that load on few cycles are put behind gates of their own. Each bank is chosen from
+its load condition in the RTL and is gated by an ``fde_clock_gate`` (sg13g2_slgcp_1) whose enable is the
+load enable that the whole bank already shares. scan_mode opens every gate. A gated register keeps its own
+load enable and its asynchronous reset, so it behaves the same while scan_mode holds its gate open, and it
+needs the clock for nothing but its load.
+
+============================  ============  ====  ================  ==============================  =========  =======  ===========
+Gate                          Clock net     Root  Enable            Bank                            Registers  Duty     Saving (mW)
+============================  ============  ====  ================  ==============================  =========  =======  ===========
+u_input.u_fifo_gate           fifo_clk      clk   ``push``          chip FIFO entries               456        1/30     1.72
+u_input.u_beat_gate           beat_clk      clk   ``ant_valid``     chip capture (``beat_data``)    48         1/30     0.18
+u_output.u_fifo_gate          fifo_clk      clk   ``chip_push``     output FIFO entries             288        0.20     0.91
+u_sequencer.u_block_gate      block_clk     clk   ``block_update``  block-start bank                86         2/3,840  0.36
+u_status_sync.u_holding_gate  holding_clk   clk   ``start``         status holding register         55         1/12.5   0.24
+u_status_sync.u_status_gate   status_clk    hclk  ``load``          received status word            55         0.12     0.16
+u_config_sync.u_holding_gate  holding_clk   hclk  ``start``         configuration holding register  45         0        0.15
+u_config_sync.u_config_gate   config_clk    clk   ``load``          core configuration (``cfg_*``)  45         0        0.22
+u_tap_input.u_queue_gate      queue_clk     clk   ``queue_push``    tap set queue                   48         0        0.23
+u_regfile.u_register_gate     register_clk  hclk  ``write_strobe``  control registers               47         0        0.16
+u_writeback.u_queue_gate      queue_clk     clk   ``job_push``      descriptor queue                30         1/128    0.12
+============================  ============  ====  ================  ==============================  =========  =======  ===========
+
+The gates carry 1,203 registers, and 1,033 registers stay on clk and hclk. ``block_update`` is
+``advance && (start || take_taps)`` in the sequencer, whose ``advance`` is ``issue_advance``, and its bank
+holds the user flags, the slot tables, the tap sets and the weight slots. The received status word includes
+``bus_first``, and the control registers include ``irq_enable``. The duty is the share of cycles with the
+enable high at six users, and a duty of 0 means that the enable rises only after a register write, a reset
+or a tap set. The status handshake takes about 12.5 core cycles a round. The saving
+is the release 1.0 power of the bank's registers times the share of cycles with the enable low, 4.45 mW in
+all. It leaves out the leaf clock buffers behind a closed gate, which stop as well, and the gate's own power
+of about 3 to 7 µW. The whole workload run has fewer output chips than the six-user load, so the output FIFO
+saves a little more there.
+
+Registers that load in every cycle of ``advance`` or ``issue_advance`` stay on clk, because their gate would
+be open in nearly every cycle. Every register of u_feed loads on ``advance`` or ``issue_advance``, and its
+spectrum and weight captures load on four cycles in ten and launch the worst path at release 1.0
+(u_feed.capture_stage[4] to u_feed.u_combiner.partial_re[114]), so u_feed has no gate and that cone stays on
+clk at both ends. The output FIFO's pointers, its count, ``issue_advance`` and ``advance`` stay on clk too, because
+``issue_advance`` is recomputed from itself in every cycle. Behind the FIFO's push-or-pop enable it would
+stay set after a stall, and the transform would freeze while the sequencer runs on. Counters and the
+synchronizers are left on the free clock.
+
+Each gate must be driven from the register tree near its bank rather than from the trunk, to keep the
+common-path credit of the paths that it serves.
 
 Clock wire RC
 -------------
