@@ -592,7 +592,10 @@ u_writeback.u_queue_gate      queue_clk     clk   ``job_push``      descriptor q
 
 The gates carry 1,203 registers, and 1,033 registers stay on clk and hclk. ``block_update`` is
 ``advance && (start || take_taps)`` in the sequencer, whose ``advance`` is ``issue_advance``, and its bank
-holds the user flags, the slot tables, the tap sets and the weight slots. The received status word includes
+holds the user flags, the slot tables, the tap sets and the weight slots. The four gates whose banks have a
+reset (u_sequencer.u_block_gate, u_status_sync.u_status_gate, u_config_sync.u_config_gate and
+u_regfile.u_register_gate) also open while that reset is asserted. A reset held low from power-up has no
+falling edge, so in simulation these registers take their reset values only on a clock edge. The received status word includes
 ``bus_first``, and the control registers include ``irq_enable``. The duty is the share of cycles with the
 enable high at six users, and a duty of 0 means that the enable rises only after a register write, a reset
 or a tap set. The status handshake takes about 12.5 core cycles a round. The saving

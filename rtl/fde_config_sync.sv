@@ -122,9 +122,11 @@ module fde_config_sync (
   end
 
   // Load core configuration
+  // Open the gate in reset too. A reset held low from power-up has no falling edge, so in
+  // simulation the registers take their reset values only on a clock edge.
   fde_clock_gate u_config_gate (
     .clock      (clk),
-    .enable     (load),
+    .enable     (load || !rst_n),
     .test_enable(scan_mode),
     .gated_clock(config_clk)
   );

@@ -91,9 +91,11 @@ module fde_regfile (
   assign write_strobe = data_valid && data_write && data_legal && !in_reset;
 
   // Write control registers
+  // Open the gate in reset too. A reset held low from power-up has no falling edge, so in
+  // simulation the registers take their reset values only on a clock edge.
   fde_clock_gate u_register_gate (
     .clock      (hclk),
-    .enable     (write_strobe),
+    .enable     (write_strobe || in_reset),
     .test_enable(scan_mode),
     .gated_clock(register_clk)
   );

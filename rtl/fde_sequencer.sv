@@ -287,7 +287,9 @@ module fde_sequencer
 
   // Gate the block-start bank
   // It loads only at a block start and when a tap set is taken, which is at most twice a block.
-  assign block_update = advance && (start || take_taps);
+  // Open the gate in reset too. A reset held low from power-up has no falling edge, so in
+  // simulation the registers take their reset values only on a clock edge.
+  assign block_update = (advance && (start || take_taps)) || !rst_n;
 
   fde_clock_gate u_block_gate (
     .clock      (clk),

@@ -145,9 +145,11 @@ module fde_status_sync (
   end
 
   // Receive the status word
+  // Open the gate in reset too. A reset held low from power-up has no falling edge, so in
+  // simulation the registers take their reset values only on a clock edge.
   fde_clock_gate u_status_gate (
     .clock      (hclk),
-    .enable     (load),
+    .enable     (load || !hresetn),
     .test_enable(scan_mode),
     .gated_clock(status_clk)
   );
