@@ -1,11 +1,11 @@
 FDE design review
 =================
 
-The plan has been reviewed four times. The first review was made before design work by reviewers who had
+The plan has been reviewed five times. The first review was made before design work by reviewers who had
 no part in the plan and saw only the requirements and the plan. The second came from a reading of the plan
 and the requirements during design. The third was made after the design changes listed below, by a reviewer
 with no part in the design, against the requirements and the plan. The fourth, made the same way, covers the
-layout changes for closure. Each review worked concrete cases
+layout changes for closure, and the fifth the power-recovery plan of release 1.1. Each review worked concrete cases
 through the plan and reported only faults that it could show, and the plan was then fixed. Each table row
 gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 Case names refer to the testbench cases of the verification section of the specification.
@@ -287,6 +287,68 @@ decap charge and capacitance, which agree with the plan except as listed.
      - minor
      - The plan states that hold is closed on extracted parasitics at the fast corner after routing.
      - post-route repair and shift-mode hold ECO; sign-off slack in the final full run
+
+Fifth review
+------------
+
+This review covers the power-recovery plan of release 1.1: a clock tree sized to its loads, clock gates
+on the register banks that load on few cycles, and the enables of the transform's two-port delay line. It
+read the flow's clock tree script, the constraints and the power and timing reports of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Leaf buffers sized only to the Liberty's slew limit of 2.5 ns allow buf_1, which gives about 167 ps
+       at 39 fF, and a clock gate driving its bank directly gives about the same. Sign-off allows at most
+       150 ps at every clock pin at the typical corner, and no flow stage reported it.
+     - serious
+     - Leaves are buf_4, inside the limit at typical with room for the slow corner. A leaf buffer follows
+       every clock gate, and tree buffers keep buf_16 where the wires are long.
+     - ``flow/checks/clock_slew.tcl`` after the tree stage (it failed on trials cts-2a and cts-2b); sign-off
+       clocks in the release run
+   * - 2
+     - Enabling both ports of the delay line only when stage 6 has valid input stops the reads in the 64
+       drain cycles after a job that precedes an idle slot, so spectrum bins and output chips are lost.
+       The saving is about 0.5 mW at six users.
+     - serious
+     - Not taken. The saving is small against the risk, so both ports stay enabled on every ``advance``
+       cycle as in release 1.0.
+     - runs workload and users; transform unit test
+   * - 3
+     - Banks chosen by toggle activity put the back-pressure control (``issue_advance``, ``advance``, the
+       FIFO count) behind the output FIFO's push-or-pop enable, because ``out_ready`` never falls at the
+       workload. After a stall ``issue_advance`` stays set, and the transform freezes while the sequencer
+       runs on.
+     - serious
+     - Banks are chosen from their load conditions in the RTL. The back-pressure control stays on the free
+       clock, and the FIFO's entries are gated on their push.
+     - runs backpressure and backpressure_drop against every new gate
+   * - 4
+     - Registers that load on ``advance`` toggle rarely but load on every cycle, so activity selects them
+       for gating though that saves nothing. ``u_feed.capture_stage[4]`` launches the worst path
+       (+0.073 ns at slow), and a gate hung from the trunk costs about 0.12 ns of common-path credit.
+     - serious
+     - Registers that load on ``advance`` or ``issue_advance`` stay ungated. Each gate is a sink of the
+       register tree near its bank, and a gated critical cone has its launch and capture registers under
+       one gate.
+     - placed and routed timing at the slow corner; stage margins measured on the release run
+   * - 5
+     - The power figure's run and window came from the project's own configuration, so a lighter run or a
+       start-up window would meet the goal with no design change. The whole workload run has the
+       transform's input valid in about 54% of its cycles, so savings in idle time read about four times
+       larger than at six users.
+     - serious
+     - The run, mode, corner and start of the window are fixed in the specification's limits (the whole
+       workload run). The flow's estimate also reports a window in which all six users are active, and
+       each saving is judged at that load too.
+     - sign-off power in the release run; the flow's power estimate over the six-user window
 
 Changes to the plan
 -------------------
