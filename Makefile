@@ -20,7 +20,7 @@ KIT_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef \
 		$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
-.PHONY: all tech synth floorplan global place scan check ci fourstate scan-sim own-checks margins unit signoff FORCE
+.PHONY: all tech synth floorplan global place scan check ci fourstate scan-sim own-checks margins paths unit signoff FORCE
 all: final
 
 # Record input content
@@ -128,6 +128,11 @@ margins:
 	python3 flow/checks/stage_margins.py --layer-rc flow/rc/layer_rc_fitted.tcl --report build/signoff/fde/report.json \
 		--output build/rc/stage_margins.tcl
 
+# Worst paths for the run record
+paths:
+	python3 flow/worst_paths.py build/signoff/fde > build/signoff/paths.rst.new
+	mv build/signoff/paths.rst.new build/signoff/paths.rst
+
 # Full sign-off from a clean checkout
 # signoff runs beside the project checks and the views, and the margin check waits for its report.
 signoff: final
@@ -136,9 +141,10 @@ signoff: final
 	$(MAKE) own-checks views views-check 2>&1 | tee build/signoff/scripts.log; \
 	wait $$!; true
 	-$(MAKE) margins 2>&1 | tee -a build/signoff/scripts.log
+	-$(MAKE) paths 2>&1 | tee -a build/signoff/scripts.log
 	tail -n 3 build/signoff/fde.log
 	grep -q "^SIGNOFF PASS" build/signoff/fde.log
-	! grep -E -q "^(CHECK|SCAN|FOURSTATE|VIEWS) FAIL|^FAIL:|^UNIT .* FAIL|unit tests: .*fail|Error [0-9]+ \(ignored\)|^make.*Error" build/signoff/scripts.log
+	! grep -E -q "^(CHECK|SCAN|FOURSTATE|VIEWS|PATHS) FAIL|^FAIL:|^UNIT .* FAIL|unit tests: .*fail|Error [0-9]+ \(ignored\)|^make.*Error" build/signoff/scripts.log
 
 .DELETE_ON_ERROR:
 FORCE:
