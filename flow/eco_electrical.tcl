@@ -99,6 +99,18 @@ puts "electrical ECO written to $out/$top.odb"
 
 # Time the result
 extract_for_signoff $out repaired
-report_electrical repaired
+set violators [report_electrical repaired]
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 3 > $out/setup_after.rpt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 3 > $out/hold_after.rpt
+
+# Fail on a miss that repair left
+# The layout is moved aside, so that make stops here and the next stage never reads it.
+set setup_misses [sta::endpoint_violation_count max]
+set hold_misses [sta::endpoint_violation_count min]
+if {$violators > 0 || $setup_misses > 0 || $hold_misses > 0} {
+    file rename -force $out/$top.odb $out/$top.missed.odb
+    file rename -force $out/$top.def $out/$top.missed.def
+    puts "ERROR: after repair $violators electrical violators, $setup_misses functional setup and $hold_misses hold endpoints still miss; layout moved to $out/$top.missed.odb"
+    exit 1
+}
+puts "electrical ECO: no electrical violator and no functional timing miss after repair"

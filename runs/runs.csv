@@ -45,3 +45,4 @@ clock-2,via resistance share in the clock wire RC fitted on the signoff-5 tree (
 signoff-9,make signoff from a clean checkout at b49bc70 (trial; stale pending rows),signoff,0.0734,0.00,0.0485,0,0 (DRC clean),1268652 (no fill or decap),88233
 signoff-10,make signoff from a clean checkout at 85ee042 (closure run; SIGNOFF PASS),signoff,0.0734,0.00,0.0485,0,0 (DRC clean),1268652 (no fill or decap),88233
 signoff-11,signoff run --release on the signoff-10 layout (85ee042; release 1.0),signoff,0.0734,0.00,0.0485,0,0 (DRC clean),1268652 (no fill or decap),88233
+eco-5,"electrical ECO stage on signoff-10's hold ECO layout with a planted setup and hold miss (fails: setup and one SRAM input slew left)",eco,-0.114,not reported,0.040 (func; flow),not reported,0,not reported,not reported

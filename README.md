@@ -90,7 +90,10 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
   (u_tap_input.u_taps.u_macro/A_DIN[17], run signoff-10), the least margin of any electrical figure.
 - The hold ECO and the electrical ECO route every signal net again, which moves marginal paths by a few
   tens of picoseconds (+0.007 to +0.045 ns of setup in run eco-4). The electrical ECO repairs functional
-  setup and hold when the hold ECO leaves a miss; that branch has not run on any layout yet.
+  setup and hold when the hold ECO leaves a miss. On planted misses (run eco-5) it repaired the hold miss,
+  but its slew repair is timed with wire load models and left a 0.81 ns SRAM input slew, and it never saw
+  the planted setup miss before its reroute. It now fails when a miss is left after repair. A setup
+  repair by this stage has not been shown yet.
 - The tree builder keeps the old clock wire value, so the clock estimate's via share (fitted on the tree
   of signoff-5) was checked on signoff-10's routing of that same tree, not on a new tree.
 - The post-route stage repairs only when an endpoint is below zero; on signoff-10 the routed layout had
