@@ -49,20 +49,20 @@ Commit 85ee042 empties signoff/pending, and signoff-10 was started from empty at
 Flow
 ----
 
-========  ==========  =========  ============  ===================================================
-Stage     WNS (ns)    Hold (ns)  Area (µm²)    Note
-========  ==========  =========  ============  ===================================================
-place     +0.21       (ideal)    1,967,356     margin 0.75 ns not reached
-scan      +0.21       (ideal)    ..            margin 0.70 ns not reached
-cts       +0.32       +0.03      2,035,620     134 hold buffers, insertion check PASS (2.213 ns)
-groute    -0.02       +0.03      2,054,865     no overflow, 72 diodes
-droute    ..          ..         ..            27,862 decap cells (1.06 nF), 0 DRC, 0 antenna
-postroute +0.120      +0.009     ..            no endpoint below zero, so no ECO round
-eco       ..          +0.048     ..            shift hold -0.030 ns at the fast corner alone; 44 delay cells
-eco-el.   +0.073      +0.048     ..            no electrical violator, no timing miss; route kept
-final     +0.07       +0.05      2,055,611     fill and GDS
-sign-off  +0.0734     +0.0485    1,268,652     cell area without fill and decap, 88,233 cells
-========  ==========  =========  ============  ===================================================
+=========  ==========  =========  ============  ===================================================
+Stage      WNS (ns)    Hold (ns)  Area (µm²)    Note
+=========  ==========  =========  ============  ===================================================
+place      +0.21       (ideal)    1,967,356     margin 0.75 ns not reached
+scan       +0.21       (ideal)    ..            margin 0.70 ns not reached
+cts        +0.32       +0.03      2,035,620     134 hold buffers, insertion check PASS (2.213 ns)
+groute     -0.02       +0.03      2,054,865     no overflow, 72 diodes
+droute     ..          ..         ..            27,862 decap cells (1.06 nF), 0 DRC, 0 antenna
+postroute  +0.120      +0.009     ..            no endpoint below zero, so no ECO round
+eco        ..          +0.048     ..            shift hold -0.030 ns at the fast corner alone; 44 delay cells
+eco-el.    +0.073      +0.048     ..            no electrical violator, no timing miss; route kept
+final      +0.07       +0.05      2,055,611     fill and GDS
+sign-off   +0.0734     +0.0485    1,268,652     cell area without fill and decap, 88,233 cells
+=========  ==========  =========  ============  ===================================================
 
 The groute figure is the global-route estimate, which reads setup about 0.1 ns worse than extraction;
 after extraction the routed layout had +0.120 ns, and no post-route round ran. The hold ECO read
