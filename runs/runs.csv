@@ -48,3 +48,4 @@ signoff-11,signoff run --release on the signoff-10 layout (85ee042; release 1.0)
 cts-2a,"tree with buf_4 leaves and no dummy loads on the signoff-10 stitched database (clock-pin slew check fails, hclk split)",cts,0.27,0.00,0.03,not run,not run,not reported,not reported
 cts-2b,"as cts-2a with buf_8 inside the tree (clock-pin slew check fails, tail unit's tree)",cts,0.26,0.00,0.03,not run,not run,not reported,not reported
 cts-2c,"as cts-2a with buf_8 splits where a split drives tree buffers (committed tree)",cts,0.27,0.00,0.03,not run,not run,not reported,not reported
+eco-5,"electrical ECO stage on signoff-10's hold ECO layout with a planted setup and hold miss (fails: setup and one SRAM input slew left)",eco,-0.114,not reported,0.040 (func; flow),not reported,0,not reported,not reported
