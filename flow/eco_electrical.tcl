@@ -62,7 +62,10 @@ puts "electrical violators $violators, functional timing misses $timing_misses: 
 # Repair slew, capacitance and fanout, and timing where it misses
 # Nets that repair changes are estimated with the fitted layer RC until the next extraction. The margins
 # are those of the post-route stage.
+# Without an estimate the repair timed the nets it changed with wire loads (EST-0027), and one of its
+# buffers drove an SRAM input at 0.81 ns (run eco-5).
 source flow/rc/layer_rc_fitted.tcl
+estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 15
 if {$timing_misses > 0} {
