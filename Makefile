@@ -102,7 +102,7 @@ scan-sim: build/scan/$(TOP).odb
 # Unit benches of the transform, tail, weight, engine and interfaces
 unit:
 	@mkdir -p build/unit
-	status=0; for bench in fft tail weight engine interfaces; do tests/unit/$$bench/run.sh || status=1; done; exit $$status
+	status=0; for bench in fft tail weight engine interfaces feed; do tests/unit/$$bench/run.sh || status=1; done; exit $$status
 
 # Back end from clock tree to GDS
 include flow/backend.mk
