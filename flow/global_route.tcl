@@ -53,7 +53,8 @@ report_tns
 set hold_margin 0.03
 repair_design -max_wire_length 500 -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $groute_setup_margin
-if {[remove_rebuffer_chains]} {
+# Strip the chains again after each later round, which can string new ones (run place-6)
+for {set round 0} {$round < 3 && [remove_rebuffer_chains]} {incr round} {
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $groute_setup_margin
 }

@@ -32,7 +32,9 @@ report_tns
 
 # Repair setup
 repair_timing -setup -setup_margin $place_setup_margin
-if {[remove_rebuffer_chains]} {
+# Strip the chains again after each later round, which can string new ones: at placement of run place-6
+# a second round left 23 rebuffer cells in series on a weight unit path, 2.5 ns of delay.
+for {set round 0} {$round < 3 && [remove_rebuffer_chains]} {incr round} {
     detailed_placement
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $place_setup_margin
