@@ -142,3 +142,28 @@ signoff: final
 
 .DELETE_ON_ERROR:
 FORCE:
+
+# Power estimate at the workload
+# Each runs the workload on the stage's netlist and writes build/power-STAGE/breakdown.rst; the
+# database is taken as it stands, never rebuilt. Set
+# POWER_DATABASE and POWER_OUT to judge another database, such as a trial tree.
+# The six-user window runs from the first chip of output block 6 to that of block 12, six whole block
+# periods in which every block carries all six users (run power-1).
+POWER_WINDOW_NS ?= FROM TO
+export POWER_WINDOW_NS
+.PHONY: power power-cts power-route
+power-cts:
+	POWER_DATABASE=$${POWER_DATABASE:-build/cts/$(TOP).odb} POWER_OUT=$${POWER_OUT:-build/power-cts} \
+		flow/power/run.sh 2>&1 | tee build/power-cts.log
+power-route:
+	POWER_DATABASE=$${POWER_DATABASE:-build/final/$(TOP).odb} POWER_OUT=$${POWER_OUT:-build/power-route} \
+		flow/power/run.sh 2>&1 | tee build/power-route.log
+power:
+	flow/power/run.sh 2>&1 | tee $${POWER_OUT:-build/power}.log
+
+# Breakdown of a per-instance power table, such as sign-off's power/instances.tsv
+# Set POWER_TABLE, and POWER_BREAKDOWN_DATABASE to take the clock tree from that database's clock nets.
+POWER_TABLE ?= build/signoff/fde/power/instances.tsv
+.PHONY: power-breakdown
+power-breakdown:
+	python3 flow/power/breakdown.py $(POWER_TABLE) $(if $(POWER_BREAKDOWN_DATABASE),--database $(POWER_BREAKDOWN_DATABASE))
