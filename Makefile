@@ -147,9 +147,10 @@ FORCE:
 # Each runs the workload on the stage's netlist and writes build/power-STAGE/breakdown.rst; the
 # database is taken as it stands, never rebuilt. Set
 # POWER_DATABASE and POWER_OUT to judge another database, such as a trial tree.
-# The six-user window runs from the first chip of output block 6 to that of block 12, six whole block
-# periods in which every block carries all six users (run power-1).
-POWER_WINDOW_NS ?= FROM TO
+# The six-user window runs from the first output chip of block 6, the first block that carries all six
+# users, to the first chip of block 12, the last one. It spans six whole block periods of 3,840 cycles,
+# so each job of the schedule is counted six times. flow/power/window.py checks it on every run.
+POWER_WINDOW_NS ?= 281809.22 481796.42
 export POWER_WINDOW_NS
 .PHONY: power power-cts power-route
 power-cts:
