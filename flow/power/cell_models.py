@@ -120,10 +120,11 @@ def model(name, body):
             branches.append("if (%s) %s = %s;" % (enable, state, data))
             lines.append("  always_latch")
             lines.append("    " + "\n    else ".join(branches))
-        # Stored outputs change 100 ps after the edge, so that a flop behind a clock gate, whose clock
-        # arrives some delta cycles later, still samples the values from before the edge.
+        # Stored outputs are not delayed. Verilator settles every clock derived from clk, the gated
+        # ones included, before it updates any flop, so a flop behind a gate samples the values from
+        # before the edge, and the delays would multiply the run time.
         for pin, function in functions.items():
-            lines.append("  assign #0.1 %s = %s;" % (pin, expression(function)))
+            lines.append("  assign %s = %s;" % (pin, expression(function)))
     else:
         for pin, function in functions.items():
             value = {"0": "1'b0", "1": "1'b1"}.get(function, None)

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 set database $::env(POWER_DATABASE)
 set out $::env(POWER_OUT)
-set scope fde_tb/dut
+set scope TOP/fde_tb/dut
 
 # Read the database at the typical corner
 define_corners typ

@@ -74,7 +74,15 @@ POWER_DATABASE=$database POWER_OUT=$out POWER_WINDOWS="whole six_users" \
   { tail -n 20 "$out/power.log"; fail "power estimate failed"; }
 for name in whole six_users; do
   [ -s "$out/$name.tsv" ] || fail "no power table for $name"
-  grep -A 8 "^power: activity of $name" "$out/power.log" | sed "s/^/  /"
+  grep -A 3 "^power: activity of $name" "$out/power.log" | sed "s/^/  /"
+
+  # Allow only the pins that the netlist leaves out (antenna diodes) to go without activity
+  annotated=$(grep -A 3 "^power: activity of $name" "$out/power.log" | awk '$1 == "saif" {print $2}')
+  missing=$(grep -A 3 "^power: activity of $name" "$out/power.log" | awk '$1 == "unannotated" {print $2}')
+  antennas=$(awk -F'\t' '$2 ~ /^sg13g2_antenna/' "$out/$name.tsv" | wc -l)
+  if [ -z "$annotated" ] || [ -z "$missing" ] || [ "$missing" -gt "$antennas" ]; then
+    fail "$name: ${missing:-unknown} pins without activity, only the $antennas antenna pins may lack it"
+  fi
 done
 echo "power: estimates took $((SECONDS - begun)) s"
 
