@@ -63,6 +63,12 @@ for name in whole six_users; do
   grep '^power:' "$out/$name.log" | sed "s/^/  $name: /"
 done
 
+# Take the time before the window out of its SAIF
+mv "$out/six_users.saif" "$out/six_users.raw.saif"
+python3 flow/power/saif_window.py "$out/six_users.raw.saif" "$(awk -v ns="$window_from" 'BEGIN {printf "%d", ns * 1000 + 0.5}')" \
+  "$out/six_users.saif" || fail "the six-user SAIF could not be moved to its window"
+rm "$out/six_users.raw.saif"
+
 # Check the window against the output blocks
 python3 flow/power/window.py "$out/whole.log" "$window_from" "$window_to" | tee "$out/window.txt" ||
   fail "the six-user window does not hold six users in every block"
