@@ -71,6 +71,27 @@ Stages
 benches, the floorplan check and the early sign-off on global placement). ``make signoff`` runs the whole
 flow and every check, which took 161 minutes on 15 cores in run signoff-10.
 
+Power estimate
+--------------
+
+``make power-cts`` estimates power on build/cts/fde.odb and ``make power-route`` on build/final/fde.odb.
+Either one runs the testbench's workload case on the stage's netlist in Verilator, with cell models that
+flow/power/cell_models.py makes from the kit's typical Liberty, and reads the activity of every pin,
+clock pins included, into OpenROAD at the typical corner. The tree stage is estimated from placement
+with the fitted layer RC, and a routed database is extracted. To judge another database, such as a
+trial tree, set ``POWER_DATABASE`` and ``POWER_OUT``::
+
+    make power-cts POWER_DATABASE=build/trial/fde.odb POWER_OUT=build/power-trial
+
+The estimate covers two windows. The whole run is the one that sign-off's power figure uses. The
+six-user window (``POWER_WINDOW_NS``, 281,809.22 to 481,796.42 ns) spans six whole block periods in
+which every block carries all six users, which is the load of the NodeB. flow/power/window.py checks
+it against the output blocks of each run. ``POWER_OUT`` receives both per-instance tables (whole.tsv,
+six_users.tsv) in sign-off's format and breakdown.rst, their breakdown by kind and unit from
+flow/power/breakdown.py. ``make power-breakdown POWER_TABLE=...`` breaks down any such table, sign-off's
+power/instances.tsv included. On release 1.0 the routed estimate is 0.4% below sign-off and the tree
+stage 1.1% below (runs/power-1.rst). A stage takes about 15 minutes on four cores.
+
 Scripts of the block and scripts of the flow
 --------------------------------------------
 
