@@ -148,3 +148,29 @@ signoff: final
 
 .DELETE_ON_ERROR:
 FORCE:
+
+# Power estimate at the workload
+# Each runs the workload on the stage's netlist and writes build/power-STAGE/breakdown.rst; the
+# database is taken as it stands, never rebuilt. Set
+# POWER_DATABASE and POWER_OUT to judge another database, such as a trial tree.
+# The six-user window runs from the first output chip of block 6, the first block that carries all six
+# users, to the first chip of block 12, the last one. It spans six whole block periods of 3,840 cycles,
+# so each job of the schedule is counted six times. flow/power/window.py checks it on every run.
+POWER_WINDOW_NS ?= 281809.22 481796.42
+export POWER_WINDOW_NS
+.PHONY: power power-cts power-route
+power-cts:
+	POWER_DATABASE=$${POWER_DATABASE:-build/cts/$(TOP).odb} POWER_OUT=$${POWER_OUT:-build/power-cts} \
+		flow/power/run.sh 2>&1 | tee build/power-cts.log
+power-route:
+	POWER_DATABASE=$${POWER_DATABASE:-build/final/$(TOP).odb} POWER_OUT=$${POWER_OUT:-build/power-route} \
+		flow/power/run.sh 2>&1 | tee build/power-route.log
+power:
+	flow/power/run.sh 2>&1 | tee $${POWER_OUT:-build/power}.log
+
+# Breakdown of a per-instance power table, such as sign-off's power/instances.tsv
+# Set POWER_TABLE, and POWER_BREAKDOWN_DATABASE to take the clock tree from that database's clock nets.
+POWER_TABLE ?= build/signoff/fde/power/instances.tsv
+.PHONY: power-breakdown
+power-breakdown:
+	python3 flow/power/breakdown.py $(POWER_TABLE) $(if $(POWER_BREAKDOWN_DATABASE),--database $(POWER_BREAKDOWN_DATABASE))
