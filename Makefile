@@ -138,13 +138,14 @@ paths:
 signoff: final
 	@mkdir -p build/signoff
 	signoff run signoff/fde.toml --record --out build/signoff/fde -j 10 > build/signoff/fde.log 2>&1 & \
-	$(MAKE) own-checks views views-check pins-check 2>&1 | tee build/signoff/scripts.log; \
+	$(MAKE) own-checks views views-check pins-check power-route 2>&1 | tee build/signoff/scripts.log; \
 	wait $$!; true
 	-$(MAKE) margins 2>&1 | tee -a build/signoff/scripts.log
 	-$(MAKE) paths 2>&1 | tee -a build/signoff/scripts.log
+	-$(MAKE) power-breakdown POWER_BREAKDOWN_DATABASE=build/final/$(TOP).odb 2>&1 | tee build/signoff/power.rst | tee -a build/signoff/scripts.log
 	tail -n 3 build/signoff/fde.log
 	grep -q "^SIGNOFF PASS" build/signoff/fde.log
-	! grep -E -q "^(CHECK|SCAN|FOURSTATE|VIEWS|PINS|PATHS) FAIL|^FAIL:|^UNIT .* FAIL|unit tests: .*fail|Error [0-9]+ \(ignored\)|^make.*Error" build/signoff/scripts.log
+	! grep -E -q "^(CHECK|SCAN|FOURSTATE|VIEWS|PINS|PATHS|POWER|BREAKDOWN) FAIL|^FAIL:|^UNIT .* FAIL|unit tests: .*fail|Error [0-9]+ \(ignored\)|^make.*Error" build/signoff/scripts.log
 
 .DELETE_ON_ERROR:
 FORCE:
