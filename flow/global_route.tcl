@@ -53,10 +53,14 @@ report_tns
 set hold_margin 0.03
 repair_design -max_wire_length 500 -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $groute_setup_margin
-# Strip the chains again after each later round, which can string new ones (run place-6)
-for {set round 0} {$round < 3 && [remove_rebuffer_chains]} {incr round} {
+if {[remove_rebuffer_chains]} {
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $groute_setup_margin
+
+    # Strip the chains of the second round too, without a third round (run place-6)
+    if {[remove_rebuffer_chains]} {
+        estimate_parasitics -global_routing
+    }
 }
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5

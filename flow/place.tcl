@@ -32,12 +32,18 @@ report_tns
 
 # Repair setup
 repair_timing -setup -setup_margin $place_setup_margin
-# Strip the chains again after each later round, which can string new ones: at placement of run place-6
-# a second round left 23 rebuffer cells in series on a weight unit path, 2.5 ns of delay.
-for {set round 0} {$round < 3 && [remove_rebuffer_chains]} {incr round} {
+if {[remove_rebuffer_chains]} {
     detailed_placement
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $place_setup_margin
+
+    # Strip the chains of the second round too, without a third round
+    # A second round at placement of run place-6 left 23 rebuffer cells in series on a weight unit path,
+    # 2.5 ns of delay. Further rounds string new chains each time and cost minutes apiece (run place-6b).
+    if {[remove_rebuffer_chains]} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
 }
 detailed_placement
 check_placement -verbose

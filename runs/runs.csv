@@ -49,3 +49,6 @@ cts-2a,"tree with buf_4 leaves and no dummy loads on the signoff-10 stitched dat
 cts-2b,"as cts-2a with buf_8 inside the tree (clock-pin slew check fails, tail unit's tree)",cts,0.26,0.00,0.03,not run,not run,not reported,not reported
 cts-2c,"as cts-2a with buf_8 splits where a split drives tree buffers (committed tree)",cts,0.27,0.00,0.03,not run,not run,not reported,not reported
 eco-5,"electrical ECO stage on signoff-10's hold ECO layout with a planted setup and hold miss (fails: setup and one SRAM input slew left)",eco,-0.114,not reported,0.040 (func; flow),not reported,0,not reported,not reported
+place-6,"trial of the gated RTL (2476fe8) through placement; a second repair round strung 23 rebuffer cells on a weight unit path",place,-0.51,-3.21,not repaired,not run,not run,1970689,not reported
+place-6b,"place-6 with rebuffer chains stripped after each of three repair rounds",place,-0.20,-1.17,not repaired,not run,not run,not reported,not reported
+eco-6,"electrical ECO stage with the placement estimate before repair (48be25a) on eco-5's failed output (fails: one setup endpoint left)",eco,-0.084,not reported,0.053 (func; flow),not reported,0,not reported,not reported
