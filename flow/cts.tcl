@@ -39,6 +39,32 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "macro clock pins taken off clk: [llength $macro_clock_pins]"
 
+# Take the bank gates off the tree builder
+# The tree builder hangs every clock gate on its macro tree and balances the gated trees against the
+# register tree by delaying the register tree. With the eleven gates of banks of up to a few hundred
+# registers, that added 34 delay buffers and clocked registers at up to 3.16 ns at the slow corner
+# (run cts-3), over the 2.7 ns cap. Gates with more sinks than this (the transform, the tail unit and the
+# weight unit) keep their trees from the builder. The others are taken off at both pins here, and their
+# trees and their places on the register tree are set once the tree is built.
+set bank_gate_limit 512
+set bank_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_cells} continue
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > $bank_gate_limit} continue
+    set clock_input [$inst findITerm CLK]
+    lappend bank_gates [list $inst $net $loads [[$clock_input getNet] getName]]
+    $output disconnect
+    $clock_input disconnect
+}
+puts "bank gates taken off the tree builder: [llength $bank_gates]"
+
 # Build the register trees
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters are 8 sinks at most. Buffers
 # 400 um apart, against the usual 100 to 200, take the register tree from 13 levels to 6 and keep the
@@ -137,6 +163,78 @@ macro_branch east $centre_tap {u_spectrum|g_memory\\?\[1} [expr {$core_centre_x 
 estimate_parasitics -placement
 repair_clock_nets
 
+# Find the free registers of each clock
+# These are the registers reached from the clock port through buffers and inverters alone, with the nets
+# that drive them.
+proc free_registers {port} {
+    upvar block block clock_buffer_cells clock_buffer_cells clock_inverter_cells clock_inverter_cells
+    set found {}
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set fanout 0
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr fanout
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master getName] in [concat $clock_buffer_cells $clock_inverter_cells]} {
+                lappend pending [[$inst findITerm [expr {[$master getName] in $clock_buffer_cells ? "X" : "Y"}]] getNet]
+            } elseif {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK" && [string match *sdfrbp* [$master getName]]} {
+                lappend registers $iterm
+            }
+        }
+        foreach iterm $registers {
+            lassign [$iterm getAvgXY] ok x y
+            lappend found [list $net $fanout $x $y "[[$iterm getInst] getName]/CLK"]
+        }
+    }
+    return $found
+}
+dict set free_registers clk [free_registers clk]
+dict set free_registers hclk [free_registers hclk]
+set added_loads [dict create]
+
+# Put the bank gates back with a root buffer each
+# A gate drives one buffer beside it, buf_8 for up to 64 sinks and buf_16 above, since sg13g2_slgcp_1
+# alone is as weak as a buf_1. Its clock pin goes first onto the net of the nearest free register of its
+# clock that has room for one more load, and is lifted up the tree below.
+foreach entry $bank_gates {
+    lassign $entry inst net loads clock_port
+    lassign [[$inst findITerm GCLK] getAvgXY] found x y
+    set nearest ""
+    set nearest_distance 1e30
+    foreach register [dict get $free_registers $clock_port] {
+        lassign $register register_net fanout register_x register_y register_pin
+        if {[dict exists $added_loads $register_net]} { incr fanout [dict get $added_loads $register_net] }
+        if {$fanout >= 8} continue
+        set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $register_net
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} { error "no free register net of $clock_port with room for [$inst getName]" }
+    [$inst findITerm CLK] connect $nearest
+    dict incr added_loads $nearest
+    lassign [[$inst findITerm GCLK] getAvgXY] found x y
+    set root_net [odb::dbNet_create $block [$net getName]_root]
+    $root_net setSigType CLOCK
+    [$inst findITerm GCLK] connect $root_net
+    set root_master [expr {$loads > 64 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+    set root_name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_root
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $root_master] $root_name]
+    [$root findITerm A] connect $root_net
+    [$root findITerm X] connect $net
+    $root setLocation [expr {round($x)}] [expr {round($y)}]
+    $root setPlacementStatus PLACED
+    $net setSigType CLOCK
+    puts [format "bank gate %s: %d sinks behind %s %s, clock from %s (%.1f um away)" [$inst getName] $loads \
+        $root_master $root_name [$nearest getName] [expr {$nearest_distance / $dbu}]]
+}
+
 # Walk the clock networks
 # Clock nets are followed from the clock ports through the kit's clock buffers, inverters and gates only.
 set clock_cells [concat $clock_buffer_cells $clock_inverter_cells $clock_gate_cells]
@@ -183,41 +281,66 @@ proc drives_registers {net} {
     }
     return 0
 }
-set split_count 0
-foreach net [clock_nets] {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend loads [list $iterm $x $y]
-        }
-    }
-    if {[llength $loads] <= 8 && ![drives_registers $net]} continue
-    set loads [lsort -integer -index 1 $loads]
-    set split_buffer $leaf_buffer
-    foreach load $loads {
-        if {[[[[lindex $load 0] getInst] getMaster] getName] in $clock_buffer_cells} { set split_buffer sg13g2_buf_8 }
-    }
+# Group sinks into clusters of at most 8
+# Sinks are cut into horizontal strips by y and each strip into runs of 8 by x, so that clusters come out
+# near square.
+proc cluster_sinks {loads} {
     set groups [expr {int(ceil([llength $loads] / 8.0))}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lsort -integer -index 2 [lrange $loads [expr {$group * 8}] [expr {$group * 8 + 7}]]]
-        set sum_x 0
-        set sum_y 0
-        foreach member $members {
-            incr sum_x [lindex $member 1]
-            incr sum_y [lindex $member 2]
+    set strips [expr {int(ceil(sqrt($groups)))}]
+    set per_strip [expr {int(ceil(double($groups) / $strips)) * 8}]
+    set clusters {}
+    set loads [lsort -integer -index 2 $loads]
+    for {set start 0} {$start < [llength $loads]} {incr start $per_strip} {
+        set strip [lsort -integer -index 1 [lrange $loads $start [expr {$start + $per_strip - 1}]]]
+        for {set first 0} {$first < [llength $strip]} {incr first 8} {
+            lappend clusters [lrange $strip $first [expr {$first + 7}]]
         }
-        set name [regsub -all {[^A-Za-z0-9]+} [$net getName] _]_split_$group
-        set output [clock_buffer $name $split_buffer $net [expr {double($sum_x) / [llength $members] / $dbu}] \
-            [expr {double($sum_y) / [llength $members] / $dbu}]]
-        foreach member $members {
-            set iterm [lindex $member 0]
-            $iterm disconnect
-            $iterm connect $output
-        }
-        incr split_count
     }
-    puts "clock net [$net getName]: [llength $loads] sinks split over $groups buffers"
+    return $clusters
+}
+
+# Split in passes until every clock net drives at most 8 loads
+# A bank of a few hundred registers takes two passes: leaves first, then buf_8 over the leaves.
+set split_count 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set pass_count 0
+    foreach net [clock_nets] {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $iterm $x $y]
+            }
+        }
+        if {[llength $loads] <= 8 && ![drives_registers $net]} continue
+        set split_buffer $leaf_buffer
+        foreach load $loads {
+            if {[[[[lindex $load 0] getInst] getMaster] getName] in $clock_buffer_cells} { set split_buffer sg13g2_buf_8 }
+        }
+        set clusters [cluster_sinks $loads]
+        set group 0
+        foreach members $clusters {
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                incr sum_x [lindex $member 1]
+                incr sum_y [lindex $member 2]
+            }
+            set name [regsub -all {[^A-Za-z0-9]+} [$net getName] _][expr {$pass ? "_split${pass}_" : "_split_"}]$group
+            set output [clock_buffer $name $split_buffer $net [expr {double($sum_x) / [llength $members] / $dbu}] \
+                [expr {double($sum_y) / [llength $members] / $dbu}]]
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            incr group
+            incr pass_count
+        }
+        puts "clock net [$net getName]: [llength $loads] sinks split over $group buffers"
+    }
+    incr split_count $pass_count
+    if {$pass_count == 0} break
 }
 puts "clock nets: [llength [clock_nets]], split buffers added: $split_count"
 detailed_placement
@@ -226,6 +349,189 @@ detailed_placement
 # The tree builder and its wire repair above keep the signal-fitted clock values, so that the tree is built
 # as before. The clock values of the routed layer mix replace them for timing and repair from here on.
 source flow/rc/clock_rc.tcl
+
+# Lift each bank gate up the register tree
+# A bank gate sits at the leaf level of the register tree, so its registers come a gate and two or three
+# buffers later than the registers around them. Each gate is moved up the buffers that drive it to the
+# net whose arrival best takes that back, so that its bank is clocked near the mean of its free registers, as the
+# port budgets and the skew of paths into and out of the bank need. The gate stays on the register
+# tree within 800 um of the driver it hangs from and never goes onto the trunk or a clock port's net,
+# which keeps the common-path credit of its paths.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc arrival_ns {pin} {
+    set time [get_property [get_pins [string map {\\ {}} $pin]] arrival_max_rise]
+    if {$time eq "" || ![string is double $time]} { error "no clock arrival at $pin" }
+    return $time
+}
+proc mean_ns {times} {
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc bank_sinks {net} {
+    upvar clock_buffer_cells clock_buffer_cells
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in $clock_buffer_cells} {
+                lappend pending [[$inst findITerm X] getNet]
+            } else {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $sinks
+}
+proc free_mean {clock} {
+    upvar free_registers free_registers
+    return [mean_ns [lmap register [dict get $free_registers $clock] {arrival_ns [lindex $register 4]}]]
+}
+foreach clock {clk hclk} {
+    dict set clock_mean $clock [free_mean $clock]
+}
+set lift_reach 800
+foreach entry $bank_gates {
+    lassign $entry inst net loads clock_port
+    set gate_pin [$inst findITerm CLK]
+    set gate_name [$inst getName]/CLK
+    set sinks [bank_sinks [[$inst findITerm GCLK] getNet]]
+    set bank_mean [mean_ns [lmap pin $sinks {arrival_ns $pin}]]
+    set clock [get_full_name [lindex [get_property [get_pins [string map {\\ {}} $gate_name]] clocks] 0]]
+    set excess [expr {$bank_mean - [dict get $clock_mean $clock]}]
+    set target [expr {[arrival_ns $gate_name] - $excess}]
+
+    # Collect the nets up the tree, with the arrival at each
+    set candidates [list [list [$gate_pin getNet] [arrival_ns $gate_name]]]
+    set current [$gate_pin getNet]
+    while {1} {
+        set driver NULL
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} break
+        set driver_inst [$driver getInst]
+        if {[[$driver_inst getMaster] getName] ni $clock_buffer_cells} break
+        set upper [[$driver_inst findITerm A] getNet]
+        if {[string match clock_trunk_* [$upper getName]] || [string match clock_trunk_* [$driver_inst getName]]} break
+        if {[llength [$upper getBTerms]] > 0} break
+        set current $upper
+
+        # Keep the gate within reach of the net's driver
+        # A gate hung from the register tree's root, 1 mm from its bank, had 152 ps of slew at typical, and
+        # 187 ps at slow against 173 ps from the next level down, 683 um away (run cts-3).
+        set upper_driver NULL
+        foreach iterm [$upper getITerms] {
+            if {[$iterm isOutputSignal]} { set upper_driver $iterm }
+        }
+        if {$upper_driver eq "NULL"} break
+        lassign [$upper_driver getAvgXY] found driver_x driver_y
+        lassign [$gate_pin getAvgXY] found gate_x gate_y
+        if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) > $lift_reach * $dbu} break
+        lappend candidates [list $upper [arrival_ns [$driver_inst getName]/A]]
+    }
+
+    # Take the closest net with room for one more load
+    set best [lindex $candidates 0]
+    foreach candidate $candidates {
+        lassign $candidate candidate_net time
+        set fanout 0
+        foreach iterm [$candidate_net getITerms] {
+            if {[$iterm isInputSignal]} { incr fanout }
+        }
+        if {$candidate_net ne [$gate_pin getNet] && $fanout >= 8} continue
+        if {abs($time - $target) < abs([lindex $best 1] - $target)} { set best $candidate }
+    }
+    lassign $best chosen chosen_time
+    set levels [lsearch -index 0 $candidates $chosen]
+    if {$levels > 0} {
+        $gate_pin disconnect
+        $gate_pin connect $chosen
+    }
+    puts [format "bank gate %s on %s: bank %.3f ns against the %s free mean %.3f ns, lifted %d levels to %s (%.3f ns, target %.3f)" \
+        [$inst getName] $clock $bank_mean $clock [dict get $clock_mean $clock] $levels [$chosen getName] $chosen_time $target]
+}
+estimate_parasitics -placement
+proc bank_mean {clock} {
+    upvar bank_gates bank_gates clock_buffer_cells clock_buffer_cells
+    set times {}
+    foreach entry $bank_gates {
+        lassign $entry inst net loads clock_port
+        if {$clock_port ne $clock} continue
+        foreach pin [bank_sinks [[$inst findITerm GCLK] getNet]] { lappend times [arrival_ns $pin] }
+    }
+    return [mean_ns $times]
+}
+foreach entry $bank_gates {
+    lassign $entry inst net loads clock_port
+    set sinks [bank_sinks [[$inst findITerm GCLK] getNet]]
+    puts [format "bank gate %s: registers at %.3f ns after the lift" [$inst getName] [mean_ns [lmap pin $sinks {arrival_ns $pin}]]]
+}
+
+# Delay the free registers of hclk to its banks
+# Most of hclk's registers are behind its three bank gates, which cannot be lifted above the root buffer,
+# so the few free registers came about 0.5 ns earlier (run cts-3). They are moved behind buffers after the
+# root until the two means are within 0.15 ns.
+foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set root_buffer [$iterm getInst] }
+}
+for {set stage 0} {$stage < 3} {incr stage} {
+    set late [expr {[bank_mean hclk] - [free_mean hclk]}]
+    puts [format "hclk: banks %.3f ns after the free registers" $late]
+    if {$late <= 0.15} break
+    set root_net [[$root_buffer findITerm X] getNet]
+    set moved {}
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getName] in $clock_gate_cells} continue
+        lappend moved $iterm
+    }
+    lassign [[$root_buffer findITerm X] getAvgXY] found x y
+    set output [clock_buffer hclk_free_delay_$stage sg13g2_buf_8 $root_net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    set root_buffer [$block findInst hclk_free_delay_$stage]
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Clock the weight unit's product register late
+# Its multiply of about 58 cell levels into u_weight.product is the block's longest path in one cycle, and
+# missed by up to 0.31 ns after the tree in run cts-3, while its only load, the shift into u_weight.shifted,
+# has nanoseconds to spare. Each leaf net that clocks product bits gets three buf_4 in series in front of
+# them, so that those bits are clocked about 0.3 ns late at the slow corner. Two left the path 0.06 ns
+# short after the stage's repair, since 5% OCV takes part of the skew back (run cts-3).
+set skewed {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_weight\.product\[[0-9]+\]$} [string map {\\ {}} [$inst getName]]]} continue
+    dict lappend skewed [[$inst findITerm CLK] getNet] [$inst findITerm CLK]
+}
+set skew_count 0
+dict for {leaf_net pins} $skewed {
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set name [regsub -all {[^A-Za-z0-9]+} [$leaf_net getName] _]_skew
+    set first [clock_buffer ${name}_0 $leaf_buffer $leaf_net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set second [clock_buffer ${name}_1 $leaf_buffer $first [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set third [clock_buffer ${name}_2 $leaf_buffer $second [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $third
+    }
+    incr skew_count [llength $pins]
+}
+detailed_placement
+estimate_parasitics -placement
+set late {}
+dict for {leaf_net pins} $skewed {
+    foreach pin $pins { lappend late [arrival_ns "[[$pin getInst] getName]/CLK"] }
+}
+puts [format "weight product: %d registers on %d leaf nets clocked late, now at %.3f to %.3f ns" $skew_count \
+    [dict size $skewed] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
 
 # Re-read the constraints on the built tree
 # Port budgets count from the mean clock arrival, which the SDC can measure only once the tree exists.
@@ -244,12 +550,18 @@ report_tns
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $cts_setup_margin
-# Strip the chains again after each later round, which can string new ones: at placement of run place-6
-# a second round left 23 rebuffer cells in series on a weight unit path, 2.5 ns of delay.
-for {set round 0} {$round < 3 && [remove_rebuffer_chains]} {incr round} {
+if {[remove_rebuffer_chains]} {
     detailed_placement
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $cts_setup_margin
+
+    # Strip the chains of the second round too, without a third round
+    # A second round at placement of run place-6 left 23 rebuffer cells in series on a weight unit path,
+    # 2.5 ns of delay. Further rounds string new chains each time and cost minutes apiece (run place-6b).
+    if {[remove_rebuffer_chains]} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
 }
 
 # Repair hold at the fast corner
