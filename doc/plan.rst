@@ -560,7 +560,12 @@ The clock enters at the middle of the south edge, and a buffered trunk takes it 
 before it branches. Its wires have the default width, as every clock net does. The branches to the macros leave the trunk first.
 The insertion delay to every sink of clk, the macro clock pins included, is at most 2.7 ns at every corner.
 The kit has no dedicated clock buffers, so the tree is built from its buffers, inverters and clock gates,
-with a fanout of at most 8. The transform (enabled by ``advance``), the tail unit and the weight unit each
+with a fanout of at most 8. The leaves are sg13g2_buf_4, each driving a cluster of at most 8 sinks (about
+40 fF). The bound that sizes them is sign-off's clock-pin slew of at most 150 ps at the typical corner, not
+the Liberty's 2.5 ns. A buf_1 leaf gives about 167 ps at 39 fF, and buf_4 keeps room for the slow corner.
+Inside the tree, on the trunk and on the macro branches the wires are long, so those buffers stay
+sg13g2_buf_16. The tree builder adds no dummy loads. Every clock gate drives leaf buffers and never its
+registers directly, because sg13g2_slgcp_1 alone gives about the same slew as a buf_1. The transform (enabled by ``advance``), the tail unit and the weight unit each
 have a clock gate, and the banks that load on few cycles have gates of their own (see Clock gates). The
 delay-line macro of the transform stays on clk, and its enables are gated instead.
 
