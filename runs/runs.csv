@@ -52,3 +52,6 @@ eco-5,"electrical ECO stage on signoff-10's hold ECO layout with a planted setup
 place-6,"trial of the gated RTL (2476fe8) through placement; a second repair round strung 23 rebuffer cells on a weight unit path",place,-0.51,-3.21,not repaired,not run,not run,1970689,not reported
 place-6b,"place-6 with rebuffer chains stripped after each of three repair rounds",place,-0.20,-1.17,not repaired,not run,not run,not reported,not reported
 eco-6,"electrical ECO stage with the placement estimate before repair (48be25a) on eco-5's failed output (fails: one setup endpoint left)",eco,-0.084,not reported,0.053 (func; flow),not reported,0,not reported,not reported
+cts-3a,"tree of cts-2 on the gated RTL; the builder balances eleven bank gates by delaying the register tree (3.16 ns)",cts,-0.42 (before repair; stopped),not reported,-0.48,not run,not run,not reported,not reported
+cts-3c,"bank gates off the builder, rooted, clustered and lifted without a reach limit (clock-pin slew check fails, 0.152 ns)",cts,-0.31,-1.76,0.03,not run,not run,not reported,not reported
+cts-3d,"lift within 600 um, hclk free registers delayed, weight product clocked late by two buf_4",cts,-0.06,not reported,0.03,not run,not run,not reported,not reported
