@@ -618,8 +618,21 @@ clk at both ends. The output FIFO's pointers, its count, ``issue_advance`` and `
 stay set after a stall, and the transform would freeze while the sequencer runs on. Counters and the
 synchronizers are left on the free clock.
 
-Each gate must be driven from the register tree near its bank rather than from the trunk, to keep the
-common-path credit of the paths that it serves.
+Each gate is driven from the register tree near its bank rather than from the trunk, to keep the
+common-path credit of the paths that it serves. The tree builder would hang these gates on its macro
+tree and delay the whole register tree to balance them, which took registers to 3.16 ns at the slow
+corner, so the flow builds their trees itself. Each gate drives one root buffer beside it (buf_8 for up to
+64 sinks, buf_16 above) and leaf buffers of at most 8 sinks, with a level of buf_8 between for the two
+FIFOs. Its clock pin first goes onto the net of the nearest free register of its clock, and is then moved
+up the buffers that drive that net to the one whose arrival best takes back the gate and its tree, within
+800 µm of that net's driver and never onto the trunk or a port's net. Each bank is then clocked near the
+mean of its clock's free registers, as the port budgets of u_input and u_output and the register file
+need. hclk's banks hold 147 of its 171 registers and cannot rise above its root buffer, so its free
+registers are put behind up to three buf_8 until the two means are within 0.15 ns.
+
+The weight unit's product register is clocked late on purpose. Its multiply of about 58 cell levels is the
+longest path in one cycle, and its only load, the shift into ``shifted``, has nanoseconds to spare, so
+three buf_4 in series sit in front of the product bits on each of their leaf nets.
 
 Clock wire RC
 -------------
@@ -834,6 +847,54 @@ sites beside every cell for the hold ECO and for the legalizer.
 On a copy of that database (run decap-1), 27,865 decap cells were placed (13,889 beside the targets), with
 291,763 µm² and an estimated 1.06 nF. The total stays 2% under the target because the even spread is sized
 with the density of sg13g2_decap_8 while the short gaps take sg13g2_decap_4.
+
+Power
+-----
+
+The power figure is taken over the whole workload run of the testbench, in functional mode at the
+typical corner, and must be at most 76.0 mW. The NodeB carries six instances, so each milliwatt counts six
+times. In the whole run the transform's input is valid in about 54% of the cycles, so the flow's estimate
+also reports a window of six whole block periods in which every block carries all six users
+(281,809.22 to 481,796.42 ns), which is the NodeB's load, and each saving is judged there too.
+
+At release 1.0 the block drew 91.27 mW (run signoff-10). Sign-off's per-instance table, grouped by
+``flow/power/breakdown.py`` with the tree taken from the database's clock nets, gives:
+
+============  ======  ========
+Kind          Cells   mW
+============  ======  ========
+registers     7,383   35.31
+clock tree    1,600   28.63
+clock gates   3       0.01
+logic         68,578  11.56
+data buffers  10,592  5.09
+SRAMs         9       10.65
+============  ======  ========
+
+The clock tree and the registers took 70% of the block. The tree builder had chosen buf_16 for every leaf
+and added 323 dummy loads, and 2,229 registers sat outside every clock gate. Of the registers' 35.31 mW,
+22.01 mW are in the transform (3,041 registers behind a gate whose enable is high through the workload).
+
+Each change was judged by the flow's estimate at the tree stage (``make power-cts``), which lay 1.1%
+below sign-off on release 1.0 (runs power-1, cts-2 and cts-3). The first two rows are on release 1.0's
+stitched netlist, and the third on the gated RTL's:
+
+=========================================  ==========  ==========  ==============
+Tree-stage estimate                        Whole run   Six users   Clock tree
+=========================================  ==========  ==========  ==============
+release 1.0                                90.31 mW    102.97 mW   28.84 mW
+tree sized to its loads                    76.39 mW    88.14 mW    15.16 mW
+and the eleven bank gates                  69.08 mW    80.97 mW    12.44 mW
+=========================================  ==========  ==========  ==============
+
+The tree sized to its loads saves 13.9 mW over the whole run and 14.8 mW at six users. The bank gates
+save 7.3 mW and 7.2 mW more, of which 4.5 mW in the registers' clock pins and 2.7 mW in the leaf buffers
+that stop behind a closed gate. Both savings hold at the six-user load, since neither depends on idle time.
+
+The transform's two-port delay line (7.0 mW at release 1.0) is enabled on every ``advance`` cycle. Its
+write port could follow valid stage-6 input, but its read port must stay enabled while a valid word is due
+out, including the 64 drain cycles after a job that precedes an idle slot, or spectrum bins are lost. The
+saving would be about 0.5 mW at six users, so the enables are unchanged.
 
 Verification
 ------------
