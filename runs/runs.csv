@@ -55,3 +55,5 @@ eco-6,"electrical ECO stage with the placement estimate before repair (48be25a) 
 cts-3a,"tree of cts-2 on the gated RTL; the builder balances eleven bank gates by delaying the register tree (3.16 ns)",cts,-0.42 (before repair; stopped),not reported,-0.48,not run,not run,not reported,not reported
 cts-3c,"bank gates off the builder, rooted, clustered and lifted without a reach limit (clock-pin slew check fails, 0.152 ns)",cts,-0.31,-1.76,0.03,not run,not run,not reported,not reported
 cts-3d,"lift within 600 um, hclk free registers delayed, weight product clocked late by two buf_4",cts,-0.06,not reported,0.03,not run,not run,not reported,not reported
+power-2,"make power-cts on cts-2c (release 1.0 netlist, sized tree) and cts-3e (gated RTL, bank-gate trees): 76.39 and 69.08 mW over the whole run, 88.14 and 80.97 mW at six users",power,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+cts-3e,"committed bank-gate trees (6e98c08) on the database of cts-3, beside the release run",cts,0.06,not reported,0.03,not run,not run,not reported,not reported
