@@ -40,7 +40,8 @@ Stages
      - scan stitching by location into eight chains, and repair to the scan margin
    * - ``cts``
      - flow/cts.tcl
-     - register and macro trees, a buffered trunk, repair to the tree margin, insertion-delay check
+     - register and macro trees, a buffered trunk, the bank gates' trees, repair to the tree margin,
+       insertion-delay check, clock-pin slew check at typical
    * - ``groute``
      - flow/global_route.tcl
      - SRAM read-data buffers, antenna protection, global route and repair to the route margin
@@ -91,6 +92,16 @@ six_users.tsv) in sign-off's format and breakdown.rst, their breakdown by kind a
 flow/power/breakdown.py. ``make power-breakdown POWER_TABLE=...`` breaks down any such table, sign-off's
 power/instances.tsv included. On release 1.0 the routed estimate is 0.4% below sign-off and the tree
 stage 1.1% below (runs/power-1.rst). A stage takes about 15 minutes on four cores.
+
+Clock-pin slew
+--------------
+
+``flow/checks/clock_slew.tcl`` runs after the tree stage, in one session a corner. It follows the clock
+networks from clk and hclk through the kit's clock buffers, inverters and gates, reads the slew at every
+input pin on them (buffers, gates, registers and macros) and fails above 150 ps at the typical corner,
+sign-off's clock-pin limit. The slow corner is reported beside it. Before routing it uses placement
+estimates with the clock wire values, so it reads about 0.02 to 0.03 ns above the routed figure at the
+worst pin. On trees that broke the limit (run cts-2) it printed ``CLOCK SLEW FAIL`` and stopped the flow.
 
 Scripts of the block and scripts of the flow
 --------------------------------------------
