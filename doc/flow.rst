@@ -100,8 +100,8 @@ Clock-pin slew
 networks from clk and hclk through the kit's clock buffers, inverters and gates, reads the slew at every
 input pin on them (buffers, gates, registers and macros) and fails above 150 ps at the typical corner,
 sign-off's clock-pin limit. The slow corner is reported beside it. Before routing it uses placement
-estimates with the clock wire values, so it reads about 0.02 to 0.03 ns above the routed figure at the
-worst pin. On trees that broke the limit (run cts-2) it printed ``CLOCK SLEW FAIL`` and stopped the flow.
+estimates with the clock wire values. On release 1.0's tree it read 0.149 ns at the worst pin, where
+sign-off measured 0.122 ns on the routed layout (run signoff-10). On trees that broke the limit (run cts-2) it printed ``CLOCK SLEW FAIL`` and stopped the flow.
 
 Scripts of the block and scripts of the flow
 --------------------------------------------
