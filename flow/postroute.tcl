@@ -117,7 +117,9 @@ for {set round 1} {$round <= $postroute_rounds && $misses > 0} {incr round} {
         buffer_macro_outputs $sram_masters sg13g2_buf_4 0.0 $violators
     }
     repair_design -slew_margin 10 -cap_margin 15
-    repair_timing -setup -setup_margin $postroute_setup_margin -skip_buffer_removal
+    # Size and swap pins only. A second round's rebuffering stopped the stage with RSZ-0074 (no tree from
+    # global routes for a net that the first round had rerouted, run signoff-12).
+    repair_timing -setup -setup_margin $postroute_setup_margin -skip_buffer_removal -skip_buffering -skip_gate_cloning
     unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
     set_dont_use [get_lib_cells $hold_cells]
