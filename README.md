@@ -15,28 +15,35 @@ vertical) of the grid, and the standard cells and decap cells (green). The die i
 
 ## Status
 
-The block is **signed off**. The closure run, signoff-10, is one `make signoff` from a clean checkout
-at commit 85ee042 with an empty `HOME` and `build/`, which ran from synthesis to its verdict without a
-restart in 161 minutes and ended in `SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels and
-faults have nothing to judge, and record wrote `runs/signoff.csv` instead of comparing with it), with every project check passing: floorplan and scan check, scan shift
-simulation, four-state check, unit benches, insertion delay, the tree-stage clock estimate, layer RC
-correlation, the views' read-back and the stage margins (`runs/signoff-10.rst`). The table gives
-signoff-10's figures.
+**Release 1.0 is the signed-off release**: the layout, RTL, constraints and flow of commit 85ee042,
+recorded by commit d6168d8. Its closure run signoff-10, one `make signoff` from a clean checkout with an
+empty `HOME` and `build/`, ended in `SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels and faults
+have nothing to judge, and record wrote `runs/signoff.csv`) with every project check passing, and
+`signoff run signoff/fde.toml --release` on that layout (run signoff-11) ended in `SIGNOFF PASS` with
+record 16 of 16. At a release the tool leaves out the kit's extra DRC rules, which signoff-10 ran and
+passed on the same GDS. The table gives signoff-10's figures.
 
-This is **release 1.0**: the layout, RTL, constraints and flow of commit 85ee042, whose clean
-`make signoff` (signoff-10) was followed by `signoff run signoff/fde.toml --release` on that layout (run
-signoff-11, `runs/signoff-11.rst`), which ended in `SIGNOFF PASS` with the run's figures within 2% of
-`runs/signoff.csv` (record 16 of 16). Release 1.0 is commit 85ee042 (its layout and flow), recorded by commit d6168d8; the commits
-after 85ee042 change only `runs/`, `doc/` and this README. At a release the tool leaves out the kit's
-extra DRC rules, which signoff-10 ran and passed on the same GDS.
+**Release 1.1, power at most 76 mW at the workload, is not made yet.** Main now carries its changes:
+clock gates on eleven register banks (1,203 registers), a clock tree sized to its loads (buf_4 leaves,
+no dummy loads, a root buffer after every bank gate), the flow's own power estimate, a clock-pin slew
+check after the tree stage, and a pin table compared with release 1.0's. The flow's estimate at the tree
+stage falls from 90.31 mW (release 1.0's tree stage) to 69.07 mW over the whole workload run, and from
+102.97 to 80.94 mW over the six-user window (runs power-2 and signoff-12); on release 1.0 that estimate
+lay 1.1% below sign-off. These are estimates, not sign-off figures. The release run signoff-12, one
+`make signoff` at commit f3d51b1 from a clean checkout, stopped in the post-route stage's second repair
+round (RSZ-0074) after the tree stage and global routing had passed their checks; commit ba909df repairs
+setup after routing by sizing and pin swaps only. No sign-off run has judged main's layout, so main's
+power, timing and layout figures are not signed off. signoff/pending is empty because no sign-off item of
+main has been measured to fail.
 
-Closed: the core grid on Metal5 and TopMetal1, decap cells, the 3:2 outline within the area goal, the
-clock wire RC at the tree stage (within 1.5% of extraction at the median sink at both corners), the flow's
-final setup equal to sign-off's, the measured stage margins, the hand-off views and their read-back,
-the integration notes and the flow guide. signoff/pending is empty. Open: the items under Open items
-below, none of which fails a check.
+Closed in this work: the README names releases by commit; the run records carry the worst paths (`make
+paths`, added to signoff-10 and signoff-11); the electrical ECO's timing branch has run on planted misses
+(eco-5, eco-6) and now fails loudly on a miss it leaves; the power breakdown script and the flow's power
+estimate (`make power-cts`, `make power-route`); the review of the power plan in `doc/design_review.rst`;
+the power section and the clock gates in `doc/plan.rst`. Open: release 1.1 itself, and the items under
+Open items below.
 
-| target | limit | measured | run |
+| target | limit | release 1.0, measured | run |
 |---|---|---|---|
 | bench block cycles (six users, tap updates) | at most 3,840 | 3,736 | signoff-10 |
 | bench, coverage, mutants, gate simulation | pass | pass (lines 99.9%, branches 99.8%, mutants 90%, control mutants 100%) | signoff-10 |
@@ -67,7 +74,9 @@ below, none of which fails a check.
 
 The RTL is frozen at commit a175c8d (the twiddle ROM generator change before it, bc19106, removed only
 unreachable entries). After freeze an RTL change needs a reason from a report, a review or a failing
-test. The first synthesis fixed the outline:
+test. The clock gates of commits bf6d4a3 and 2476fe8 have the power report of release 1.0 as theirs
+(91.3 mW at the workload, 2,229 registers outside every clock gate); with them synthesis gives 67,361
+logic cells. The first synthesis fixed the outline:
 
 | figure | value |
 |---|---|
@@ -86,18 +95,29 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 
 ## Open items
 
-- The worst SRAM data-input slew is 0.580 ns against the macro's 0.595 ns limit at the slow corner
-  (u_tap_input.u_taps.u_macro/A_DIN[17], run signoff-10), the least margin of any electrical figure.
-- The hold ECO and the electrical ECO route every signal net again, which moves marginal paths by a few
-  tens of picoseconds (+0.007 to +0.045 ns of setup in run eco-4). The electrical ECO repairs functional
-  setup and hold when the hold ECO leaves a miss. On planted misses (run eco-5) it repaired the hold miss,
-  but its slew repair is timed with wire load models and left a 0.81 ns SRAM input slew, and it never saw
-  the planted setup miss before its reroute. It now fails when a miss is left after repair. A setup
-  repair by this stage has not been shown yet.
-- The tree builder keeps the old clock wire value, so the clock estimate's via share (fitted on the tree
-  of signoff-5) was checked on signoff-10's routing of that same tree, not on a new tree.
-- The post-route stage repairs only when an endpoint is below zero; on signoff-10 the routed layout had
-  +0.120 ns and was kept.
+- Release 1.1: no sign-off run has judged main's layout. The release run signoff-12 stopped in the
+  post-route stage (RSZ-0074 in the second repair round); the fix of commit ba909df has not yet finished a
+  full run, and a new `make signoff` from a clean checkout is needed before `--release`.
+- The weight unit's product path (about 58 cell levels in one cycle) is the worst path of the gated RTL:
+  -0.23 ns at placement, +0.016 ns after routing and extraction, -0.033 ns after the post-route stage
+  rerouted every net (signoff-12). Its product bits are clocked about 0.3 ns late behind three buf_4
+  (`flow/cts.tcl`), which the insertion-delay cap allows (latest sink 2.457 ns at the tree stage).
+- The bank gates' registers are clocked near their clocks' free registers by lifting each gate up the
+  register tree (run cts-3). At the tree stage the output FIFO's bank came 0.24 ns after the clk mean, the
+  closest of the port banks to sign-off's 300 ps port window; that window has not been judged by sign-off.
+- Four gates open in reset as well as on their load enable, because a reset held low from power-up has
+  no falling edge in simulation and their registers would otherwise take reset values only on a clock edge.
+- The post-route stage and the electrical ECO repair on the fitted layer RC, not on extraction, and each
+  reroutes every signal net, which moves marginal paths by a few tens of picoseconds. The electrical ECO's
+  timing branch repaired the slew miss of eco-5 but left one planted setup endpoint at -0.084 ns, which its
+  estimate did not see, and failed loudly (eco-6). The post-route repair still reads EST-0027 for the nets
+  that it changes.
+- Four mutants survive in the sign-off draw (a long block counter, a busy flag that only holds a clock
+  gate open, a repeated capture write, and the feed's tap capture loaded in every cycle). `tb/README.rst`
+  gives the reasons. The block counter and the tap capture are caught by unit benches, which the sign-off
+  check does not run.
+- The transform's delay line keeps both ports enabled on every `advance` cycle; the saving of about
+  0.5 mW at six users was not taken, because the read port must cover the drain cycles before idle slots.
 - The static IR figure feeds every TopMetal1 strap along its length. It holds only if the chip's
   TopMetal2 lands on every strap at most every 200 um (`doc/integration.rst`); no chip bump map was given.
 - The decap density rests on an assumed 10% share of the charge per cycle; no dynamic IR analysis was run.
@@ -106,11 +126,6 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
   note on signoff-10 and signoff-11).
 - The fast Liberty model carries the early clock-to-output at each output, for hold at the chip, and is
   optimistic for setup at the fast corner by up to 1.07 ns (hrdata). The models carry no derate.
-- Three mutants survive in the sign-off draw (a long block counter, a busy flag that only holds a clock
-  gate open, and a repeated capture write). `tb/README.rst` gives the reasons; the block counter is
-  caught by a unit bench, which the sign-off check does not run.
-- The weight unit's product path has about 58 cell levels in one cycle. It passes after extraction
-  but leaves the least room of the weight unit's paths.
 - Icarus Verilog cannot elaborate the RTL, so the four-state check runs on the synthesized netlist.
 
 ## Using the repository
@@ -119,9 +134,11 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 |---|---|
 | `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the unit benches, the flow through global placement, the floorplan check, and `signoff run --early` on the placed database |
 | `make` | every result from the committed files: synthesis, floorplan, placement, scan, clock tree, routing with decap, post-route repair, shift-mode hold ECO, electrical ECO, fill, GDS |
-| `make signoff` | `make`, then the whole `signoff run --record` beside the project's own checks and the views, then the stage-margin check; about 2.7 hours on 15 cores |
+| `make signoff` | `make`, then the whole `signoff run --record` beside the project's own checks, the views, the pin-table comparison and the routed power estimate, then the stage margins, the worst paths and the breakdown of sign-off's power table; about 3 hours on 15 cores |
 | `make views`, `make views-check` | the hand-off views in `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode, pin table) and their read-back check |
-| `make unit` | the unit benches of the transform, tail, weight, engine and interfaces |
+| `make unit` | the unit benches of the transform, tail, weight, engine, interfaces and feed |
+| `make power-cts`, `make power-route` | the flow's power estimate at the tree stage or on the final layout, over the whole workload run and the six-user window (`POWER_DATABASE`, `POWER_OUT` for other databases) |
+| `make power-breakdown` | sign-off's per-instance power table by unit and kind |
 | `make place`, `make scan`, `make cts`, `make groute`, `make droute`, `make postroute`, `make eco`, `make eco-electrical`, `make final` | one stage and those before it |
 | `python3 model/cases.py` | regenerates the test vectors in `tests/cases/` from the reference model |
 
@@ -132,7 +149,7 @@ SG13G2 PDK in `$PDK_ROOT`. `.ci/run` installs the Debian packages it uses and th
 ## Documents
 
 - `doc/plan.rst`: the specification, with number formats, job order, memories, clocks, resets,
-  floorplan, clock tree, grid, decap and stage margins.
+  floorplan, clock tree and gates, grid, stage margins, decap and power.
 - `doc/interface.rst`: ports, registers and protocols.
 - `doc/integration.rst`: what the chip needs: views, pins, clocks, supplies, scan, resets and SRAMs.
 - `doc/flow.rst`: how to take a block through the flow.
