@@ -58,3 +58,4 @@ cts-3d,"lift within 600 um, hclk free registers delayed, weight product clocked 
 power-2,"make power-cts on cts-2c (release 1.0 netlist, sized tree) and cts-3e (gated RTL, bank-gate trees): 76.39 and 69.08 mW over the whole run, 88.14 and 80.97 mW at six users",power,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 cts-3e,"committed bank-gate trees (6e98c08) on the database of cts-3, beside the release run",cts,0.06,not reported,0.03,not run,not run,not reported,not reported
 signoff-12,"make signoff from a clean checkout at f3d51b1 (release 1.1 attempt; stopped by RSZ-0074 in the post-route stage's second round)",postroute,-0.033,not reported,0.029,0,0 (router),2025660 (groute),not reported
+power-3,"signoff run --only power,goals on the detailed-routed database of signoff-12 (before post-route repair, hold ECO and fill): 70.14 mW, clock 12.35 mW",droute,not run,not run,not run,0,0 (router),not reported,117103 (with fill and decap)
