@@ -29,7 +29,10 @@ no dummy loads, a root buffer after every bank gate), the flow's own power estim
 check after the tree stage, and a pin table compared with release 1.0's. The flow's estimate at the tree
 stage falls from 90.31 mW (release 1.0's tree stage) to 69.07 mW over the whole workload run, and from
 102.97 to 80.94 mW over the six-user window (runs power-2 and signoff-12); on release 1.0 that estimate
-lay 1.1% below sign-off. These are estimates, not sign-off figures. The release run signoff-12, one
+lay 1.1% below sign-off. Sign-off's own power check, run alone on the detailed-routed layout of
+signoff-12 (before the post-route repair, the hold ECO and fill), gives 70.14 mW with 12.35 mW in the
+clock tree and passes the 76 mW goal item (run power-3); that is a partial check of a layout that is
+not final, not a sign-off of it. The release run signoff-12, one
 `make signoff` at commit f3d51b1 from a clean checkout, stopped in the post-route stage's second repair
 round (RSZ-0074) after the tree stage and global routing had passed their checks; commit ba909df repairs
 setup after routing by sizing and pin swaps only. No sign-off run has judged main's layout, so main's
