@@ -887,7 +887,9 @@ tree sized to its loads                    76.39 mW    88.14 mW    15.16 mW
 and the eleven bank gates                  69.08 mW    80.97 mW    12.44 mW
 =========================================  ==========  ==========  ==============
 
-The tree sized to its loads saves 13.9 mW over the whole run and 14.8 mW at six users. The bank gates
+Sign-off's power check, run alone on the detailed-routed layout of the gated RTL (run power-3, before the
+post-route repair, the hold ECO and fill), gives 70.14 mW, with 12.35 mW in the clock tree and 30.61 mW in
+the registers. The tree sized to its loads saves 13.9 mW over the whole run and 14.8 mW at six users. The bank gates
 save 7.3 mW and 7.2 mW more, of which 4.5 mW in the registers' clock pins and 2.7 mW in the leaf buffers
 that stop behind a closed gate. Both savings hold at the six-user load, since neither depends on idle time.
 
