@@ -59,3 +59,4 @@ power-2,"make power-cts on cts-2c (release 1.0 netlist, sized tree) and cts-3e (
 cts-3e,"committed bank-gate trees (6e98c08) on the database of cts-3, beside the release run",cts,0.06,not reported,0.03,not run,not run,not reported,not reported
 signoff-12,"make signoff from a clean checkout at f3d51b1 (release 1.1 attempt; stopped by RSZ-0074 in the post-route stage's second round)",postroute,-0.033,not reported,0.029,0,0 (router),2025660 (groute),not reported
 power-3,"signoff run --only power,goals on the detailed-routed database of signoff-12 (before post-route repair, hold ECO and fill): 70.14 mW, clock 12.35 mW",droute,not run,not run,not run,0,0 (router),not reported,117103 (with fill and decap)
+signoff-12b,"signoff-12's build taken on from the post-route stage at ba909df (a restart): round 2 ends with setup -0.012 ns and five SRAM input slews over 0.595 ns; stopped in the hold ECO by the session's end",postroute,-0.012,not reported,0.031,0,not run,not reported,not reported

@@ -46,3 +46,32 @@ The release 1.0 tree stage lay 1.1% below sign-off.
 
 The same build was taken on from the post-route stage at ba909df (run signoff-12b), reusing every
 earlier stage by its input hashes. That is a restart, so neither run is a release run.
+
+signoff-12b: the same build taken on from the post-route stage
+---------------------------------------------------------------
+
+At ba909df (11:16), ``make signoff`` in the same clone reran the post-route stage and would have gone on
+from there. Round 1 was the same as in signoff-12. Round 2 repaired by sizing and pin swaps, did not stop,
+and rerouted every net again:
+
+.. code-block:: text
+
+   round1: setup -0.033 ns (2 endpoints), hold 0.029 ns (0 endpoints), electrical violators 6
+       final |       0 |       3 |        0 |      0 |    23 |    +0.0% |    0.159 |  ...  | u_fft.g_stage\[5\].u_st
+   round2: setup -0.012 ns (1 endpoints), hold 0.031 ns (0 endpoints), electrical violators 5
+   post-route repair ends with 6 misses
+
+The setup miss is the weight unit's product path (u_weight.product[28], -0.012 ns). The five electrical
+violators are SRAM data inputs over the macros' 0.595 ns slew limit at the slow corner:
+
+.. code-block:: text
+
+   u_weight.g_memory[1].u_weights.u_macro/A_DIN[5]    0.60    0.66   -0.07 (VIOLATED)
+   u_input.u_chip_buffer1.u_macro/A_DIN[20]    0.60    0.64   -0.05 (VIOLATED)
+   u_weight.g_memory[1].u_weights.u_macro/A_DIN[19]    0.60    0.62   -0.03 (VIOLATED)
+
+The stage's repair_design times the nets that it changes with wire loads (EST-0027), as the electrical
+ECO did before commit 48be25a, so it does not see these. Each round also reroutes every signal net,
+which moved setup by -0.049 ns in round 1. The run went on into the hold ECO and had not reached
+sign-off when the session ended, so it gave no verdict. The next steps are a repair after routing that
+sees extracted slews on the nets it changes, and rerouting only the changed nets.
