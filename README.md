@@ -35,9 +35,11 @@ clock tree and passes the 76 mW goal item (run power-3); that is a partial check
 not final, not a sign-off of it. The release run signoff-12, one
 `make signoff` at commit f3d51b1 from a clean checkout, stopped in the post-route stage's second repair
 round (RSZ-0074) after the tree stage and global routing had passed their checks; commit ba909df repairs
-setup after routing by sizing and pin swaps only. No sign-off run has judged main's layout, so main's
-power, timing and layout figures are not signed off. signoff/pending is empty because no sign-off item of
-main has been measured to fail.
+setup after routing by sizing and pin swaps only; with it the post-route stage ran through but left the
+weight unit's product path at -0.012 ns and five SRAM input slews over their limit (signoff-12b, see
+Open items). No full sign-off run has judged main's final layout, so its timing and layout figures are not
+signed off. signoff/pending is empty because no sign-off run of main's final layout has measured an item
+to fail; the misses above come from the flow's own extraction.
 
 Closed in this work: the README names releases by commit; the run records carry the worst paths (`make
 paths`, added to signoff-10 and signoff-11); the electrical ECO's timing branch has run on planted misses
@@ -98,9 +100,13 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 
 ## Open items
 
-- Release 1.1: no sign-off run has judged main's layout. The release run signoff-12 stopped in the
-  post-route stage (RSZ-0074 in the second repair round); the fix of commit ba909df has not yet finished a
-  full run, and a new `make signoff` from a clean checkout is needed before `--release`.
+- Release 1.1: no sign-off run has judged main's final layout. The release run signoff-12 stopped in the
+  post-route stage (RSZ-0074 in the second repair round). Taken on from that stage at commit ba909df
+  (signoff-12b, a restart), the post-route stage ran through but ended with 6 misses: the weight unit's
+  product path at -0.012 ns and five SRAM data inputs at 0.62 to 0.66 ns against their 0.595 ns slew
+  limit. The post-route repair times the nets that it changes with wire loads (EST-0027) and so does not
+  see those slews, and each round reroutes every signal net (round 1 moved setup from +0.016 to
+  -0.033 ns). These must be fixed before a new `make signoff` from a clean checkout and `--release`.
 - The weight unit's product path (about 58 cell levels in one cycle) is the worst path of the gated RTL:
   -0.23 ns at placement, +0.016 ns after routing and extraction, -0.033 ns after the post-route stage
   rerouted every net (signoff-12). Its product bits are clocked about 0.3 ns late behind three buf_4
