@@ -38,8 +38,8 @@ round (RSZ-0074) after the tree stage and global routing had passed their checks
 setup after routing by sizing and pin swaps only; with it the post-route stage ran through but left the
 weight unit's product path at -0.012 ns and five SRAM input slews over their limit (signoff-12b, see
 Open items). No full sign-off run has judged main's final layout, so its timing and layout figures are not
-signed off. signoff/pending is empty because no sign-off run of main's final layout has measured an item
-to fail; the misses above come from the flow's own extraction.
+signed off. signoff/pending lists the two misses above, with figures from the flow's own extraction,
+since no sign-off run of main's final layout has measured them yet.
 
 Closed in this work: the README names releases by commit; the run records carry the worst paths (`make
 paths`, added to signoff-10 and signoff-11); the electrical ECO's timing branch has run on planted misses
