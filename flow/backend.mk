@@ -39,21 +39,21 @@ droute: build/droute/$(TOP).odb
 
 # Repair on extracted parasitics
 build/postroute/inputs.sha256: build/droute/$(TOP).odb FORCE
-	$(call record_inputs,build/droute/$(TOP).odb flow/postroute.tcl flow/macro_buffers.tcl constraints/fde_func.sdc $(SETTINGS))
+	$(call record_inputs,build/droute/$(TOP).odb flow/postroute.tcl flow/macro_buffers.tcl flow/reroute.tcl constraints/fde_func.sdc $(SETTINGS))
 build/postroute/$(TOP).odb: build/postroute/inputs.sha256
 	$(OPENROAD_WIDE) flow/postroute.tcl 2>&1 | tee build/postroute/postroute.log
 postroute: build/postroute/$(TOP).odb
 
 # Shift-mode hold ECO
 build/eco/inputs.sha256: build/postroute/$(TOP).odb FORCE
-	$(call record_inputs,build/postroute/$(TOP).odb flow/eco.tcl constraints/fde_shift.sdc $(SETTINGS))
+	$(call record_inputs,build/postroute/$(TOP).odb flow/eco.tcl flow/reroute.tcl constraints/fde_shift.sdc $(SETTINGS))
 build/eco/$(TOP).odb: build/eco/inputs.sha256
 	$(OPENROAD_WIDE) flow/eco.tcl 2>&1 | tee build/eco/eco.log
 eco: build/eco/$(TOP).odb
 
 # Electrical ECO on the hold ECO's layout
 build/eco_electrical/inputs.sha256: build/eco/$(TOP).odb FORCE
-	$(call record_inputs,build/eco/$(TOP).odb flow/eco_electrical.tcl constraints/fde_func.sdc $(SETTINGS))
+	$(call record_inputs,build/eco/$(TOP).odb flow/eco_electrical.tcl flow/reroute.tcl flow/macro_buffers.tcl constraints/fde_func.sdc $(SETTINGS))
 build/eco_electrical/$(TOP).odb: build/eco_electrical/inputs.sha256
 	$(OPENROAD_WIDE) flow/eco_electrical.tcl 2>&1 | tee build/eco_electrical/eco_electrical.log
 eco-electrical: build/eco_electrical/$(TOP).odb

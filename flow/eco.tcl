@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/tech/cells.tcl
 source flow/tech/layers.tcl
 source flow/extract.tcl
+source flow/reroute.tcl
 set out build/eco
 file mkdir $out
 
@@ -61,29 +62,17 @@ set channel [open flow/rc/layer_rc_fitted.tcl]
 set fitted [lsearch -all -inline -not [split [read $channel] \n] {*-corner slow *}]
 close $channel
 eval [join $fitted \n]
+set snapshot [eco_snapshot]
 global_route -start_incremental
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
 set_dont_use [get_lib_cells $hold_cells]
-detailed_placement
-check_placement -verbose
 
-# Route every signal net again from the guides
-# The router stops on its own off-grid patches at the macro pins when it reads routed nets back
-# (DRT-1010), as in the post-route stage.
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-}
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
-set route_arguments [list -output_drc $out/drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_arguments
-for {set pass 0} {$pass < 3 && [check_antennas -report_file $out/antennas_$pass.rpt] > 0} {incr pass} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-    detailed_route {*}$route_arguments
-}
-check_antennas -report_file $out/antennas.rpt
-global_connect
+# Legalize the delay cells and route the changed nets again
+# Routing every signal net again moved functional setup by 0.047 ns on release 1.0 (signoff-10), so
+# only the nets whose pins changed or moved are routed again (flow/reroute.tcl).
+eco_legalize $snapshot
+eco_reroute $snapshot $out eco
 
 # Save ahead of extraction, which drops the router's patches
 write_db $out/$top.odb

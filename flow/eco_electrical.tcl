@@ -4,15 +4,18 @@
 # cells give at the slow corner. On the eco-3 layout one of them drove an SRAM data input at 0.649 ns
 # against the macro's 0.595 ns (u_tap_input.u_taps.u_macro/A_DIN[20], run signoff-7). This stage reads
 # the ECO's layout at both corners, extracts it the way sign-off times it, and repairs slew,
-# capacitance and fanout. Routing every signal net again, as the hold ECO and this stage do, moved
-# functional setup by 0.038 ns on the layout of run eco-4, so the stage also repairs functional setup
-# and hold when either is below zero after the hold ECO, to the margins below. Shift-mode hold is repaired only by the hold ECO.
+# capacitance and fanout. Routing every signal net again, as the hold ECO and this stage did, moved
+# functional setup by 0.038 ns on the layout of run eco-4; both now route again only the nets that
+# changed (flow/reroute.tcl), and the stage still repairs functional setup and hold when either is
+# below zero after the hold ECO, to the margins below. Shift-mode hold is repaired only by the hold ECO.
 # When nothing misses, the layout passes through unchanged.
 
 source flow/settings.tcl
 source flow/tech/cells.tcl
 source flow/tech/layers.tcl
 source flow/extract.tcl
+source flow/reroute.tcl
+source flow/macro_buffers.tcl
 set out build/eco_electrical
 file mkdir $out
 
@@ -65,36 +68,25 @@ puts "electrical violators $violators, functional timing misses $timing_misses: 
 # Without an estimate the repair timed the nets it changed with wire loads (EST-0027), and one of its
 # buffers drove an SRAM input at 0.81 ns (run eco-5).
 source flow/rc/layer_rc_fitted.tcl
+set snapshot [eco_snapshot]
+set slew_pins [macro_slew_violators $out/electrical_eco.rpt $sram_masters]
+if {[llength $slew_pins]} {
+    buffer_macro_inputs $sram_masters sg13g2_buf_4 0.0 $slew_pins
+}
 estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 15
 if {$timing_misses > 0} {
-    # The setup margin covers the move that routing every net again brings (0.038 ns, above)
+    # The setup margin covers the new wires of the repaired paths
     repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
     unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
     set_dont_use [get_lib_cells $hold_cells]
 }
-detailed_placement
-check_placement -verbose
 
-# Route every signal net again from the guides
-# The router stops on its own off-grid patches at the macro pins when it reads routed nets back
-# (DRT-1010), as in the post-route stage.
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-}
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
-set route_arguments [list -output_drc $out/drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_arguments
-for {set pass 0} {$pass < 3 && [check_antennas -report_file $out/antennas_$pass.rpt] > 0} {incr pass} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-    detailed_route {*}$route_arguments
-}
-check_antennas -report_file $out/antennas.rpt
-global_connect
-
+# Legalize what repair changed and route the changed nets again
+eco_legalize $snapshot
+eco_reroute $snapshot $out electrical
 # Save ahead of extraction, which drops the router's patches
 write_db $out/$top.odb
 write_def $out/$top.def

@@ -37,6 +37,15 @@ set_global_routing_layer_adjustment Metal4-$signal_layer_top 0.15
 set read_buffer_cell sg13g2_buf_4
 set read_buffer_distance 100.0
 buffer_macro_outputs $sram_masters $read_buffer_cell $read_buffer_distance
+
+# Buffer the SRAM inputs whose slew the placement estimate puts above 0.35 ns
+# Routed, these nets came out up to 1.55 times their placement estimate (signoff-12 layout, where eight
+# SRAM data inputs were over their 0.595 ns after routing), so an input estimated below 0.35 ns stays
+# below 0.55 ns.
+estimate_parasitics -placement
+set input_buffer_cell sg13g2_buf_4
+set input_slew_limit 0.35
+buffer_macro_inputs $sram_masters $input_buffer_cell $input_slew_limit
 detailed_placement
 
 # Route globally
@@ -62,6 +71,10 @@ if {[remove_rebuffer_chains]} {
         estimate_parasitics -global_routing
     }
 }
+# Repair the electrical rules again
+# Removing the chains hands their loads back to the driver: on the signoff-12 layout this left
+# u_config_sync.holding[41] driving 9 loads against the fanout limit of 8.
+repair_design -max_wire_length 500 -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_dont_use [get_lib_cells $hold_cells]

@@ -9,6 +9,7 @@ source flow/tech/cells.tcl
 source flow/tech/layers.tcl
 source flow/extract.tcl
 source flow/macro_buffers.tcl
+source flow/reroute.tcl
 set out build/postroute
 file mkdir $out
 
@@ -48,29 +49,6 @@ proc report_misses {name} {
     return [expr {$setup_count + $hold_count + $electrical}]
 }
 
-# Route every signal net again from the guides
-# The router stops on its own off-grid patches at the macro pins when it reads routed nets back
-# (DRT-1010, non-orthogonal wire), so every signal net is routed again, not only the changed ones.
-proc reroute {round} {
-    upvar out out block block
-    set unrouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr unrouted
-    }
-    puts "nets to reroute: $unrouted"
-    global_route -end_incremental -congestion_report_file $out/congestion_$round.rpt
-    set route_arguments [list -output_drc $out/drc_$round.rpt -drc_report_iter_step 5 -verbose 1]
-    detailed_route {*}$route_arguments
-    for {set pass 0} {$pass < 3 && [check_antennas -report_file $out/antennas_${round}_$pass.rpt] > 0} {incr pass} {
-        repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-        detailed_route {*}$route_arguments
-    }
-    check_antennas -report_file $out/antennas.rpt
-    global_connect
-}
-
 # Nets of SRAM pins over their capacitance limit
 # repair_design cannot size a macro's driver, so these get a buffer beside the pin.
 proc macro_capacitance_violators {report} {
@@ -92,12 +70,18 @@ proc macro_capacitance_violators {report} {
 }
 
 # Repair rounds
-# Nets that repair changes are estimated with the fitted layer RC until the next extraction.
-# Buffer removal is left out after routing, since it crashed repair_timing on extracted parasitics
-# (UnbufferMove in a second round). The setup margin covers the change that rerouting every net brings,
-# up to 0.2 ns on the long combiner nets in the first trial.
+# Nets that repair changes are estimated with the fitted layer RC until the next extraction; the rest
+# keep their extracted parasitics. repair_design does not see the extracted slews (it estimates with
+# wire loads, EST-0027, and left five SRAM data inputs at 0.62 to 0.66 ns through two rounds of run
+# signoff-12b), so SRAM inputs and outputs over their limits get their buffers by name, ahead of the
+# incremental global route. Buffer removal is left out after routing, since it crashed repair_timing
+# on extracted parasitics (UnbufferMove in a second round). Only the first round buffers for setup: a
+# second round's rebuffering stopped the stage with RSZ-0074 (no tree from global routes for a net
+# that the first round had rerouted, run signoff-12). Only changed nets are routed again
+# (flow/reroute.tcl), so the setup margin covers the new wires of repaired paths, not a new route of
+# every net.
 set postroute_rounds 2
-set postroute_setup_margin 0.15
+set postroute_setup_margin 0.05
 set hold_margin 0.03
 set name routed
 extract_for_signoff $out $name
@@ -111,21 +95,27 @@ if {$misses == 0} {
 }
 for {set round 1} {$round <= $postroute_rounds && $misses > 0} {incr round} {
     source flow/rc/layer_rc_fitted.tcl
-    global_route -start_incremental
+    set snapshot [eco_snapshot]
     set violators [macro_capacitance_violators $out/electrical_$name.rpt]
     if {[llength $violators]} {
         buffer_macro_outputs $sram_masters sg13g2_buf_4 0.0 $violators
     }
+    set slew_pins [macro_slew_violators $out/electrical_$name.rpt $sram_masters]
+    if {[llength $slew_pins]} {
+        buffer_macro_inputs $sram_masters sg13g2_buf_4 0.0 $slew_pins
+    }
+    global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 15
-    # Size and swap pins only. A second round's rebuffering stopped the stage with RSZ-0074 (no tree from
-    # global routes for a net that the first round had rerouted, run signoff-12).
-    repair_timing -setup -setup_margin $postroute_setup_margin -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    if {$round == 1} {
+        repair_timing -setup -setup_margin $postroute_setup_margin -skip_buffer_removal
+    } else {
+        repair_timing -setup -setup_margin $postroute_setup_margin -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    }
     unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
     set_dont_use [get_lib_cells $hold_cells]
-    detailed_placement
-    check_placement -verbose
-    reroute $round
+    eco_legalize $snapshot
+    eco_reroute $snapshot $out $round
 
     # Save the repaired database ahead of extraction, which drops the router's patches
     write_db $out/$top.odb

@@ -1,0 +1,136 @@
+# Rerouting after an ECO on a routed database
+#
+# The post-route stage, the hold ECO and the electrical ECO change a few hundred cells of a routed
+# layout. Routing every signal net again from the guides moved unchanged paths by up to 0.2 ns on the
+# long combiner nets (run signoff-12: +0.016 ns routed, -0.033 ns after one round). These procedures
+# keep the unchanged cells where they are and reroute only the nets whose pins changed or moved.
+#
+# Use: ahead of the edits, set a snapshot with eco_snapshot; after them, eco_legalize and
+# eco_reroute, between global_route -start_incremental and the detailed route.
+
+# Record each cell's master and placement and each net's pins
+proc eco_snapshot {} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [dict create cells $cells nets $nets]
+}
+
+# Legalize new and resized cells only
+# Every cell whose master and place are those of the snapshot is locked while the detailed placer runs,
+# and placed again after, so only new and resized cells move.
+proc eco_legalize {snapshot} {
+    set block [ord::get_db_block]
+    set cells [dict get $snapshot cells]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [dict get $cells $name] master location orient
+        if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    puts "eco legalization: [llength $locked] unchanged cells locked"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Nets with a wire segment that is neither horizontal nor vertical
+# The router stops on such a wire when it reads the routed nets back (DRT-1010, run route-1, where all
+# 40 ended at SRAM pins), so their wires are removed and routed again too.
+proc eco_nonorthogonal_nets {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set previous {}
+        while {1} {
+            set op [$decoder next]
+            if {$op == $::odb::dbWireDecoder_END_DECODE} break
+            if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION
+                || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
+                set previous {}
+            } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {[llength $previous] && [lindex $point 0] != [lindex $previous 0]
+                    && [lindex $point 1] != [lindex $previous 1]} {
+                    lappend found $net
+                    break
+                }
+                set previous $point
+            }
+        }
+    }
+    return $found
+}
+
+# Remove the wires of the nets that changed, and route them again
+# A net changed when its pins differ from the snapshot or one of its cells has another master or
+# place. New nets have no wire and are routed anyway.
+proc eco_reroute {snapshot out tag} {
+    set block [ord::get_db_block]
+    set cells [dict get $snapshot cells]
+    set nets [dict get $snapshot nets]
+    set changed {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set name [$net getName]
+        set pins {}
+        set moved 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {!$moved} {
+                if {![dict exists $cells [$inst getName]]} {
+                    set moved 1
+                } else {
+                    lassign [dict get $cells [$inst getName]] master location orient
+                    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location
+                        || [$inst getOrient] ne $orient} {
+                        set moved 1
+                    }
+                }
+            }
+        }
+        if {$moved || ![dict exists $nets $name] || [lsort $pins] ne [dict get $nets $name]} {
+            lappend changed $net
+        }
+    }
+    set crooked [eco_nonorthogonal_nets]
+    foreach net $crooked {
+        if {[lsearch -exact $changed $net] < 0} { lappend changed $net }
+    }
+    puts "eco reroute $tag: [llength $changed] nets to route again ([llength $crooked] with a non-orthogonal wire)"
+    foreach net $changed {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental -congestion_report_file $out/congestion_$tag.rpt
+    set route_arguments [list -output_drc $out/drc_$tag.rpt -drc_report_iter_step 5 -verbose 1]
+    detailed_route {*}$route_arguments
+    for {set pass 0} {$pass < 3 && [check_antennas -report_file $out/antennas_${tag}_$pass.rpt] > 0} {incr pass} {
+        repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+        detailed_route {*}$route_arguments
+    }
+    check_antennas -report_file $out/antennas.rpt
+    global_connect
+    return [llength $changed]
+}
