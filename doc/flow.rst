@@ -44,13 +44,15 @@ Stages
        insertion-delay check, clock-pin slew check at typical
    * - ``groute``
      - flow/global_route.tcl
-     - SRAM read-data buffers, antenna protection, global route and repair to the route margin
+     - SRAM read-data buffers, SRAM input buffers by slew, antenna protection, global route and repair to
+       the route margin
    * - ``droute``
      - flow/detail_route.tcl
      - decap cells, detailed route and antenna repair
    * - ``postroute``
      - flow/postroute.tcl
-     - up to two ECO rounds of repair on extracted parasitics
+     - up to two ECO rounds of repair on extracted parasitics, each routing again only the nets that
+       changed
    * - ``eco``
      - flow/eco.tcl
      - shift-mode hold ECO on the routed database, timed at the fast corner alone
@@ -102,6 +104,24 @@ input pin on them (buffers, gates, registers and macros) and fails above 150 ps 
 sign-off's clock-pin limit. The slow corner is reported beside it. Before routing it uses placement
 estimates with the clock wire values. On release 1.0's tree it read 0.149 ns at the worst pin, where
 sign-off measured 0.122 ns on the routed layout (run signoff-10). On trees that broke the limit (run cts-2) it printed ``CLOCK SLEW FAIL`` and stopped the flow.
+
+ECO rounds on the routed database
+---------------------------------
+
+The post-route stage, the hold ECO and the electrical ECO edit a routed layout. Each takes a snapshot of
+every cell's master and place and every net's pins first (flow/reroute.tcl). After the repair, cells
+whose master and place are those of the snapshot are locked while the detailed placer legalizes the new
+and resized ones, and then placed again. Only the nets whose pins changed or moved lose their wires and
+are routed again, with any net whose wire has a segment that is neither horizontal nor vertical, on
+which the router stops when it reads routed nets back (DRT-1010). Until signoff-12 every signal net was
+routed again from the guides after each edit, which moved unchanged paths by up to 0.2 ns.
+
+SRAM inputs allow 0.595 ns of slew, and routed nets into them came out up to 1.55 times their placement
+estimate, since the router detours at the crowded pin edge. The global-route stage therefore puts a
+buffer beside the driver of every SRAM input whose placement estimate is above 0.35 ns. After routing,
+repair_design times the nets it changes with wire loads (EST-0027) and does not see an extracted slew
+over the limit, so the post-route and electrical stages buffer the SRAM inputs of the extracted report
+by name.
 
 Scripts of the block and scripts of the flow
 --------------------------------------------
@@ -169,7 +189,10 @@ Settings by stage
      - 8 sinks within 60 µm, 400 µm
    * - postroute
      - setup margin, hold margin, capacitance margin
-     - 0.15 ns, 0.03 ns, 15%
+     - 0.05 ns, 0.03 ns, 15%
+   * - groute
+     - SRAM input slew that takes a buffer (placement estimate)
+     - 0.35 ns
    * - eco
      - shift-mode hold margin
      - 0.05 ns

@@ -3,7 +3,8 @@
 # The post-route stage, the hold ECO and the electrical ECO change a few hundred cells of a routed
 # layout. Routing every signal net again from the guides moved unchanged paths by up to 0.2 ns on the
 # long combiner nets (run signoff-12: +0.016 ns routed, -0.033 ns after one round). These procedures
-# keep the unchanged cells where they are and reroute only the nets whose pins changed or moved.
+# keep the unchanged cells where they are and reroute only the nets whose pins changed or moved, and
+# the nets into the SRAMs, on whose routed wires the router stops.
 #
 # Use: ahead of the edits, set a snapshot with eco_snapshot; after them, eco_legalize and
 # eco_reroute, between global_route -start_incremental and the detailed route.
@@ -50,37 +51,24 @@ proc eco_legalize {snapshot} {
     check_placement -verbose
 }
 
-# Nets with a wire segment that is neither horizontal nor vertical
-# The router stops on such a wire when it reads the routed nets back (DRT-1010, run route-1, where all
-# 40 ended at SRAM pins), so their wires are removed and routed again too.
-proc eco_nonorthogonal_nets {} {
+# Nets with a pin on a macro
+# The router stops when it reads back a routed net into an SRAM pin (DRT-1010, an unsupported
+# non-orthogonal wire): its stored wire is orthogonal, but starts at the pin's off-grid centre (0.465 um
+# off the track at u_tap_input.u_taps A_DIN on the signoff-12 layout), and the router joins that point
+# to the next track diagonally as it reads it. All 39 such nets on that layout, and all 40 in run
+# route-1, end at SRAM pins, so every net with a macro pin is routed again with the changed ones.
+proc eco_macro_nets {} {
     set block [ord::get_db_block]
     set found {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set decoder [odb::dbWireDecoder]
-        $decoder begin $wire
-        set previous {}
-        while {1} {
-            set op [$decoder next]
-            if {$op == $::odb::dbWireDecoder_END_DECODE} break
-            if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION
-                || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
-                set previous {}
-            } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
-                set point [lrange [$decoder getPoint] 0 1]
-                if {[llength $previous] && [lindex $point 0] != [lindex $previous 0]
-                    && [lindex $point 1] != [lindex $previous 1]} {
-                    lappend found $net
-                    break
-                }
-                set previous $point
-            }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            dict set found [$net getName] $net
         }
     }
-    return $found
+    return [dict values $found]
 }
 
 # Remove the wires of the nets that changed, and route them again
@@ -115,11 +103,14 @@ proc eco_reroute {snapshot out tag} {
             lappend changed $net
         }
     }
-    set crooked [eco_nonorthogonal_nets]
-    foreach net $crooked {
-        if {[lsearch -exact $changed $net] < 0} { lappend changed $net }
+    set changed_count [llength $changed]
+    set names {}
+    foreach net $changed { dict set names [$net getName] 1 }
+    set macro_nets [eco_macro_nets]
+    foreach net $macro_nets {
+        if {![dict exists $names [$net getName]]} { lappend changed $net }
     }
-    puts "eco reroute $tag: [llength $changed] nets to route again ([llength $crooked] with a non-orthogonal wire)"
+    puts "eco reroute $tag: [llength $changed] nets to route again, $changed_count changed and the rest of [llength $macro_nets] with a macro pin"
     foreach net $changed {
         odb::dbWire_destroy [$net getWire]
     }
