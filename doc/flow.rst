@@ -112,8 +112,9 @@ The post-route stage, the hold ECO and the electrical ECO edit a routed layout. 
 every cell's master and place and every net's pins first (flow/reroute.tcl). After the repair, cells
 whose master and place are those of the snapshot are locked while the detailed placer legalizes the new
 and resized ones, and then placed again. Only the nets whose pins changed or moved lose their wires and
-are routed again, with any net whose wire has a segment that is neither horizontal nor vertical, on
-which the router stops when it reads routed nets back (DRT-1010). Until signoff-12 every signal net was
+are routed again, with every net that has an SRAM pin or a port: the router stops (DRT-1010) when it
+reads back a routed wire that starts at such a pin's off-grid centre. Should it still stop, the stage
+routes every signal net again and says so in its log. Until signoff-12 every signal net was
 routed again from the guides after each edit, which moved unchanged paths by up to 0.2 ns.
 
 SRAM inputs allow 0.595 ns of slew, and routed nets into them came out up to 1.55 times their placement

@@ -4,7 +4,7 @@
 # layout. Routing every signal net again from the guides moved unchanged paths by up to 0.2 ns on the
 # long combiner nets (run signoff-12: +0.016 ns routed, -0.033 ns after one round). These procedures
 # keep the unchanged cells where they are and reroute only the nets whose pins changed or moved, and
-# the nets into the SRAMs, on whose routed wires the router stops.
+# the nets into the SRAMs and ports, on whose routed wires the router stops.
 #
 # Use: ahead of the edits, set a snapshot with eco_snapshot; after them, eco_legalize and
 # eco_reroute, between global_route -start_incremental and the detailed route.
@@ -51,13 +51,14 @@ proc eco_legalize {snapshot} {
     check_placement -verbose
 }
 
-# Nets with a pin on a macro
+# Nets with a pin on a macro or a port
 # The router stops when it reads back a routed net into an SRAM pin (DRT-1010, an unsupported
 # non-orthogonal wire): its stored wire is orthogonal, but starts at the pin's off-grid centre (0.465 um
 # off the track at u_tap_input.u_taps A_DIN on the signoff-12 layout), and the router joins that point
 # to the next track diagonally as it reads it. All 39 such nets on that layout, and all 40 in run
-# route-1, end at SRAM pins, so every net with a macro pin is routed again with the changed ones.
-proc eco_macro_nets {} {
+# route-1, end at SRAM pins; with those routed again it stopped on a port (hrdata[27], run
+# postroute-5). So every net with a macro pin or a port is routed again with the changed ones.
+proc eco_edge_nets {} {
     set block [ord::get_db_block]
     set found {}
     foreach inst [$block getInsts] {
@@ -67,6 +68,11 @@ proc eco_macro_nets {} {
             if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
             dict set found [$net getName] $net
         }
+    }
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        dict set found [$net getName] $net
     }
     return [dict values $found]
 }
@@ -106,17 +112,29 @@ proc eco_reroute {snapshot out tag} {
     set changed_count [llength $changed]
     set names {}
     foreach net $changed { dict set names [$net getName] 1 }
-    set macro_nets [eco_macro_nets]
-    foreach net $macro_nets {
+    set edge_nets [eco_edge_nets]
+    foreach net $edge_nets {
         if {![dict exists $names [$net getName]]} { lappend changed $net }
     }
-    puts "eco reroute $tag: [llength $changed] nets to route again, $changed_count changed and the rest of [llength $macro_nets] with a macro pin"
+    puts "eco reroute $tag: [llength $changed] nets to route again, $changed_count changed and the rest of [llength $edge_nets] with a macro pin or a port"
     foreach net $changed {
         odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental -congestion_report_file $out/congestion_$tag.rpt
     set route_arguments [list -output_drc $out/drc_$tag.rpt -drc_report_iter_step 5 -verbose 1]
-    detailed_route {*}$route_arguments
+    # Should the router still stop on a routed wire that it reads back, every signal net is routed
+    # again from the guides, as before this script, and the log says so.
+    if {[catch {detailed_route {*}$route_arguments} message]} {
+        puts "WARNING: eco reroute $tag: detailed route stopped ($message); every signal net is routed again"
+        set all 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr all
+        }
+        puts "eco reroute $tag: $all nets to route again"
+        detailed_route {*}$route_arguments
+    }
     for {set pass 0} {$pass < 3 && [check_antennas -report_file $out/antennas_${tag}_$pass.rpt] > 0} {incr pass} {
         repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
         detailed_route {*}$route_arguments
