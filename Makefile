@@ -12,7 +12,7 @@ YOSYS := yosys
 
 RTL := $(sort $(wildcard rtl/*.sv))
 TECH := flow/tech/cells.tcl flow/tech/scan_flops.v flow/tech/tracks.tcl flow/tech/layers.tcl
-SETTINGS := flow/settings.tcl flow/rc/layer_rc_fitted.tcl flow/rc/stage_margins.tcl flow/extract.tcl $(TECH)
+SETTINGS := flow/settings.tcl flow/rc/layer_rc_fitted.tcl flow/rc/stage_margins.tcl flow/extract.tcl flow/extract_child.tcl $(TECH)
 SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 KIT_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \

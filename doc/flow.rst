@@ -115,7 +115,10 @@ and resized ones, and then placed again. Only the nets whose pins changed or mov
 are routed again, with every net that has an SRAM pin or a port: the router stops (DRT-1010) when it
 reads back a routed wire that starts at such a pin's off-grid centre. Should it still stop, the stage
 routes every signal net again and says so in its log. Until signoff-12 every signal net was
-routed again from the guides after each edit, which moved unchanged paths by up to 0.2 ns.
+routed again from the guides after each edit, which moved unchanged paths by up to 0.2 ns. Extraction
+rewrites the wires of the database in memory (a partial reroute after it read half a million router
+violations, run postroute-6), so these stages write their database and extract the copy in a second
+OpenROAD session (flow/extract_child.tcl), then read its corner SPEFs.
 
 SRAM inputs allow 0.595 ns of slew, and routed nets into them came out up to 1.55 times their placement
 estimate, since the router detours at the crowded pin edge. The global-route stage therefore puts a

@@ -36,7 +36,7 @@ set block [ord::get_db_block]
 # Time shift-mode hold on extracted parasitics
 # The port delays count from a register that the SDC picks when it is read, nearest the mean clock
 # arrival, so the SDC is read again once the extracted parasitics are in, as sign-off reads it.
-extract_for_signoff $out shift
+extract_beside $out shift
 read_sdc constraints/fde_shift.sdc
 set_propagated_clock [all_clocks]
 set hold_misses [sta::endpoint_violation_count min]
@@ -80,7 +80,7 @@ write_def $out/$top.def
 puts "ECO written to $out/$top.odb"
 
 # Time the result in shift mode
-extract_for_signoff $out eco
+extract_beside $out eco
 read_sdc constraints/fde_shift.sdc
 set_propagated_clock [all_clocks]
 puts [format "shift hold after the ECO: %.3f ns, %d endpoints" [expr {[sta::worst_slack_cmd min] * 1e9}] [sta::endpoint_violation_count min]]

@@ -49,7 +49,7 @@ proc report_electrical {name} {
     return $electrical
 }
 
-extract_for_signoff $out eco
+extract_beside $out eco
 set violators [report_electrical eco]
 set timing_misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
 if {$violators == 0 && $timing_misses == 0} {
@@ -93,7 +93,7 @@ write_def $out/$top.def
 puts "electrical ECO written to $out/$top.odb"
 
 # Time the result
-extract_for_signoff $out repaired
+extract_beside $out repaired
 set violators [report_electrical repaired]
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 3 > $out/setup_after.rpt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 3 > $out/hold_after.rpt

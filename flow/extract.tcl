@@ -57,3 +57,21 @@ proc extract_for_signoff {out name} {
     file delete $nominal
     puts "extracted parasitics of $name read at $::corner_names"
 }
+
+# Extract in a second session and read the corner SPEFs
+# Extraction rewrites the wires of the database in memory, which then cannot be routed again in part
+# (flow/extract_child.tcl). The ECO stages write their database, extract the copy in a session of
+# their own, and read its SPEFs at the corners that they define.
+proc extract_beside {out name} {
+    set copy $out/$::top.$name.extract.odb
+    write_db $copy
+    set ::env(EXTRACT_DB) $copy
+    set ::env(EXTRACT_OUT) $out
+    set ::env(EXTRACT_NAME) $name
+    exec openroad -threads $::thread_count -no_init -no_splash -exit flow/extract_child.tcl >@ stdout 2>@ stderr
+    file delete $copy
+    foreach corner $::corner_names {
+        read_spef -corner $corner $out/$::top.$name.$corner.spef
+    }
+    puts "extracted parasitics of $name read at $::corner_names"
+}

@@ -84,7 +84,7 @@ set postroute_rounds 2
 set postroute_setup_margin 0.05
 set hold_margin 0.03
 set name routed
-extract_for_signoff $out $name
+extract_beside $out $name
 set misses [report_misses $name]
 if {$misses == 0} {
     # Extraction drops the router's patches from the database in memory, so the routed files are copied.
@@ -122,7 +122,7 @@ for {set round 1} {$round <= $postroute_rounds && $misses > 0} {incr round} {
     write_def $out/$top.def
     puts "round $round written to $out/$top.odb"
     set name round$round
-    extract_for_signoff $out $name
+    extract_beside $out $name
     set misses [report_misses $name]
 }
 puts "post-route repair ends with $misses misses"
