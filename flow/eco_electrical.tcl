@@ -69,12 +69,13 @@ puts "electrical violators $violators, functional timing misses $timing_misses: 
 # buffers drove an SRAM input at 0.81 ns (run eco-5).
 source flow/rc/layer_rc_fitted.tcl
 set snapshot [eco_snapshot]
+estimate_parasitics -placement
+global_route -start_incremental
+# After the incremental global route starts, so that the new nets get guides (postroute-7)
 set slew_pins [macro_slew_violators $out/electrical_eco.rpt $sram_masters]
 if {[llength $slew_pins]} {
     buffer_macro_inputs $sram_masters sg13g2_buf_4 0.0 $slew_pins
 }
-estimate_parasitics -placement
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 15
 if {$timing_misses > 0} {
     # The setup margin covers the new wires of the repaired paths

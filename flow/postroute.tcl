@@ -73,8 +73,7 @@ proc macro_capacitance_violators {report} {
 # Nets that repair changes are estimated with the fitted layer RC until the next extraction; the rest
 # keep their extracted parasitics. repair_design does not see the extracted slews (it estimates with
 # wire loads, EST-0027, and left five SRAM data inputs at 0.62 to 0.66 ns through two rounds of run
-# signoff-12b), so SRAM inputs and outputs over their limits get their buffers by name, ahead of the
-# incremental global route. Buffer removal is left out after routing, since it crashed repair_timing
+# signoff-12b), so SRAM inputs and outputs over their limits get their buffers by name. Buffer removal is left out after routing, since it crashed repair_timing
 # on extracted parasitics (UnbufferMove in a second round). Only the first round buffers for setup: a
 # second round's rebuffering stopped the stage with RSZ-0074 (no tree from global routes for a net
 # that the first round had rerouted, run signoff-12). Only changed nets are routed again
@@ -96,6 +95,9 @@ if {$misses == 0} {
 for {set round 1} {$round <= $postroute_rounds && $misses > 0} {incr round} {
     source flow/rc/layer_rc_fitted.tcl
     set snapshot [eco_snapshot]
+    # The buffers go in after the incremental global route starts: inserted before it, four of eight
+    # new nets got no guide and stayed unrouted, which only sign-off's routing check saw (postroute-7).
+    global_route -start_incremental
     set violators [macro_capacitance_violators $out/electrical_$name.rpt]
     if {[llength $violators]} {
         buffer_macro_outputs $sram_masters sg13g2_buf_4 0.0 $violators
@@ -104,7 +106,6 @@ for {set round 1} {$round <= $postroute_rounds && $misses > 0} {incr round} {
     if {[llength $slew_pins]} {
         buffer_macro_inputs $sram_masters sg13g2_buf_4 0.0 $slew_pins
     }
-    global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 15
     if {$round == 1} {
         repair_timing -setup -setup_margin $postroute_setup_margin -skip_buffer_removal

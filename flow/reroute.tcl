@@ -141,5 +141,24 @@ proc eco_reroute {snapshot out tag} {
     }
     check_antennas -report_file $out/antennas.rpt
     global_connect
+    set unrouted [eco_unrouted_nets]
+    if {[llength $unrouted]} {
+        error "eco reroute $tag: [llength $unrouted] signal nets with two or more pins have no wire: [lrange $unrouted 0 9]"
+    }
     return [llength $changed]
+}
+
+# Signal nets with two or more pins and no wire
+# A net that the incremental global route never saw gets no guide, and the router leaves it without a
+# wire and without a violation (four SRAM input buffers in postroute-7). The stages stop on one.
+proc eco_unrouted_nets {} {
+    set block [ord::get_db_block]
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            lappend unrouted [$net getName]
+        }
+    }
+    return $unrouted
 }
