@@ -39,7 +39,7 @@ droute: build/droute/$(TOP).odb
 
 # Repair on extracted parasitics
 build/postroute/inputs.sha256: build/droute/$(TOP).odb FORCE
-	$(call record_inputs,build/droute/$(TOP).odb flow/postroute.tcl flow/macro_buffers.tcl flow/reroute.tcl constraints/fde_func.sdc $(SETTINGS))
+	$(call record_inputs,build/droute/$(TOP).odb flow/postroute.tcl flow/macro_buffers.tcl flow/reroute.tcl flow/repair.tcl constraints/fde_func.sdc $(SETTINGS))
 build/postroute/$(TOP).odb: build/postroute/inputs.sha256
 	$(OPENROAD_WIDE) flow/postroute.tcl 2>&1 | tee build/postroute/postroute.log
 postroute: build/postroute/$(TOP).odb

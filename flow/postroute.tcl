@@ -10,6 +10,7 @@ source flow/tech/layers.tcl
 source flow/extract.tcl
 source flow/macro_buffers.tcl
 source flow/reroute.tcl
+source flow/repair.tcl
 set out build/postroute
 file mkdir $out
 
@@ -81,6 +82,9 @@ proc macro_capacitance_violators {report} {
 # every net.
 set postroute_rounds 2
 set postroute_setup_margin 0.05
+# A load pin slower than this on a path below the setup margin gets a buffer beside its driver
+# (flow/repair.tcl, slow_load_pins)
+set slow_load_slew 0.8
 set hold_margin 0.03
 set name routed
 extract_beside $out $name
@@ -106,6 +110,7 @@ for {set round 1} {$round <= $postroute_rounds && $misses > 0} {incr round} {
     if {[llength $slew_pins]} {
         buffer_macro_inputs $sram_masters sg13g2_buf_4 0.0 $slew_pins
     }
+    set slow_loads [slow_load_pins $slow_load_slew $postroute_setup_margin]
     repair_design -slew_margin 10 -cap_margin 15
     if {$round == 1} {
         repair_timing -setup -setup_margin $postroute_setup_margin -skip_buffer_removal
@@ -115,6 +120,7 @@ for {set round 1} {$round <= $postroute_rounds && $misses > 0} {incr round} {
     unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
     set_dont_use [get_lib_cells $hold_cells]
+    buffer_loads $slow_loads sg13g2_buf_4
     eco_legalize $snapshot
     eco_reroute $snapshot $out $round
 
