@@ -60,3 +60,10 @@ cts-3e,"committed bank-gate trees (6e98c08) on the database of cts-3, beside the
 signoff-12,"make signoff from a clean checkout at f3d51b1 (release 1.1 attempt; stopped by RSZ-0074 in the post-route stage's second round)",postroute,-0.033,not reported,0.029,0,0 (router),2025660 (groute),not reported
 power-3,"signoff run --only power,goals on the detailed-routed database of signoff-12 (before post-route repair, hold ECO and fill): 70.14 mW, clock 12.35 mW",droute,not run,not run,not run,0,0 (router),not reported,117103 (with fill and decap)
 signoff-12b,"signoff-12's build taken on from the post-route stage at ba909df (a restart): round 2 ends with setup -0.012 ns and five SRAM input slews over 0.595 ns; stopped in the hold ECO by the session's end",postroute,-0.012,not reported,0.031,0,not run,not reported,not reported
+postroute-4,"post-route stage on a copy of signoff-12's routed database at 077b288, changed nets rerouted only (stopped: DRT-1010 on 39 SRAM nets)",postroute,not reported,not reported,not reported,not run,not run,not reported,not reported
+postroute-5,"as postroute-4 at 33691a8, with every SRAM net rerouted (stopped: DRT-1010 on port net hrdata[27])",postroute,not reported,not reported,not reported,not run,not run,not reported,not reported
+postroute-6,"as postroute-5 at 17b3426, with port nets too (router read 510128 violations: the in-session extraction had rewritten the wires)",postroute,not reported,not reported,not reported,not run,510128 (router; stopped),not reported,not reported
+postroute-7,"as postroute-6 at 4526863, extraction in a second session: one round, 2532 nets rerouted, 0 misses",postroute,0.039,0.00,0.030,0,0 (router),not reported,not reported
+postroute-8,"post-route stage at 2609808 on signoff-12's routed database, SRAM buffers after the incremental route starts; hold ECO 13 delay cells",postroute,0.037,0.00,0.031,0,0 (router),not reported,not reported
+signoff-13,"make signoff from a clean checkout at 4526863 (release 1.1 attempt; stopped in the hold ECO, after post-route round 2 ended with 0 misses)",eco,0.036,0.00,0.031,0,0 (router),not reported,not reported
+postroute-9,"post-route stage at 2c00ac6 on signoff-13's routed database: one slow load buffered, one round",postroute,0.076,0.00,0.031,0,0 (router),not reported,not reported
