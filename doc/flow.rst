@@ -72,7 +72,7 @@ Stages
 
 ``make ci`` runs the checks that a landing needs in about 20 minutes (bench, coverage, mutants, unit
 benches, the floorplan check and the early sign-off on global placement). ``make signoff`` runs the whole
-flow and every check, which took 161 minutes on 15 cores in run signoff-10.
+flow and every check, which took 152 minutes on 15 cores in run signoff-14 (161 in signoff-10).
 
 Power estimate
 --------------
@@ -125,7 +125,12 @@ estimate, since the router detours at the crowded pin edge. The global-route sta
 buffer beside the driver of every SRAM input whose placement estimate is above 0.35 ns. After routing,
 repair_design times the nets it changes with wire loads (EST-0027) and does not see an extracted slew
 over the limit, so the post-route and electrical stages buffer the SRAM inputs of the extracted report
-by name.
+by name. For the same reason repair_timing fails to buffer a weak gate that drives a long wire
+(RSZ-0075): the post-route round lists, on the extracted timing, every load pin slower than 0.8 ns on a
+path below its setup margin, and after repair_timing puts a buffer beside each one's driver (one pin on
+signoff-14, which took the worst endpoint from -0.025 to +0.076 ns). New buffers go in after the
+incremental global route starts, since nets made before it get no guide, and each ECO stage stops on a
+signal net left without a wire.
 
 Scripts of the block and scripts of the flow
 --------------------------------------------

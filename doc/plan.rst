@@ -893,6 +893,25 @@ the registers. The tree sized to its loads saves 13.9 mW over the whole run and 
 save 7.3 mW and 7.2 mW more, of which 4.5 mW in the registers' clock pins and 2.7 mW in the leaf buffers
 that stop behind a closed gate. Both savings hold at the six-user load, since neither depends on idle time.
 
+At release 1.1 (run signoff-14, commit 2c00ac6, after post-route repair, the hold ECO and fill) sign-off
+gives 70.49 mW against the goal of at most 76 mW, with clock_power_mw 12.39. The same grouping of its
+table:
+
+============  ======  ========  =========================
+Kind          Cells   mW        Change from release 1.0
+============  ======  ========  =========================
+registers     7,383   30.62     -4.69
+clock tree    1,298   12.36     -16.27
+clock gates   14      0.03      +0.02
+logic         68,116  11.20     -0.36
+data buffers  12,536  5.61      +0.52
+SRAMs         9       10.65     0.00
+============  ======  ========  =========================
+
+The flow's routed estimate on that layout (``make power-route``) is 70.04 mW over the whole run, 0.64%
+below sign-off, and 82.18 mW over the six-user window. The data buffers grew by 1,944 cells, of which 189
+are the SRAM input buffers that global routing now adds.
+
 The transform's two-port delay line (7.0 mW at release 1.0) is enabled on every ``advance`` cycle. Its
 write port could follow valid stage-6 input, but its read port must stay enabled while a valid word is due
 out, including the 64 drain cycles after a job that precedes an idle slot, or spectrum bins are lost. The

@@ -72,8 +72,10 @@ if {[remove_rebuffer_chains]} {
     }
 }
 # Repair the electrical rules again
-# Removing the chains hands their loads back to the driver: on the signoff-12 layout this left
-# u_config_sync.holding[41] driving 9 loads against the fanout limit of 8.
+# Removing the chains hands their loads back to their drivers, so slew, capacitance and fanout are
+# repaired once more. The fanout of 9 at u_config_sync.holding[41] on the signoff-12 and signoff-14
+# layouts is not one of these: it is five loads and four antenna diodes, which the antenna repair below
+# adds later, and the post-route stage repairs it.
 repair_design -max_wire_length 500 -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5

@@ -67,3 +67,5 @@ postroute-7,"as postroute-6 at 4526863, extraction in a second session: one roun
 postroute-8,"post-route stage at 2609808 on signoff-12's routed database, SRAM buffers after the incremental route starts; hold ECO 13 delay cells",postroute,0.037,0.00,0.031,0,0 (router),not reported,not reported
 signoff-13,"make signoff from a clean checkout at 4526863 (release 1.1 attempt; stopped in the hold ECO, after post-route round 2 ended with 0 misses)",eco,0.036,0.00,0.031,0,0 (router),not reported,not reported
 postroute-9,"post-route stage at 2c00ac6 on signoff-13's routed database: one slow load buffered, one round",postroute,0.076,0.00,0.031,0,0 (router),not reported,not reported
+signoff-14,"make signoff from a clean checkout at 2c00ac6: SIGNOFF PASS, every project check passing (release 1.1)",signoff,0.0732,0.00,0.0500,0,0,1245709,89508
+signoff-15,"signoff run --release on signoff-14's layout: SIGNOFF PASS, record 16 of 16 (release 1.1)",signoff,0.0732,0.00,0.0500,0,0,1245709,89508

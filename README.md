@@ -7,73 +7,73 @@ despreader. The core runs at 115.2 MHz (30 cycles a chip), the AHB-Lite register
 is one flat level in IHP SG13G2 with nine kit SRAM macros, built with the block's own Yosys and OpenROAD
 Tcl flow from RTL to GDS.
 
-![routed layout of run signoff-10, without fill](runs/signoff-10.png)
+![routed layout of run signoff-14, without fill](runs/signoff-14.png)
 
-The picture is the routed layout of run signoff-10 without fill: the nine SRAMs along the outline with
+The picture is the routed layout of run signoff-14 (release 1.1) without fill: the nine SRAMs along the outline with
 their pin edges facing the core, the Metal5 straps (blue, horizontal) and the TopMetal1 straps (grey,
 vertical) of the grid, and the standard cells and decap cells (green). The die is 2,319.36 x 1,546.02 um.
 
 ## Status
 
-**Release 1.0 is the signed-off release**: the layout, RTL, constraints and flow of commit 85ee042,
-recorded by commit d6168d8. Its closure run signoff-10, one `make signoff` from a clean checkout with an
-empty `HOME` and `build/`, ended in `SIGNOFF PASS` (29 checks passed; frozen, rebuilt, levels and faults
-have nothing to judge, and record wrote `runs/signoff.csv`) with every project check passing, and
-`signoff run signoff/fde.toml --release` on that layout (run signoff-11) ended in `SIGNOFF PASS` with
-record 16 of 16. At a release the tool leaves out the kit's extra DRC rules, which signoff-10 ran and
-passed on the same GDS. The table gives signoff-10's figures.
+**Release 1.1 is the signed-off release**: the layout, RTL, constraints and flow of commit 2c00ac6,
+recorded by the commit that adds runs/signoff-14.rst and runs/signoff-15.rst. Its closure run signoff-14,
+one `make signoff` from a clean checkout with an empty `HOME` and `build/`, ended in `SIGNOFF PASS` (29
+checks passed; frozen, rebuilt, levels and faults have nothing to judge, and record wrote
+`runs/signoff.csv`) with every project check passing and make exiting 0, in 152 minutes. `signoff run
+signoff/fde.toml --release` on that layout (run signoff-15) ended in `SIGNOFF PASS`. The block draws
+70.49 mW at the workload against the goal of at most 76 mW (release 1.0: 91.27 mW), with the same outline,
+pins and targets; the pin table equals release 1.0's. The commits after 2c00ac6 change only documents,
+run records and one comment in flow/global_route.tcl, so main builds the same layout.
 
-**Release 1.1, power at most 76 mW at the workload, is not made yet.** Main now carries its changes:
-clock gates on eleven register banks (1,203 registers), a clock tree sized to its loads (buf_4 leaves,
-no dummy loads, a root buffer after every bank gate), the flow's own power estimate, a clock-pin slew
-check after the tree stage, and a pin table compared with release 1.0's. The flow's estimate at the tree
-stage falls from 90.31 mW (release 1.0's tree stage) to 69.07 mW over the whole workload run, and from
-102.97 to 80.94 mW over the six-user window (runs power-2 and signoff-12); on release 1.0 that estimate
-lay 1.1% below sign-off. Sign-off's own power check, run alone on the detailed-routed layout of
-signoff-12 (before the post-route repair, the hold ECO and fill), gives 70.14 mW with 12.35 mW in the
-clock tree and passes the 76 mW goal item (run power-3); that is a partial check of a layout that is
-not final, not a sign-off of it. The release run signoff-12, one
-`make signoff` at commit f3d51b1 from a clean checkout, stopped in the post-route stage's second repair
-round (RSZ-0074) after the tree stage and global routing had passed their checks; commit ba909df repairs
-setup after routing by sizing and pin swaps only; with it the post-route stage ran through but left the
-weight unit's product path at -0.012 ns and five SRAM input slews over their limit (signoff-12b, see
-Open items). No full sign-off run has judged main's final layout, so its timing and layout figures are not
-signed off. signoff/pending lists the two misses above, with figures from the flow's own extraction,
-since no sign-off run of main's final layout has measured them yet.
+**Release 1.0** is commit 85ee042, recorded by commit d6168d8 (runs signoff-10 and signoff-11). Its
+figures stand beside release 1.1's in the table.
 
-Closed in this work: the README names releases by commit; the run records carry the worst paths (`make
-paths`, added to signoff-10 and signoff-11); the electrical ECO's timing branch has run on planted misses
-(eco-5, eco-6) and now fails loudly on a miss it leaves; the power breakdown script and the flow's power
-estimate (`make power-cts`, `make power-route`); the review of the power plan in `doc/design_review.rst`;
-the power section and the clock gates in `doc/plan.rst`. Open: release 1.1 itself, and the items under
-Open items below.
+Release 1.1 carries: clock gates on eleven register banks (1,203 registers) chosen from their load
+enables; a clock tree sized to its loads (buf_4 leaves, no dummy loads, a root buffer after every bank
+gate); a clock-pin slew check after the tree stage; the flow's own power estimate at the tree stage and
+after routing, over the whole workload run and a six-user window; a breakdown of sign-off's power table
+(`make power-breakdown`); the worst paths of each sign-off run (`make paths`); SRAM input buffers at global
+route; and post-route, hold and electrical ECO stages that route again only the nets they change, extract
+in a second session, buffer slow loads and SRAM inputs by name, and stop on a net left unrouted.
 
-| target | limit | release 1.0, measured | run |
+Closed in this work: the README names releases by commit; the run records carry the worst paths; the
+electrical ECO's timing branch has run on planted misses (eco-5, eco-6) and fails loudly on a miss it
+leaves; the power goal (70.49 mW); the review of the power plan in `doc/design_review.rst`; the power
+section and the clock gates in `doc/plan.rst`. Open: the items under Open items below.
+
+| target | limit | release 1.1 (signoff-14) | release 1.0 (signoff-10) |
 |---|---|---|---|
-| bench block cycles (six users, tap updates) | at most 3,840 | 3,736 | signoff-10 |
-| bench, coverage, mutants, gate simulation | pass | pass (lines 99.9%, branches 99.8%, mutants 90%, control mutants 100%) | signoff-10 |
-| equivalence, RTL match, structure, crossings | pass | pass | signoff-10 |
-| setup slack, func, slow corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.073 ns | signoff-10 |
-| setup slack, typical and fast corners, and shift mode | at least 0 | +2.06, +2.77, +12.7 ns | signoff-10 |
-| hold slack, func and shift, every corner | at least 0 | +0.048 ns (fast) | signoff-10 |
-| slew, capacitance, fanout | Liberty and SDC limits | met; worst SRAM input slew 0.580 ns of 0.595 ns (slow) | signoff-10 |
-| clock insertion delay, every sink of clk, routed | at most 2.7 ns | 1.013 to 2.174 ns slow, 0.438 to 0.986 ns fast | signoff-10, `flow/checks/insertion_delay.tcl` |
-| clock skew, registers of clk | reported | 0.322 ns (sign-off); spread 0.332 ns slow, 0.176 ns fast | signoff-10, `flow/checks/clock_skew.tcl` |
-| tree-stage clock estimate against extraction | within 5% | slow: median 1.0%, latest sink +1.8%; fast: median 1.5% | signoff-10, `flow/checks/clock_rc.tcl` |
-| static IR drop | at most 3% a rail | 0.149% (1.79 mV, fed over the TopMetal1 block pins) | signoff-10 |
-| grid on Metal5 and TopMetal1, every rail tied | grid check | pass; Metal5 straps of 1.0 um at 75.6 um over the core | signoff-10 |
-| die area | at most 3,600,000 um² | 3,585,777 um² (3:2 within a site) | signoff-10 |
-| router, antenna, macros, LVS | clean | clean | signoff-10 |
-| DRC (kit deck, no waiver) | clean | clean | signoff-10 |
-| power, workload | reported | 91.3 mW (clock 28.6 mW) | signoff-10 |
-| layer RC against extraction, worst 1,000 paths | median within 3%, 95% within 8% | 2.51%, 100% | signoff-10, `flow/checks/rc_correlation.tcl` |
-| stage margins | cover the loss to sign-off, at most 0.868 ns | losses 0.33, 0.30, 0.34, 0.13 ns against 0.75, 0.70, 0.65, 0.30 ns | signoff-10, `make margins` |
-| flow's final setup against sign-off | within 0.03 ns | 0.000 ns | signoff-10 |
-| hand-off views read back | within 10 ps of flat timing | 1,082 items pass, within 0.5 ps | signoff-10, `make views-check` |
-| scan chains (shift simulation) | all eight shift | 7 x 1,030 or 1,031 on clk, 171 on hclk, all pass | signoff-10, `make scan-sim` |
-| four-state check after each reset | no X on control outputs | pass | signoff-10, `make fourstate` |
-| unit benches | pass | pass | signoff-10, `make unit` |
-| logic cells (buffers and ties aside) | planned about 32,000, ceiling 96,000 | 67,812 | synthesis of signoff-10 |
+| bench block cycles (six users, tap updates) | at most 3,840 | 3,736 | 3,736 |
+| bench, coverage, mutants, gate simulation | pass | pass | pass (lines 99.9%, branches 99.8%, mutants 90%, control mutants 100%) |
+| equivalence, RTL match, structure, crossings | pass | pass | pass |
+| setup slack, func, slow corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.073 ns | +0.073 ns |
+| setup slack, typical and fast corners, and shift mode | at least 0 | +1.96, +2.71, +32.7 ns | +2.06, +2.77, +12.7 ns |
+| hold slack, func and shift, every corner | at least 0 | +0.050 ns (fast) | +0.048 ns (fast) |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met; worst SRAM input slew 0.580 ns of 0.595 ns (slow) |
+| clock insertion delay, every sink of clk, routed | at most 2.7 ns | 1.013 to 2.443 ns slow, 0.441 to 1.098 ns fast | 1.013 to 2.174 ns slow, 0.438 to 0.986 ns fast |
+| clock skew, registers of clk | reported | 0.682 ns (sign-off); spread 0.719 ns slow, 0.337 ns fast | 0.322 ns (sign-off); spread 0.332 ns slow, 0.176 ns fast |
+| clock-pin slew at typical, tree stage | at most 150 ps | 0.148 ns (`flow/checks/clock_slew.tcl`); 88 ps routed (sign-off) | 0.149 ns; 122 ps routed |
+| tree-stage clock estimate against extraction | within 5% | slow: median 1.7%, latest sink +0.6%; fast: median 1.6% | slow: median 1.0%, latest sink +1.8%; fast: median 1.5% |
+| static IR drop | at most 3% a rail | 0.078% (0.94 mV) | 0.149% (1.79 mV) |
+| grid on Metal5 and TopMetal1, every rail tied | grid check | pass | pass |
+| die area | at most 3,600,000 um² | 3,585,777 um² (3:2 within a site) | 3,585,777 um² |
+| router, antenna, macros, LVS | clean | clean | clean |
+| DRC (kit deck, no waiver) | clean | clean | clean |
+| power, workload | at most 76 mW (goal of release 1.1) | 70.49 mW (clock 12.39 mW) | 91.27 mW (clock 28.64 mW) |
+| power, six-user window, flow estimate | reported | 82.18 mW (`make power-route`) | 102.97 mW at the tree stage (`make power-cts`) |
+| layer RC against extraction, worst 1,000 paths | median within 3%, 95% within 8% | 2.12%, worst 7.85% | 2.51%, 100% |
+| stage margins | cover the loss to sign-off, at most 0.868 ns | losses 0.31, 0.40, 0.41, 0.15 ns against 0.75, 0.70, 0.65, 0.30 ns | losses 0.33, 0.30, 0.34, 0.13 ns |
+| flow's final setup against sign-off | within 0.03 ns | 0.000 ns | 0.000 ns |
+| hand-off views read back | within 10 ps of flat timing | 1,082 items pass | 1,082 items pass, within 0.5 ps |
+| pin table | equal to release 1.0's | equal (`make pins-check`) | .. |
+| scan chains (shift simulation) | all eight shift | 7 x 1,030 or 1,031 on clk, 171 on hclk, all pass | the same |
+| four-state check after each reset | no X on control outputs | pass | pass |
+| unit benches | pass | pass | pass |
+| logic cells (buffers and ties aside) | planned about 32,000, ceiling 96,000 | 67,361 | 67,812 |
+
+Figures of release 1.1 come from run signoff-14 at commit 2c00ac6 (sign-off's report and the project
+checks in `make signoff`), those of release 1.0 from run signoff-10 at commit 85ee042. Power by kind and
+unit before and after is in runs/signoff-14.rst and `doc/plan.rst`.
 
 ## RTL freeze and outline
 
@@ -100,27 +100,30 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 
 ## Open items
 
-- Release 1.1: no sign-off run has judged main's final layout. The release run signoff-12 stopped in the
-  post-route stage (RSZ-0074 in the second repair round). Taken on from that stage at commit ba909df
-  (signoff-12b, a restart), the post-route stage ran through but ended with 6 misses: the weight unit's
-  product path at -0.012 ns and five SRAM data inputs at 0.62 to 0.66 ns against their 0.595 ns slew
-  limit. The post-route repair times the nets that it changes with wire loads (EST-0027) and so does not
-  see those slews, and each round reroutes every signal net (round 1 moved setup from +0.016 to
-  -0.033 ns). These must be fixed before a new `make signoff` from a clean checkout and `--release`.
-- The weight unit's product path (about 58 cell levels in one cycle) is the worst path of the gated RTL:
-  -0.23 ns at placement, +0.016 ns after routing and extraction, -0.033 ns after the post-route stage
-  rerouted every net (signoff-12). Its product bits are clocked about 0.3 ns late behind three buf_4
-  (`flow/cts.tcl`), which the insertion-delay cap allows (latest sink 2.457 ns at the tree stage).
+- Setup closes with 0.073 ns to spare at the slow corner. The worst path runs from
+  u_fft.g_stage[4].u_stage.out_position[4] to the stage-5 output registers, whose last gate (an a22oi_1)
+  drives a long wire; on the routed layout one of them missed by 0.025 ns until the post-route stage
+  buffered it (run signoff-14). The weight unit's product path (about 58 cell levels) follows at about
+  +0.11 ns; its product bits are clocked about 0.3 ns late behind three buf_4 (`flow/cts.tcl`), which makes
+  u_weight.product[2] the latest sink (2.443 ns of the 2.7 ns cap) and widens the clk spread to 0.719 ns.
+- Global routing leaves one fanout violator (u_config_sync.holding[41]: five loads and four antenna
+  diodes), which the post-route stage repairs. The repair_design that the global-route stage runs after
+  stripping the rebuffer chains does not remove it, since the diodes come after it.
+- Each ECO round routes again every net with an SRAM pin or a port (about 2,600), not only the changed
+  nets, since the trials that stopped on DRT-1010 did not separate the in-session extraction from the
+  off-grid pins as its cause (runs/postroute-4.rst). The reroute log counts nets whose wires repair_timing
+  removed (pin swaps) as unwired, not as changed.
+- After routing, repair_design and repair_timing still time the nets they change with wire loads
+  (EST-0027). SRAM inputs over their slew limit and slow loads on paths below the setup margin are
+  buffered by name instead; other slews are seen only at the next extraction. The electrical ECO's timing
+  branch, which estimates from placement, has not been shown to repair a setup miss (eco-6); no release
+  run has taken it.
 - The bank gates' registers are clocked near their clocks' free registers by lifting each gate up the
-  register tree (run cts-3). At the tree stage the output FIFO's bank came 0.24 ns after the clk mean, the
-  closest of the port banks to sign-off's 300 ps port window; that window has not been judged by sign-off.
+  register tree (run cts-3). Sign-off's port-skew items passed on release 1.1: 0.223 ns in func at the
+  slow corner (at most 0.5 ns; the latest port register is the output FIFO's u_output.entries[1][32]) and
+  0.367 ns in shift (at most 1.5 ns).
 - Four gates open in reset as well as on their load enable, because a reset held low from power-up has
   no falling edge in simulation and their registers would otherwise take reset values only on a clock edge.
-- The post-route stage and the electrical ECO repair on the fitted layer RC, not on extraction, and each
-  reroutes every signal net, which moves marginal paths by a few tens of picoseconds. The electrical ECO's
-  timing branch repaired the slew miss of eco-5 but left one planted setup endpoint at -0.084 ns, which its
-  estimate did not see, and failed loudly (eco-6). The post-route repair still reads EST-0027 for the nets
-  that it changes.
 - Four mutants survive in the sign-off draw (a long block counter, a busy flag that only holds a clock
   gate open, a repeated capture write, and the feed's tap capture loaded in every cycle). `tb/README.rst`
   gives the reasons. The block counter and the tap capture are caught by unit benches, which the sign-off
@@ -132,7 +135,7 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 - The decap density rests on an assumed 10% share of the charge per cycle; no dynamic IR analysis was run.
 - The kit deck's density rules were not run by sign-off, and the stricter antenna deck was not run.
 - DRC and LVS treat the kit's three SRAM macros as black boxes and do not check inside them (the tool's
-  note on signoff-10 and signoff-11).
+  note on signoff-10, signoff-11 and signoff-14).
 - The fast Liberty model carries the early clock-to-output at each output, for hold at the chip, and is
   optimistic for setup at the fast corner by up to 1.07 ns (hrdata). The models carry no derate.
 - Icarus Verilog cannot elaborate the RTL, so the four-state check runs on the synthesized netlist.
@@ -143,7 +146,7 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 |---|---|
 | `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the unit benches, the flow through global placement, the floorplan check, and `signoff run --early` on the placed database |
 | `make` | every result from the committed files: synthesis, floorplan, placement, scan, clock tree, routing with decap, post-route repair, shift-mode hold ECO, electrical ECO, fill, GDS |
-| `make signoff` | `make`, then the whole `signoff run --record` beside the project's own checks, the views, the pin-table comparison and the routed power estimate, then the stage margins, the worst paths and the breakdown of sign-off's power table; about 3 hours on 15 cores |
+| `make signoff` | `make`, then the whole `signoff run --record` beside the project's own checks, the views, the pin-table comparison and the routed power estimate, then the stage margins, the worst paths and the breakdown of sign-off's power table; 152 minutes on 15 cores in run signoff-14 |
 | `make views`, `make views-check` | the hand-off views in `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode, pin table) and their read-back check |
 | `make unit` | the unit benches of the transform, tail, weight, engine, interfaces and feed |
 | `make power-cts`, `make power-route` | the flow's power estimate at the tree stage or on the final layout, over the whole workload run and the six-user window (`POWER_DATABASE`, `POWER_OUT` for other databases) |
