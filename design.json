@@ -72,6 +72,7 @@
       "+test=users",
       "+test=taps",
       "+test=backpressure",
+      "+test=freeze",
       "+test=align",
       "+test=ahb",
       "+test=reset_core",
