@@ -57,7 +57,7 @@ floorplan: build/floorplan/$(TOP).odb
 
 # Global placement
 build/global/inputs.sha256: build/floorplan/$(TOP).odb FORCE
-	$(call record_inputs,build/floorplan/$(TOP).odb flow/global_place.tcl constraints/fde_func.sdc $(SETTINGS))
+	$(call record_inputs,build/floorplan/$(TOP).odb flow/global_place.tcl flow/spares.tcl constraints/fde_func.sdc $(SETTINGS))
 build/global/$(TOP).odb: build/global/inputs.sha256
 	$(OPENROAD_WIDE) flow/global_place.tcl 2>&1 | tee build/global/global_place.log
 global: build/global/$(TOP).odb
@@ -78,8 +78,9 @@ build/scan/$(TOP).odb: build/scan/inputs.sha256
 scan: build/scan/$(TOP).odb
 
 # Floorplan and scan check
-check: build/floorplan/$(TOP).odb build/scan/$(TOP).odb
+check: build/floorplan/$(TOP).odb build/place/$(TOP).odb build/scan/$(TOP).odb
 	CHECK_DATABASE=build/floorplan/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
+	CHECK_DATABASE=build/place/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
 	CHECK_DATABASE=build/scan/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
 
 # Landing checks
@@ -116,6 +117,7 @@ own-checks: final
 	-$(MAKE) check scan-sim fourstate unit
 	-CHECK_DATABASE=build/final/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
 	-CHECK_DATABASE=build/final/$(TOP).odb $(OPENROAD) flow/checks/insertion_delay.tcl 2>&1 | tee build/final/insertion_delay.rpt
+	-CHECK_DATABASE=build/final/$(TOP).odb $(OPENROAD) flow/spare_sizing.tcl 2>&1 | tee build/final/spare_sizing.rpt
 	-tclsh flow/checks/clock_skew.tcl 2>&1 | tee build/final/clock_skew.rpt
 	-tclsh flow/checks/clock_rc.tcl 2>&1 | tee build/final/clock_rc.rpt
 	-RC_FITTED=build/rc/layer_rc_refit.tcl $(OPENROAD) flow/rc/fit_layer_rc.tcl
@@ -145,7 +147,7 @@ signoff: final
 	-$(MAKE) power-breakdown POWER_BREAKDOWN_DATABASE=build/final/$(TOP).odb 2>&1 | tee build/signoff/power.rst | tee -a build/signoff/scripts.log
 	tail -n 3 build/signoff/fde.log
 	grep -q "^SIGNOFF PASS" build/signoff/fde.log
-	! grep -E -q "^(CHECK|SCAN|FOURSTATE|VIEWS|PINS|PATHS|POWER|BREAKDOWN) FAIL|^FAIL:|^UNIT .* FAIL|unit tests: .*fail|Error [0-9]+ \(ignored\)|^make.*Error" build/signoff/scripts.log
+	! grep -E -q "^(CHECK|SCAN|FOURSTATE|VIEWS|PINS|PATHS|POWER|BREAKDOWN|SPARES) FAIL|^FAIL:|^UNIT .* FAIL|unit tests: .*fail|Error [0-9]+ \(ignored\)|^make.*Error" build/signoff/scripts.log
 
 .DELETE_ON_ERROR:
 FORCE:

@@ -1,7 +1,7 @@
 FDE design review
 =================
 
-The plan has been reviewed five times. The first review was made before design work by reviewers who had
+The plan has been reviewed six times. The first review was made before design work by reviewers who had
 no part in the plan and saw only the requirements and the plan. The second came from a reading of the plan
 and the requirements during design. The third was made after the design changes listed below, by a reviewer
 with no part in the design, against the requirements and the plan. The fourth, made the same way, covers the
@@ -349,6 +349,58 @@ read the flow's clock tree script, the constraints and the power and timing repo
        workload run). The flow's estimate also reports a window in which all six users are active, and
        each saving is judged at that load too.
      - sign-off power in the release run; the flow's power estimate over the six-user window
+
+Sixth review
+------------
+
+This review covers the spare cells of release 1.2: clusters of spare gates and flops in the base layers,
+so that a late fix costs metal masks only. It read the plan, the flow's floorplan, placement, scan and
+clock tree scripts and the sign-off documentation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Spare flops hung from the nearest leaf at the tree stage have no clock when the scan stage traces
+       each flop's clock, so that stage stops or the chains come out short of the floorplan check. A ninth
+       sink breaks the fanout limit of 8 on a full leaf, and the nearest leaf near the sequencer or the
+       register file is often a gated one (``u_sequencer.u_block_gate`` is open 2 cycles in 3,840), so a
+       spare there cannot stand in for ``IRQ_STATUS[2]``, which loads on a status load and on a bus clear.
+     - serious
+     - Each spare flop's clock pin is joined at creation to the port net of its clock, before the scan
+       stage. The tree builder then puts it in leaves of at most 8 on the free tree.
+     - scan shift simulation through every chain with the spares in; sign-off electrical and clocks; the
+       floorplan check's count of spare flops in each chain
+   * - 2
+     - Spares in the synthesized netlist raise the floorplan database's starting utilization from 51.97%
+       to about 53.1%, outside the floorplan check's 52 ± 0.5%, so every landing fails. Placed in the
+       floorplan database instead, the check reads it as a placed database with most cells unplaced.
+     - serious
+     - Clusters are created and fixed in the global placement stage, ahead of global placement. The
+       outline and the 52% start of the synthesized logic stand.
+     - the floorplan check on the floorplan database in CI; its spare count and reach on the placed,
+       stitched and final databases
+   * - 3
+     - The scan stage removes every unloaded ``sg13g2_buf_*``, and the tie repair gives each tied input
+       its own tie, so a cluster would lose its buf_4 and grow to about 580 µm² with 41 ties. The plan's
+       20 cells and 330 µm² also miscounted its own list.
+     - minor
+     - The scan stage leaves ``u_spare*`` alone, and the spare inputs are tied after the tie repair, at
+       most 8 to a tie. A cluster is 19 spares and 6 ties, 341 µm².
+     - the floorplan check's cluster count by cell type and tie loads on the final database
+   * - 4
+     - The power cost of about 1 mW counted a register's clock pin alone. With its share of a leaf a clk
+       flop costs about 6 µW, and 220 to 260 spare flops cost 1.4 to 2.5 mW.
+     - minor
+     - The cost is stated as about 2 mW and taken from the tree-stage power estimate. The 76 mW goal still
+       holds.
+     - ``make power-cts`` on the trial tree; sign-off power in the release run
 
 Changes to the plan
 -------------------

@@ -30,8 +30,9 @@ Stages
      - flow/floorplan.tcl
      - outline, macros, channel blockages, pins and the power grid
    * - ``global``
-     - flow/global_place.tcl
-     - global placement with timing and routability
+     - flow/global_place.tcl, flow/spares.tcl
+     - a first placement to find the control logic, the fixed spare clusters, global placement with timing
+       and routability, and the spare ties
    * - ``place``
      - flow/place.tcl
      - repair to the place margin and detailed placement
@@ -74,6 +75,45 @@ Stages
 benches, the floorplan check and the early sign-off on global placement). ``make signoff`` runs the whole
 flow and every check, which took 152 minutes on 15 cores in run signoff-14 (161 in signoff-10).
 
+Spare cells
+-----------
+
+The base layers carry clusters of spare cells, so that a late fix can be made in the metal masks alone.
+``flow/spares.tcl`` adds them in the global stage, ahead of the global placement that counts, because they
+are not in the synthesized netlist and the floorplan's 52% starting utilization must stay that of the
+synthesized logic. The content, grid pitches, tie loads and reach are set in flow/settings.tcl.
+
+1. A first global placement without timing places the logic, and only the control registers' positions
+   are read from it (the registers of ``spare_control_units``, each with the clock port that its clock pin
+   traces back to).
+2. Grid points are chosen on a coarse clk grid of ``spare_pitch`` over the core, and on a grid of
+   ``spare_control_pitch`` for each clock around the control logic, wherever a square of that pitch holds at
+   least ``spare_control_group`` of the clock's control registers. The hclk grid is offset by half its
+   pitch from the clk grid.
+3. Each point takes the nearest free site within a quarter of its pitch, clear of the macro halos, the
+   channel blockages, the core edge and the trunk's straight run from the clk pin to the core centre. A
+   point without one is dropped, which is why points on macros leave no cluster on the macro's edge.
+4. The cluster's cells are created in four abutted rows and set FIRM. Each spare flop's clock pin is
+   joined to the port net of its clock (clk or hclk) and its scan enable to ``scan_en``. Its scan input
+   stays open like every other flop's until the scan stage.
+5. After global placement, repair and the tie repair, the spare inputs are tied, at most
+   ``spare_tie_loads`` to a tie (D low, the reset high, the inputs of the cells in ``spare_high_inputs``
+   high, the rest low). Every spare cell but the flops is then set dont-touch, after its supply pins are
+   connected, since global_connect skips such cells. A dont-touch flop would stop the tree builder.
+
+The later stages keep the clusters as they are. The detailed placer does not move FIRM cells, the ECO
+stages lock only PLACED cells, and repair leaves dont-touch cells alone. The scan stage stitches the spare
+flops into the chains of their clock like any other register, gives a spare flop's open output a net for
+the chain, and leaves the unloaded spare buffers in place when it removes the ties and buffers that have no
+load. The tree stage puts the spare flops in leaves of at most 8 on the free tree of their clock.
+
+The floorplan check counts the clusters and their cells by type, and checks that every spare is fixed,
+that no spare output drives anything but the scan path, that no spare tie has more than
+``spare_tie_loads`` loads, and that every control register lies within ``spare_reach`` of a free spare
+flop of its own clock (a flop whose D input is still tied). It runs on the placed, stitched and final
+databases. ``flow/spare_sizing.tcl`` lists the clusters that would serve the first planned ECO on the final
+layout.
+
 Power estimate
 --------------
 
@@ -109,16 +149,23 @@ ECO rounds on the routed database
 ---------------------------------
 
 The post-route stage, the hold ECO and the electrical ECO edit a routed layout. Each takes a snapshot of
-every cell's master and place and every net's pins first (flow/reroute.tcl). After the repair, cells
-whose master and place are those of the snapshot are locked while the detailed placer legalizes the new
-and resized ones, and then placed again. Only the nets whose pins changed or moved lose their wires and
-are routed again, with every net that has an SRAM pin or a port: the router stops (DRT-1010) when it
-reads back a routed wire that starts at such a pin's off-grid centre. Should it still stop, the stage
-routes every signal net again and says so in its log. Until signoff-12 every signal net was
-routed again from the guides after each edit, which moved unchanged paths by up to 0.2 ns. Extraction
-rewrites the wires of the database in memory (a partial reroute after it read half a million router
-violations, run postroute-6), so these stages write their database and extract the copy in a second
-OpenROAD session (flow/extract_child.tcl), then read its corner SPEFs.
+every cell's master and place and every net's pins and wires first (flow/reroute.tcl). After the repair,
+cells whose master and place are those of the snapshot are locked while the detailed placer legalizes the
+new and resized ones, and then placed again. Only the nets whose pins changed or moved lose their wires
+and are routed again, together with the nets whose wires repair_timing removed and the new nets. The
+reroute line in each log counts them, for example
+``eco reroute eco: 28 nets to route again, 14 changed (14 of them with the wire removed by repair) and 14 new``.
+Should the router stop on a routed wire that it reads back, the stage routes every signal net again
+and says so in its log. Until signoff-12 every signal net was routed again from the guides after each
+edit, which moved unchanged paths by up to 0.2 ns.
+
+Extraction rewrites the wires of the database in memory (a partial reroute after it read half a million
+router violations, run postroute-6), so these stages write their database and extract the copy in a
+second OpenROAD session (flow/extract_child.tcl), then read its corner SPEFs. While extraction still ran
+in the stage's own session, the router stopped with DRT-1010 on wires into SRAM pins and ports, and
+release 1.1 routed every such net again in each round (about 2,600 nets). With extraction in a second
+session, the changed nets alone routed clean: 19 nets in the post-route round and 28 in the hold ECO of
+run postroute-10, and sign-off's timing and routing checks passed on the hold ECO's output.
 
 SRAM inputs allow 0.595 ns of slew, and routed nets into them came out up to 1.55 times their placement
 estimate, since the router detours at the crowded pin edge. The global-route stage therefore puts a
@@ -131,6 +178,17 @@ path below its setup margin, and after repair_timing puts a buffer beside each o
 signoff-14, which took the worst endpoint from -0.025 to +0.076 ns). New buffers go in after the
 incremental global route starts, since nets made before it get no guide, and each ECO stage stops on a
 signal net left without a wire.
+
+The electrical ECO passes the hold ECO's layout through unchanged when it has no electrical violator
+and meets functional setup and hold. Otherwise it estimates parasitics from placement with the fitted
+layer RC and then reads its extracted SPEFs again, so that repair times every unchanged net as
+extracted and only the nets it changes on the estimate. With the estimate alone it saw +0.039 ns where
+extraction read -0.114 ns and stopped short (run eco-6). On a planted setup miss of -0.028 ns and hold
+miss of -0.126 ns, the stage sized one gate, swapped one pin pair and added one hold buffer, and
+sign-off's timing and routing checks then passed at +0.041 ns setup and +0.050 ns hold (run eco-7).
+That miss was mended by sizing. Buffering for setup on the routed layout has not been seen to work in
+this stage, and it can stop with RSZ-0074. When a miss remains after the stage's last extraction, it
+moves its layout to fde.missed.odb and exits 1, so that make stops before the final stage.
 
 Scripts of the block and scripts of the flow
 --------------------------------------------

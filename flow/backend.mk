@@ -67,4 +67,6 @@ build/final/$(TOP).odb: build/final/inputs.sha256
 	PICTURE_DEF=build/final/$(TOP).def PICTURE_FILE=build/final/$(TOP).png klayout -zz -r flow/picture.py
 	PICTURE_DEF=build/final/$(TOP).def PICTURE_FILE=build/final/$(TOP)_nofill.png PICTURE_SKIP='^sg13g2_fill_' \
 		klayout -zz -r flow/picture.py
+	PICTURE_DEF=build/final/$(TOP).def PICTURE_FILE=build/final/$(TOP)_spares.png PICTURE_SKIP='^sg13g2_fill_' \
+		PICTURE_MARK='^u_spare_' klayout -zz -r flow/picture.py
 final: build/final/$(TOP).odb

@@ -23,6 +23,14 @@ set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top 0.3
 # Take scan_en out of case analysis in the flow, so that repair buffers its net and times the shift paths.
 unset_case_analysis [get_ports scan_en]
 
+# Find the control logic
+# A first placement without timing shows where the control units land, so that the spare clusters can be
+# set around them. Only the control registers' positions are read from it.
+global_placement -density $place_density
+
+# Add the spare clusters
+source flow/spares.tcl
+
 # Place globally
 global_placement -timing_driven -routability_driven -density $place_density
 
@@ -35,6 +43,7 @@ foreach tie [list $tie_low_cell $tie_high_cell] {
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
     repair_tie_fanout -max_fanout 8 $library/$cell/$pin
 }
+tie_spare_inputs
 
 # Save the globally placed database
 global_connect

@@ -34,6 +34,13 @@ with open(lefs[1]) as lef:
             sizes[name] = (float(words[1]), float(words[3]))
 cells = layout.layer(pya.LayerInfo(1000, 0, "CELLS"))
 skipped = re.compile(os.environ.get("PICTURE_SKIP", "^$"))
+
+# Mark chosen instances
+# Cells whose instance names match PICTURE_MARK are drawn in magenta, grown by 8 um so that a small
+# cluster shows at the picture's scale.
+marked = layout.layer(pya.LayerInfo(1001, 0, "MARKED"))
+marking = re.compile(os.environ["PICTURE_MARK"]) if os.environ.get("PICTURE_MARK") else None
+marks = pya.Region()
 units = 1000.0
 with open(os.environ["PICTURE_DEF"]) as design:
     for line in design:
@@ -45,6 +52,11 @@ with open(os.environ["PICTURE_DEF"]) as design:
             x, y = float(words[at + 1]) / units, float(words[at + 2]) / units
             width, height = sizes[words[2]]
             top.shapes(cells).insert(pya.DBox(x, y, x + width, y + height))
+            if marking and marking.search(words[1]):
+                marks.insert(pya.DBox(x, y, x + width, y + height).to_itype(layout.dbu))
+if marking:
+    top.shapes(marked).insert(marks.sized(int(8 / layout.dbu)).merged())
+    print("marked %d cells matching %s" % (marks.count(), marking.pattern))
 view.add_missing_layers()
 view.max_hier()
 view.set_config("ghost-cells-visible", "false")
@@ -54,6 +66,7 @@ view.zoom_fit()
 # Show outlines, blockages, pins and straps
 styles = {
     "CELLS": (0x40c040, 0),
+    "MARKED": (0xff40ff, 0),
     "OUTLINE": (0xffffff, 1),
     "PLACEMENT_BLK": (0xff4040, 2),
     "Metal5": (0x4080ff, 5),

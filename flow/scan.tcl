@@ -181,6 +181,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
         [$inst findITerm $scan_in_pin] connect $previous
         set previous [[$inst findITerm $scan_output_pin] getNet]
+
+        # Give a spare flop's open output a net for the chain
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$inst getName]_scan]
+            [$inst findITerm $scan_output_pin] connect $previous
+        }
         set source $inst
     }
     set output_port [$block findBTerm "scan_out\[$chain\]"]
@@ -194,12 +200,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
 puts "long hops buffered: $hop_count"
 
 # Remove ties and buffers left without loads
+# The spare clusters keep their unloaded buffers.
 set removed 1
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master]} continue
+        if {[string match u_spare_* [$inst getName]]} continue
         set loaded 0
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue

@@ -52,5 +52,25 @@ set sram_strap_pitch 20.0
 # Placement
 set thread_count 8
 set place_density 0.60
+
+# Spare cells
+# Each cluster holds these spares in this order, with their tied inputs on ties of at most 8 loads. The
+# inputs of the cells named in spare_high_inputs and every reset are tied high, all others low.
+set spare_cells {
+    sdfrbpq_1 sdfrbpq_1 inv_2 inv_2 nand2_1 nand2_1 nor2_1 nor2_1 and2_1 or2_1 xor2_1 xnor2_1
+    mux2_1 a21oi_1 o21ai_1 a22oi_1 nand3_1 nor3_1 buf_4
+}
+set spare_high_inputs {nand2_1 and2_1}
+set spare_tie_loads 8
+set spare_pitch 160.0
+set spare_control_pitch 80.0
+set spare_control_group 8
+set spare_control_units {u_regfile u_config_sync u_status_sync u_sequencer u_tap_input u_output}
+# Longest Manhattan distance from a control register to a free spare flop of its clock, the farthest
+# that a point can lie from the coarse grid
+set spare_reach 160.0
+# The grid gives about 100 coarse and 35 control clusters on this floorplan
+set spare_cluster_range_min 110
+set spare_cluster_range_max 140
 # Setup margins of place, scan, cts and groute, from the loss of each stage to sign-off
 source flow/rc/stage_margins.tcl

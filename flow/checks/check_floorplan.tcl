@@ -307,6 +307,31 @@ foreach net [$block getNets] {
 }
 if {$high_wires} { fail "$high_wires signal wires above Metal5" } else { pass "no signal wire above Metal5" }
 
+# Trace a register's clock back to its port
+proc clock_port {net} {
+    upvar clock_gate_cells clock_gate_cells
+    for {set step 0} {$step < 50 && $net ne "NULL"} {incr step} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master in $clock_gate_cells} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
 # Check registers and chains
 set registers {}
 foreach inst $cells {
@@ -356,41 +381,20 @@ if {$stitched == 0} {
         }
         return ""
     }
-    # Trace a register's clock back to its port
-    proc clock_port {net} {
-        upvar clock_gate_cells clock_gate_cells
-        for {set step 0} {$step < 50 && $net ne "NULL"} {incr step} {
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-            }
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { set driver $iterm }
-            }
-            if {$driver eq ""} { return "" }
-            set inst [$driver getInst]
-            set master [[$inst getMaster] getName]
-            if {$master in $clock_gate_cells} {
-                set net [[$inst findITerm CLK] getNet]
-            } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-                set net [[$inst findITerm A] getNet]
-            } else {
-                return ""
-            }
-        }
-        return ""
-    }
     set on_chain 0
+    set chain_lengths [dict create]
     for {set chain 0} {$chain < 8} {incr chain} {
         set domain [expr {$chain < 7 ? "clk" : "hclk"}]
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set length 0
         set last ""
         set foreign 0
+        set spares 0
         set next [next_on_chain $net $chain]
         while {$next ne "" && $next ne "end" && $length <= [llength $registers]} {
             incr length
             set last $next
+            if {[string match u_spare_* [$last getName]]} { incr spares }
             if {[clock_port [[$last findITerm $scan_clock_pin] getNet]] ne $domain} { incr foreign }
             set next [next_on_chain [[$last findITerm $scan_output_pin] getNet] $chain]
         }
@@ -400,15 +404,137 @@ if {$stitched == 0} {
         } elseif {[string match *.stage1 [$last getName]]} {
             fail "chain $chain ends on synchronizer stage [$last getName]"
         } else {
-            pass "chain $chain has $length registers on $domain and ends on [$last getName]"
+            pass "chain $chain has $length registers on $domain ($spares spare) and ends on [$last getName]"
         }
         incr on_chain $length
+        dict lappend chain_lengths $domain $length
+    }
+    set clk_lengths [dict get $chain_lengths clk]
+    if {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] <= 1} {
+        pass "clk chains balanced at [tcl::mathfunc::min {*}$clk_lengths] to [tcl::mathfunc::max {*}$clk_lengths] registers"
+    } else {
+        fail "clk chains range from [tcl::mathfunc::min {*}$clk_lengths] to [tcl::mathfunc::max {*}$clk_lengths] registers"
     }
     if {$on_chain == [llength $registers]} {
         pass "8 chains hold all $on_chain registers"
     } else {
         fail "the chains hold $on_chain of [llength $registers] registers"
     }
+}
+
+# Check the spare clusters
+# Every cluster must hold the full set, fixed, with each input tied or on the scan and clock nets, ties of
+# at most spare_tie_loads loads, and outputs that drive nothing but the scan path.
+if {$stage eq "placed"} {
+    set expected [dict create]
+    foreach cell $spare_cells { dict incr expected sg13g2_$cell }
+    set clusters [dict create]
+    foreach inst $cells {
+        if {[regexp {^(u_spare_[0-9]+)_} [$inst getName] found prefix]} { dict lappend clusters $prefix $inst }
+    }
+    set type_counts [dict create]
+    set incomplete 0
+    set loose 0
+    set loaded 0
+    set crowded 0
+    set spare_flops {}
+    dict for {prefix members} $clusters {
+        set counts [dict create]
+        foreach inst $members {
+            set master [[$inst getMaster] getName]
+            dict incr counts $master
+            dict incr type_counts $master
+            if {[$inst getPlacementStatus] ne "FIRM"} { incr loose }
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+                set net [$iterm getNet]
+                if {[$mterm getIoType] eq "INPUT" && $net eq "NULL" && ($stitched || [$mterm getName] ne $scan_in_pin)} { incr incomplete }
+                if {[$mterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+                set load_count 0
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    incr load_count
+                    set load_master [[[$load getInst] getMaster] getName]
+                    set load_pin [[$load getMTerm] getName]
+                    set scan_load [expr {$load_pin eq $scan_in_pin || [string match scan_* [[$load getInst] getName]] ||
+                        [string match sg13g2_dlygate* $load_master] || [string match sg13g2_buf_* $load_master]}]
+                    if {![string match sg13g2_tie* $master] && !($master in $scan_flop_cells && $scan_load)} { incr loaded }
+                }
+                if {[string match sg13g2_tie* $master] && $load_count > $spare_tie_loads} { incr crowded }
+            }
+            if {$master in $scan_flop_cells} {
+                set data [[$inst findITerm D] getNet]
+                set tied 0
+                if {$data ne "NULL"} {
+                    foreach iterm [$data getITerms] {
+                        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+                    }
+                }
+                set box [$inst getBBox]
+                lappend spare_flops [list $inst [clock_port [[$inst findITerm $scan_clock_pin] getNet]] $tied \
+                    [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            }
+        }
+        dict for {master count} $expected {
+            if {![dict exists $counts $master] || [dict get $counts $master] != $count} { incr incomplete }
+        }
+    }
+    set cluster_count [dict size $clusters]
+    if {$cluster_count >= $spare_cluster_range_min && $cluster_count <= $spare_cluster_range_max} {
+        pass "$cluster_count spare clusters"
+    } else {
+        fail "$cluster_count spare clusters, not $spare_cluster_range_min to $spare_cluster_range_max"
+    }
+    set summary {}
+    foreach master [lsort [dict keys $type_counts]] { lappend summary "[string range $master 7 end] [dict get $type_counts $master]" }
+    puts "spare cells by type: [join $summary {, }]"
+    if {$incomplete} { fail "$incomplete missing spare cells or open spare inputs" } else { pass "every cluster holds the full set, every input connected" }
+    if {$loose} { fail "$loose spare cells are not fixed" } else { pass "every spare cell is fixed" }
+    if {$loaded} { fail "$loaded spare outputs drive logic" } else { pass "spare outputs drive only the scan path" }
+    if {$crowded} { fail "$crowded spare ties drive more than $spare_tie_loads inputs" } else { pass "spare ties drive at most $spare_tie_loads inputs" }
+
+    # Measure the reach of free spare flops
+    # A spare flop is free while its D input is still tied. Each control register is measured to the nearest
+    # free spare flop of its own clock, in Manhattan distance between cell centres.
+    set free_count [dict create clk 0 hclk 0]
+    foreach flop $spare_flops {
+        lassign $flop spare spare_domain tied
+        if {$tied && [dict exists $free_count $spare_domain]} { dict incr free_count $spare_domain }
+    }
+    puts "free spare flops: [dict get $free_count clk] on clk, [dict get $free_count hclk] on hclk"
+    set worst [dict create]
+    set far 0
+    foreach inst $registers {
+        set unit [lindex [split [$inst getName] .] 0]
+        if {$unit ni $spare_control_units} continue
+        set domain [clock_port [[$inst findITerm $scan_clock_pin] getNet]]
+        set box [$inst getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set nearest 1e30
+        foreach flop $spare_flops {
+            lassign $flop spare spare_domain tied spare_x spare_y
+            if {!$tied || $spare_domain ne $domain} continue
+            set nearest [expr {min($nearest, abs($spare_x - $x) + abs($spare_y - $y))}]
+        }
+        set key "$unit $domain"
+        if {![dict exists $worst $key] || $nearest > [lindex [dict get $worst $key] 0]} {
+            dict set worst $key [list $nearest [$inst getName]]
+        }
+        if {$nearest > $spare_reach} { incr far }
+    }
+    foreach key [lsort [dict keys $worst]] {
+        lassign [dict get $worst $key] distance name
+        if {$distance > 1e29} {
+            set text [format "%-14s %-4s control register %s has no free spare flop of its clock" {*}$key $name]
+        } else {
+            set text [format "%-14s %-4s farthest control register %s is %.1f um from a free spare flop" {*}$key $name $distance]
+        }
+        if {$distance > $spare_reach} { fail $text } else { pass $text }
+    }
+    if {[dict size $worst] == 0} { fail "no control register found" }
+    if {$far} { fail "$far control registers are beyond the spare reach of $spare_reach um" }
 }
 
 # Report the verdict
