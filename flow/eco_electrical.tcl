@@ -63,13 +63,19 @@ if {$violators == 0 && $timing_misses == 0} {
 puts "electrical violators $violators, functional timing misses $timing_misses: repairing"
 
 # Repair slew, capacitance and fanout, and timing where it misses
-# Nets that repair changes are estimated with the fitted layer RC until the next extraction. The margins
-# are those of the post-route stage.
+# Nets that repair changes are estimated with the fitted layer RC until the next extraction, and the
+# rest keep their extracted parasitics. The margins are those of the post-route stage.
 # Without an estimate the repair timed the nets it changed with wire loads (EST-0027), and one of its
-# buffers drove an SRAM input at 0.81 ns (run eco-5).
+# buffers drove an SRAM input at 0.81 ns (run eco-5). With the estimate alone it timed every net on
+# placement and saw +0.039 ns where extraction read -0.114 ns, so it stopped short (run eco-6). The
+# extracted SPEFs are therefore read again over the estimate.
 source flow/rc/layer_rc_fitted.tcl
 set snapshot [eco_snapshot]
 estimate_parasitics -placement
+foreach corner $corner_names {
+    read_spef -corner $corner $out/$top.eco.$corner.spef
+}
+report_electrical before_repair
 global_route -start_incremental
 # After the incremental global route starts, so that the new nets get guides (postroute-7)
 set slew_pins [macro_slew_violators $out/electrical_eco.rpt $sram_masters]

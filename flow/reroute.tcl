@@ -3,8 +3,11 @@
 # The post-route stage, the hold ECO and the electrical ECO change a few hundred cells of a routed
 # layout. Routing every signal net again from the guides moved unchanged paths by up to 0.2 ns on the
 # long combiner nets (run signoff-12: +0.016 ns routed, -0.033 ns after one round). These procedures
-# keep the unchanged cells where they are and reroute only the nets whose pins changed or moved, and
-# the nets into the SRAMs and ports, on whose routed wires the router stops.
+# keep the unchanged cells where they are and reroute only the nets whose pins changed or moved.
+# Every net with an SRAM pin or a port used to be routed again as well, since the router had stopped
+# on such wires (DRT-1010) while the stages still extracted in their own session. With extraction in
+# a second session the changed nets alone routed clean (run postroute-10: 19 nets in place of 2,629),
+# so the stop is put down to the wires that the in-session extraction had rewritten.
 #
 # Use: ahead of the edits, set a snapshot with eco_snapshot; after them, eco_legalize and
 # eco_reroute, between global_route -start_incremental and the detailed route.
@@ -23,7 +26,7 @@ proc eco_snapshot {} {
         foreach iterm [$net getITerms] {
             lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
-        dict set nets [$net getName] [lsort $pins]
+        dict set nets [$net getName] [list [lsort $pins] [expr {[$net getWire] ne "NULL"}]]
     }
     return [dict create cells $cells nets $nets]
 }
@@ -51,43 +54,30 @@ proc eco_legalize {snapshot} {
     check_placement -verbose
 }
 
-# Nets with a pin on a macro or a port
-# The router stops when it reads back a routed net into an SRAM pin (DRT-1010, an unsupported
-# non-orthogonal wire): its stored wire is orthogonal, but starts at the pin's off-grid centre (0.465 um
-# off the track at u_tap_input.u_taps A_DIN on the signoff-12 layout), and the router joins that point
-# to the next track diagonally as it reads it. All 39 such nets on that layout, and all 40 in run
-# route-1, end at SRAM pins; with those routed again it stopped on a port (hrdata[27], run
-# postroute-5). So every net with a macro pin or a port is routed again with the changed ones.
-proc eco_edge_nets {} {
-    set block [ord::get_db_block]
-    set found {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "BLOCK"} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-            dict set found [$net getName] $net
-        }
-    }
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        dict set found [$net getName] $net
-    }
-    return [dict values $found]
-}
-
 # Remove the wires of the nets that changed, and route them again
 # A net changed when its pins differ from the snapshot or one of its cells has another master or
-# place. New nets have no wire and are routed anyway.
+# place. repair_timing removes the wire of a net whose pins it swaps, so a net that had a wire in the
+# snapshot and has none now also counts as changed. New nets have no wire and are routed anyway.
 proc eco_reroute {snapshot out tag} {
     set block [ord::get_db_block]
     set cells [dict get $snapshot cells]
     set nets [dict get $snapshot nets]
     set changed {}
+    set unwired 0
+    set new 0
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[$net isSpecial]} continue
         set name [$net getName]
+        if {![dict exists $nets $name]} {
+            if {[$net getWire] ne "NULL"} { lappend changed $net }
+            incr new
+            continue
+        }
+        lassign [dict get $nets $name] snapshot_pins wired
+        if {[$net getWire] eq "NULL"} {
+            if {$wired} { incr unwired }
+            continue
+        }
         set pins {}
         set moved 0
         foreach iterm [$net getITerms] {
@@ -105,18 +95,12 @@ proc eco_reroute {snapshot out tag} {
                 }
             }
         }
-        if {$moved || ![dict exists $nets $name] || [lsort $pins] ne [dict get $nets $name]} {
+        if {$moved || [lsort $pins] ne $snapshot_pins} {
             lappend changed $net
         }
     }
-    set changed_count [llength $changed]
-    set names {}
-    foreach net $changed { dict set names [$net getName] 1 }
-    set edge_nets [eco_edge_nets]
-    foreach net $edge_nets {
-        if {![dict exists $names [$net getName]]} { lappend changed $net }
-    }
-    puts "eco reroute $tag: [llength $changed] nets to route again, $changed_count changed and the rest of [llength $edge_nets] with a macro pin or a port"
+    set rerouted [expr {[llength $changed] + $unwired + $new}]
+    puts "eco reroute $tag: $rerouted nets to route again, [expr {[llength $changed] + $unwired}] changed ($unwired of them with the wire removed by repair) and $new new"
     foreach net $changed {
         odb::dbWire_destroy [$net getWire]
     }
@@ -145,7 +129,7 @@ proc eco_reroute {snapshot out tag} {
     if {[llength $unrouted]} {
         error "eco reroute $tag: [llength $unrouted] signal nets with two or more pins have no wire: [lrange $unrouted 0 9]"
     }
-    return [llength $changed]
+    return $rerouted
 }
 
 # Signal nets with two or more pins and no wire

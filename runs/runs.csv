@@ -69,3 +69,6 @@ signoff-13,"make signoff from a clean checkout at 4526863 (release 1.1 attempt; 
 postroute-9,"post-route stage at 2c00ac6 on signoff-13's routed database: one slow load buffered, one round",postroute,0.076,0.00,0.031,0,0 (router),not reported,not reported
 signoff-14,"make signoff from a clean checkout at 2c00ac6: SIGNOFF PASS, every project check passing (release 1.1)",signoff,0.0732,0.00,0.0500,0,0,1245709,89508
 signoff-15,"signoff run --release on signoff-14's layout: SIGNOFF PASS, record 16 of 16 (release 1.1)",signoff,0.0732,0.00,0.0500,0,0,1245709,89508
+postroute-10,"post-route stage and hold ECO at 41ec6c6 plus the working tree's flow/reroute.tcl on release 1.1's routed database: only changed nets routed again (19 and 28), sign-off timing and routing passed on the hold ECO's output",eco,0.0821,0.00,0.0500,not reported,0,not reported,not reported
+eco-7,"electrical ECO at 41ec6c6 plus the working tree (extracted SPEFs read over the estimate) on release 1.1's hold ECO output with a planted setup miss of -0.028 ns and hold miss of -0.126 ns: repaired, sign-off timing and routing passed",eco_electrical,0.0412,0.00,0.0500,not reported,0,not reported,not reported
+eco-7b,"control: the electrical ECO of 41ec6c6 (placement estimate alone) on eco-7's planted layout, stopped by RSZ-0074 in repair_timing",eco_electrical,not reached,not reached,not reached,not run,not run,not reported,not reported

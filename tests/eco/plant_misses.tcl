@@ -1,12 +1,14 @@
 # Planted timing misses for the electrical ECO
 #
 # The edits are timed with the extraction of the unplanted layout, the fde.eco.CORNER.spef files that the
-# stage wrote on it, copied into build/eco. The routed wires are left as they are. A cell sized in place moves its output pin off its wire, so
-# the stage's first extraction leaves that net without parasitics and sees no setup miss there. The
-# miss shows once the stage has routed every net again.
+# stage wrote on it, copied into build/eco. A cell sized in place moves its output pin off its wire, and
+# the stage's first extraction then leaves that net without parasitics and sees no setup miss there
+# (run eco-5), so the nets of the planted cells are routed again before the layout is written.
 
 source flow/settings.tcl
 source flow/tech/cells.tcl
+source flow/tech/layers.tcl
+source flow/reroute.tcl
 set database build/eco/$top.odb
 set parasitics build/eco/$top.eco
 
@@ -22,6 +24,10 @@ set ::clock_tree_built 1
 read_sdc constraints/fde_func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$signal_layer_top 0.15
 foreach corner $corner_names {
     if {![file exists $parasitics.$corner.spef]} {
         puts "PLANT FAIL: $parasitics.$corner.spef is missing"
@@ -36,6 +42,8 @@ proc report_slack {name} {
 }
 report_slack unplanted
 set planted [expr {[info exists ::env(PLANT_MISSES)] ? $::env(PLANT_MISSES) : {setup hold}}]
+set snapshot [eco_snapshot]
+global_route -start_incremental
 
 # Size down a gate on the worst setup paths
 # Registers, clock cells and buffers added by repair are skipped, so the miss sits in the logic itself.
@@ -117,6 +125,12 @@ if {$setup >= 0 || $hold >= 0} {
 }
 report_checks -path_delay max -corner slow -format end -group_path_count 3
 report_checks -path_delay min -corner fast -format end -group_path_count 3
+
+# Route the planted nets again
+set out build/eco/plant
+file mkdir $out
+eco_legalize $snapshot
+eco_reroute $snapshot $out plant
 write_db $database
 write_def build/eco/$top.def
 puts "planted layout written to $database"
