@@ -41,8 +41,9 @@ Stages
      - scan stitching by location into eight chains, and repair to the scan margin
    * - ``cts``
      - flow/cts.tcl
-     - register and macro trees, a buffered trunk, the bank gates' trees, repair to the tree margin,
-       insertion-delay check, clock-pin slew check at typical
+     - register and macro trees, branch buffers of the gated trees moved to their loads, a buffered
+       trunk, the bank gates' trees, repair to the tree margin, insertion-delay check, clock-pin slew
+       check at typical
    * - ``groute``
      - flow/global_route.tcl
      - SRAM read-data buffers, SRAM input buffers by slew, antenna protection, global route and repair to
@@ -254,6 +255,9 @@ Settings by stage
    * - cts
      - leaf cluster, buffer distance
      - 8 sinks within 60 µm, 400 µm
+   * - cts
+     - wire that moving a gated tree's branch buffer to its loads must save
+     - 300 µm
    * - postroute
      - setup margin, hold margin, capacitance margin
      - 0.05 ns, 0.03 ns, 15%

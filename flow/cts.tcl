@@ -90,6 +90,85 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
+# Move branch buffers to their loads
+# The tree builder puts each branch buffer at the centre of its H-tree sub-region, wherever the loads of
+# that region lie. One level-3 buffer of the transform's tree stood 180 um south of its loads, with twice
+# the wire they need, so its eight subtrees were clocked up to 0.03 ns apart and, once routed, about
+# 0.05 ns after the other branches (run cts-4). In the trees behind the clock gates, a buffer is moved
+# to the median point of its driver and loads where that takes at least 300 um off its wiring and does
+# not fall on a macro or its halo. The register tree is left as built, since the bank gates are hung
+# from its nets by distance further down.
+proc median_of {values} {
+    set values [lsort -integer $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+proc star_length {x y points} {
+    set total 0
+    foreach point $points {
+        lassign $point point_x point_y
+        set total [expr {$total + abs($x - $point_x) + abs($y - $point_y)}]
+    }
+    return $total
+}
+set move_saving 300
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set gated_buffers {}
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ni $clock_gate_cells} continue
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $clock_buffer_cells} continue
+            lappend gated_buffers $inst
+            lappend pending [[$inst findITerm X] getNet]
+        }
+    }
+}
+set moved_buffers 0
+foreach inst $gated_buffers {
+    set input_net [[$inst findITerm A] getNet]
+    set points {}
+    foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $x $y]
+        }
+    }
+    if {[llength $points] != 1} continue
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $x $y]
+        }
+    }
+    set target_x [median_of [lmap point $points {lindex $point 0}]]
+    set target_y [median_of [lmap point $points {lindex $point 1}]]
+    lassign [[$inst findITerm X] getAvgXY] found x y
+    set saving [expr {[star_length $x $y $points] - [star_length $target_x $target_y $points]}]
+    if {$saving < $move_saving * $dbu} continue
+    set on_macro 0
+    set halo [expr {round($macro_halo * $dbu)}]
+    foreach box $macro_boxes {
+        if {$target_x > [$box xMin] - $halo && $target_x < [$box xMax] + $halo &&
+            $target_y > [$box yMin] - $halo && $target_y < [$box yMax] + $halo} { set on_macro 1 }
+    }
+    if {$on_macro} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {$target_x - [$master getWidth] / 2}] [expr {$target_y - [$master getHeight] / 2}]
+    puts [format "branch buffer %s moved %.0f um to (%.1f, %.1f), %.0f um less wire" [$inst getName] \
+        [expr {double(abs($target_x - $x) + abs($target_y - $y)) / $dbu}] [expr {double($target_x) / $dbu}] \
+        [expr {double($target_y) / $dbu}] [expr {double($saving) / $dbu}]]
+    incr moved_buffers
+}
+puts "branch buffers moved to their loads: $moved_buffers"
+
 # Build the trunk
 # The tree builder roots its macro and register trees near the sinks' centre and drives them straight
 # from the port. Put a buffered trunk from the clk pin at the south edge to the core centre in between,

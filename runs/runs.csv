@@ -72,3 +72,6 @@ signoff-15,"signoff run --release on signoff-14's layout: SIGNOFF PASS, record 1
 postroute-10,"post-route stage and hold ECO at 41ec6c6 plus the working tree's flow/reroute.tcl on release 1.1's routed database: only changed nets routed again (19 and 28), sign-off timing and routing passed on the hold ECO's output",eco,0.0821,0.00,0.0500,not reported,0,not reported,not reported
 eco-7,"electrical ECO at 41ec6c6 plus the working tree (extracted SPEFs read over the estimate) on release 1.1's hold ECO output with a planted setup miss of -0.028 ns and hold miss of -0.126 ns: repaired, sign-off timing and routing passed",eco_electrical,0.0412,0.00,0.0500,not reported,0,not reported,not reported
 eco-7b,"control: the electrical ECO of 41ec6c6 (placement estimate alone) on eco-7's planted layout, stopped by RSZ-0074 in repair_timing",eco_electrical,not reached,not reached,not reached,not run,not run,not reported,not reported
+cts-4a,"tree stage at 41ec6c6 plus the working tree's flow/cts.tcl on release 1.1's stitched database, every builder tree's branch buffers moved to their loads; stopped after the bank-gate lift (u_input beat bank at 2.324 ns)",cts,not repaired,not repaired,not repaired,not run,not run,not reported,not reported
+cts-4b,"tree stage at 41ec6c6 plus the working tree's flow/cts.tcl on release 1.1's stitched database, branch buffers of the gated trees moved to their loads",cts,0.06,0.00,0.03,not run,not run,2005570,87945
+cts-4c,"global route of cts-4b",groute,-0.22,-1.17,0.03,0,not run,2031764,89275
