@@ -557,7 +557,23 @@ foreach entry $bank_gates {
 foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
     if {[$iterm isInputSignal]} { set root_buffer [$iterm getInst] }
 }
-for {set stage 0} {$stage < 3} {incr stage} {
+
+# Put the hclk bank gates on the root buffer's net
+# With the spare flops among its sinks the builder gives hclk a clustered tree with no room near its root,
+# so the lift above leaves the gates on leaves, and a delay after the root would delay them with the free
+# registers (0.57 ns left after three stages on the spare trial). They go onto the root buffer's output
+# first, ahead of every delay.
+set hclk_root_net [[$root_buffer findITerm X] getNet]
+foreach entry $bank_gates {
+    lassign $entry inst net loads clock_port
+    if {$clock_port ne "hclk"} continue
+    set gate_pin [$inst findITerm CLK]
+    if {[$gate_pin getNet] eq $hclk_root_net} continue
+    $gate_pin disconnect
+    $gate_pin connect $hclk_root_net
+}
+estimate_parasitics -placement
+for {set stage 0} {$stage < 4} {incr stage} {
     set late [expr {[bank_mean hclk] - [free_mean hclk]}]
     puts [format "hclk: banks %.3f ns after the free registers" $late]
     if {$late <= 0.15} break
@@ -578,6 +594,8 @@ for {set stage 0} {$stage < 3} {incr stage} {
     detailed_placement
     estimate_parasitics -placement
 }
+set root_fanout [llength [lsearch -all -inline [lmap iterm [$hclk_root_net getITerms] {$iterm isInputSignal}] 1]]
+if {$root_fanout > 8} { error "hclk root net [$hclk_root_net getName] drives $root_fanout clock pins" }
 
 # Clock the weight unit's product register late
 # Its multiply of about 58 cell levels into u_weight.product is the block's longest path in one cycle, and
