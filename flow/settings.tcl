@@ -54,13 +54,14 @@ set thread_count 8
 set place_density 0.60
 
 # Spare cells
-# Each cluster holds these spares in this order, with their tied inputs on ties of at most 8 loads. The
-# inputs of the cells named in spare_high_inputs and every reset are tied high, all others low.
+# Each cluster holds these spares in this order, with their tied inputs on ties of at most 8 loads and
+# no two inputs of one cell on one tie. The inputs of the cells named in spare_high_inputs and every
+# reset are tied high, all others low.
 set spare_cells {
     sdfrbpq_1 sdfrbpq_1 inv_2 inv_2 nand2_1 nand2_1 nor2_1 nor2_1 and2_1 or2_1 xor2_1 xnor2_1
     mux2_1 a21oi_1 o21ai_1 a22oi_1 nand3_1 nor3_1 buf_4
 }
-set spare_high_inputs {nand2_1 and2_1}
+set spare_high_inputs {inv_2 buf_4}
 set spare_tie_loads 8
 set spare_pitch 160.0
 set spare_control_pitch 80.0

@@ -277,11 +277,25 @@ foreach point $points {
             }
         }
     }
+
+    # Deal the inputs out over the ties
+    # A cell's inputs go to different ties. With both xor2_1 inputs on one tie, the router joined one
+    # to the net through the other's pin, and extraction left that input without parasitics (6 of 134
+    # clusters in run signoff-16).
     foreach {kind loads} [list tielo $low tiehi $high] {
-        for {set tie 0} {$tie * $spare_tie_loads < [llength $loads]} {incr tie} {
-            set inst [dict get $created ${kind}_$tie]
-            set group [lrange $loads [expr {$tie * $spare_tie_loads}] [expr {($tie + 1) * $spare_tie_loads - 1}]]
-            lappend spare_ties [list $inst [expr {$kind eq "tielo" ? "L_LO" : "L_HI"}] $group]
+        set ties [expr {([llength $loads] + $spare_tie_loads - 1) / $spare_tie_loads}]
+        set groups [lrepeat $ties {}]
+        set position 0
+        foreach iterm $loads {
+            set tie [expr {$position % $ties}]
+            foreach other [lindex $groups $tie] {
+                if {[$other getInst] eq [$iterm getInst]} { error "[[$iterm getInst] getName] has two inputs on ${kind}_$tie" }
+            }
+            lset groups $tie [concat [lindex $groups $tie] [list $iterm]]
+            incr position
+        }
+        for {set tie 0} {$tie < $ties} {incr tie} {
+            lappend spare_ties [list [dict get $created ${kind}_$tie] [expr {$kind eq "tielo" ? "L_LO" : "L_HI"}] [lindex $groups $tie]]
         }
     }
     incr cluster

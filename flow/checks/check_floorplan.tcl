@@ -437,6 +437,7 @@ if {$stage eq "placed"} {
     set loose 0
     set loaded 0
     set crowded 0
+    set shared 0
     set spare_flops {}
     dict for {prefix members} $clusters {
         set counts [dict create]
@@ -445,6 +446,11 @@ if {$stage eq "placed"} {
             dict incr counts $master
             dict incr type_counts $master
             if {[$inst getPlacementStatus] ne "FIRM"} { incr loose }
+            set input_nets {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend input_nets [[$iterm getNet] getName] }
+            }
+            if {[llength [lsort -unique $input_nets]] != [llength $input_nets]} { incr shared }
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
@@ -493,6 +499,11 @@ if {$stage eq "placed"} {
     if {$loose} { fail "$loose spare cells are not fixed" } else { pass "every spare cell is fixed" }
     if {$loaded} { fail "$loaded spare outputs drive logic" } else { pass "spare outputs drive only the scan path" }
     if {$crowded} { fail "$crowded spare ties drive more than $spare_tie_loads inputs" } else { pass "spare ties drive at most $spare_tie_loads inputs" }
+
+    # Keep each spare's inputs on separate nets
+    # The router can join two inputs of one cell on one tie through the cell's pin, which extraction does
+    # not follow.
+    if {$shared} { fail "$shared spare cells have two inputs on one net" } else { pass "no spare cell has two inputs on one net" }
 
     # Measure the reach of free spare flops
     # A spare flop is free while its D input is still tied. Each control register is measured to the nearest
