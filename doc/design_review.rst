@@ -392,7 +392,8 @@ clock tree scripts and the sign-off documentation.
        20 cells and 330 µm² also miscounted its own list.
      - minor
      - The scan stage leaves ``u_spare*`` alone, and the spare inputs are tied after the tie repair, at
-       most 8 to a tie. A cluster is 19 spares and 6 ties, 341 µm².
+       most 8 to a tie and each cell's inputs on different ties. A cluster is 19 spares and 6 ties,
+       341 µm².
      - the floorplan check's cluster count by cell type and tie loads on the final database
    * - 4
      - The power cost of about 1 mW counted a register's clock pin alone. With its share of a leaf a clk

@@ -98,8 +98,9 @@ synthesized logic. The content, grid pitches, tie loads and reach are set in flo
    joined to the port net of its clock (clk or hclk) and its scan enable to ``scan_en``. Its scan input
    stays open like every other flop's until the scan stage.
 5. After global placement, repair and the tie repair, the spare inputs are tied, at most
-   ``spare_tie_loads`` to a tie (D low, the reset high, the inputs of the cells in ``spare_high_inputs``
-   high, the rest low). Every spare cell but the flops is then set dont-touch, after its supply pins are
+   ``spare_tie_loads`` to a tie and each cell's inputs on different ties (D low, the reset high, the
+   inputs of the cells in ``spare_high_inputs`` high, the rest low). Two inputs of one cell on one tie
+   were joined by the router through the cell's pin, which left them without extracted parasitics. Every spare cell but the flops is then set dont-touch, after its supply pins are
    connected, since global_connect skips such cells. A dont-touch flop would stop the tree builder.
 
 The later stages keep the clusters as they are. The detailed placer does not move FIRM cells, the ECO
@@ -110,7 +111,7 @@ load. The tree stage puts the spare flops in leaves of at most 8 on the free tre
 
 The floorplan check counts the clusters and their cells by type, and checks that every spare is fixed,
 that no spare output drives anything but the scan path, that no spare tie has more than
-``spare_tie_loads`` loads, and that every control register lies within ``spare_reach`` of a free spare
+``spare_tie_loads`` loads, that no spare has two inputs on one net, and that every control register lies within ``spare_reach`` of a free spare
 flop of its own clock (a flop whose D input is still tied). It runs on the placed, stitched and final
 databases. ``flow/spare_sizing.tcl`` lists the clusters that would serve the first planned ECO on the final
 layout.

@@ -176,6 +176,29 @@ Chains 3 and 6 hold 1,031 registers and the other clk chains 1,030. The scan por
 The tester drives every input and strobes every output within 10 ns of the shift clock's edge at the
 port, and the block is timed to that budget in ``shift`` mode.
 
+Spare cells
+-----------
+
+The base layers hold 134 clusters of spare cells for metal-only fixes. Each cluster is 24.00 × 15.12 µm
+and holds two sg13g2_sdfrbpq_1 flops, two each of inv_2, nand2_1 and nor2_1, one each of and2_1, or2_1,
+xor2_1, xnor2_1, mux2_1, a21oi_1, o21ai_1, a22oi_1, nand3_1, nor3_1 and buf_4, and six ties. Their
+instance names begin with ``u_spare_`` followed by the cluster's number (``u_spare_017_nand2_1``), and
+the cells are FIRM. Inputs are tied: D low and RESET_B high on the flops, the inv_2 and buf_4 inputs
+high, every other input low, at most 8 to a tie and never two inputs of one cell on one tie. Outputs are open, apart from the flops' outputs, which
+carry the scan chain.
+
+Clusters stand on a grid of 160 µm over the standard-cell area and at 80 µm around the register file,
+both sides of the synchronizers, the sequencer, the tap input and the output FIFO. The flops of the
+clusters near the register file and the hclk sides of the synchronizers are clocked by hclk and all
+others by clk, from the free (ungated) tree in leaves of at most 8. A spare flop can take a register
+that loads on any cycle. Every control register lies within 160 µm of a free spare flop of its own clock.
+
+A fix that uses spare flops keeps the chains as they are: the spare flops stay in their chains, so a fix
+that gives one a function must leave its scan input and the next register's scan input as they are, and
+the chain order and lengths in the Scan section still hold. ``build/final/spare_sizing.rpt`` lists the
+clusters nearest the register file and the sequencer, and ``build/final/fde.def`` gives every spare's
+place.
+
 Resets
 ------
 

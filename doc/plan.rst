@@ -917,6 +917,148 @@ write port could follow valid stage-6 input, but its read port must stay enabled
 out, including the 64 drain cycles after a job that precedes an idle slot, or spectrum bins are lost. The
 saving would be about 0.5 mW at six users, so the enables are unchanged.
 
+Spare cells
+-----------
+
+The block is placed six times on the NodeB ASIC, so a late functional fix must cost metal masks only. From
+release 1.2 the base layers carry clusters of spare cells that such a fix can wire up. The outline, pins,
+macros, grid, timing targets and power goal are those of release 1.1.
+
+Content
+~~~~~~~
+
+Each cluster holds 19 spare cells and 6 ties in four abutted rows, 24.00 × 15.12 µm:
+
+==================  =====  ==========================================
+Cell                Count  Inputs
+==================  =====  ==========================================
+sg13g2_sdfrbpq_1    2      D low, RESET_B high, clock and scan enable
+                           connected, scan input on the chain
+sg13g2_inv_2        2      high
+sg13g2_nand2_1      2      low
+sg13g2_nor2_1       2      low
+sg13g2_and2_1       1      low
+sg13g2_or2_1        1      low
+sg13g2_xor2_1       1      low
+sg13g2_xnor2_1      1      low
+sg13g2_mux2_1       1      low
+sg13g2_a21oi_1      1      low
+sg13g2_o21ai_1      1      low
+sg13g2_a22oi_1      1      low
+sg13g2_nand3_1      1      low
+sg13g2_nor3_1       1      low
+sg13g2_buf_4        1      high
+sg13g2_tielo        5      drive the 37 low inputs
+sg13g2_tiehi        1      drives the 5 high inputs
+==================  =====  ==========================================
+
+A tie drives at most 8 inputs, and no two inputs of one cell share a tie, because the router can join
+such a pair through the cell's own pin, which extraction does not follow (run signoff-16). Only the resets
+and the single-input spares are tied high for the same reason. Spare outputs are left open, apart from
+the spare flops' outputs, which carry the scan chain. A cluster is 341 µm² (298 µm² of spares and 43 µm² of ties).
+
+Grid
+~~~~
+
+Clusters stand on a clk grid of 160 µm pitch over the standard-cell area, and at half that pitch around
+the control logic: the register file, both sides of the configuration and status synchronizers, the
+sequencer, the tap input and the output FIFO. A point of the 80 µm grid of a clock is used where the
+80 µm square around it holds at least 8 control registers of that clock, and the hclk grid is offset
+from the clk grid by 40 µm in both directions. The clusters near the register file and the hclk sides of
+the synchronizers are therefore on hclk and all others on clk. A point whose cluster would touch a macro
+halo, a channel blockage, the 20 µm along the core edge or the clock trunk's straight run from the clk pin
+to the core centre moves to the nearest free site within a quarter of its pitch, or is dropped. Points
+on the macros are dropped.
+
+Clusters are created and fixed in the global placement stage, ahead of global placement, because they are
+not in the synthesized netlist. The outline and the 52% starting utilization of the synthesized logic
+stand as fixed at RTL freeze.
+
+Reach
+~~~~~
+
+Every control register of the units above must lie within 160 µm (Manhattan, between cell centres) of a
+free spare flop of its own clock. No point of the core is more than 80 + 80 µm from the nearest point of
+the coarse grid, so the reach holds wherever that grid has a cluster, and the control grid shortens it
+around the control logic. A spare flop is free while its D input is still tied. The floorplan check
+measures the reach on the placed, stitched and final databases. On the final layout of release 1.2 (run
+signoff-16) the farthest control registers are:
+
+==============  =====  =========================================  ==========
+Unit            Clock  Farthest control register                  Distance
+==============  =====  =========================================  ==========
+u_config_sync   clk    ``cfg_noise[23]``                          109.4 µm
+u_config_sync   hclk   ``holding[1]``                             69.5 µm
+u_output        clk    ``entries[6][25]``                         115.4 µm
+u_regfile       hclk   ``data_valid``                             102.3 µm
+u_sequencer     clk    ``weight_busy_slots[7]``                   117.2 µm
+u_status_sync   clk    ``blocks[2]``                              113.8 µm
+u_status_sync   hclk   ``status_drops[1]``                        117.0 µm
+u_tap_input     clk    ``queue[3][5]``                            145.7 µm
+==============  =====  =========================================  ==========
+
+Clocking and scan
+~~~~~~~~~~~~~~~~~
+
+Each spare flop's clock pin is joined at creation to the port net of its clock, so it hangs on the free
+(ungated) tree. A spare flop can therefore take a register that must load on any cycle, which a flop on
+a gated leaf could not, and an ECO that uses it touches neither the tree nor the chains. The tree builder
+puts the spare flops in leaves of at most 8 like any other free register. The scan stage stitches them
+into the chains of their clock, and the seven clk chains stay within one register of each other.
+
+Sizing case: the first ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are sized against the first fix that is planned for release 1.2's base, which is not built
+here. It is an interrupt on a change of the weights-valid bits: IRQ_ENABLE[2] and IRQ_STATUS[2] (write 1
+to clear), set when a newly received status word shows STATUS[5:0] changed, with read-back and the irq
+OR. That takes two hclk flops and about 15 gates, six XORs among them, near the register file. A second
+change of one clk flop and about 10 gates near the sequencer must fit at the same time.
+
+``flow/spare_sizing.tcl`` takes clusters nearest first from the centre of the register file's interrupt
+registers (``u_regfile.irq_enable`` and ``irq_status``, at 1,118.5, 37.8 µm) and of the sequencer's
+registers (at 790.7, 645.1 µm), a cluster serving one change only, until each change's flops, XORs
+(xor2_1 or xnor2_1) and gates are covered. On the final layout of run signoff-16:
+
+===========  =====  ==================  ==========  =====  ====  =====
+Cluster      Clock  Centre (µm)         Distance    Flops  XORs  Gates
+===========  =====  ==================  ==========  =====  ====  =====
+u_spare_004  hclk   1,093.8, 46.6       33.5 µm     2      2     17
+u_spare_002  hclk   1,013.7, 46.6       113.7 µm    2      2     17
+u_spare_005  hclk   1,093.8, 129.8      116.7 µm    2      2     17
+u_spare_009  clk    814.0, 568.3        100.1 µm    2      2     17
+===========  =====  ==================  ==========  =====  ====  =====
+
+The interrupt takes three hclk clusters, because each holds one xor2_1 and one xnor2_1, and the nearest
+one alone has both flops. The sequencer change fits in u_spare_009. Both leave spares in their clusters
+and hclk clusters beside them for a later fix.
+
+Cost
+~~~~
+
+The 134 clusters hold 3,350 cells and 45,750 µm², 3.7% of release 1.1's cell area, and add about 1.2 points
+to the utilization. Their power is in the spare flops' clock pins and in the leaves that clock them. The
+estimate before the trial was about 2 mW at the workload (about 6 µW a clk flop with its share of a leaf).
+The flow's tree-stage estimate (``make power-cts``) on release 1.1's tree-stage database (run signoff-14) and
+on that of the trial spares-1 gives:
+
+==============  ==============  ==============  ========
+Tree stage      release 1.1     spares-1        Change
+==============  ==============  ==============  ========
+registers       30.63 mW        32.03 mW        +1.40
+clock tree      12.44 mW        13.95 mW        +1.51
+logic           11.25 mW        11.27 mW        +0.02
+data buffers    4.09 mW         3.96 mW         -0.13
+whole run       69.07 mW        71.86 mW        +2.79
+six users       80.94 mW        83.73 mW        +2.79
+==============  ==============  ==============  ========
+
+The spares cost 2.8 mW, about 10 µW a spare flop, more than the estimate. A cluster on the coarse grid is
+more than a leaf's 60 µm reach from the nearest registers, so its two flops get a leaf buffer of their own
+(115 more tree cells), and the leaf's wire and buffer cost about as much as the two clock pins. The cost is
+the same at six users, since the spare flops are clocked on every cycle. The goal of at most 76 mW still
+holds with about 3 mW to spare (release 1.1 drew 70.49 mW at sign-off).
+
 Verification
 ------------
 
@@ -1027,6 +1169,11 @@ Cases
        and blocks 6, 8 and 10 hold constant chips, so that its first-pass chips are constant and every
        even tail output rounds at an exact tie.
      - run after the taps case and a reset of both domains
+
+The freeze run plays the workload case again with out_ready low for 128 cycles whenever seven chips of a
+block that ends with user 5 are left to take. The output FIFO then holds seven chips with none in flight, so
+the job pipeline freezes after every issued sample, in the T slots of a block that has them, while the tail
+works on user 5's second pass. The output must equal the workload case, and every such block must be stalled.
 
 The testbench also checks each reset alone in mid-traffic and an access in the first cycle after each reset
 ends, resets at the minimum lengths alone and together in each cycle of a configuration transfer, and the

@@ -75,3 +75,5 @@ eco-7b,"control: the electrical ECO of 41ec6c6 (placement estimate alone) on eco
 cts-4a,"tree stage at 41ec6c6 plus the working tree's flow/cts.tcl on release 1.1's stitched database, every builder tree's branch buffers moved to their loads; stopped after the bank-gate lift (u_input beat bank at 2.324 ns)",cts,not repaired,not repaired,not repaired,not run,not run,not reported,not reported
 cts-4b,"tree stage at 41ec6c6 plus the working tree's flow/cts.tcl on release 1.1's stitched database, branch buffers of the gated trees moved to their loads",cts,0.06,0.00,0.03,not run,not run,2005570,87945
 cts-4c,"global route of cts-4b",groute,-0.22,-1.17,0.03,0,not run,2031764,89275
+spares-1,"a772a8f with the spare scripts of 815a652 and the hclk change of de25684, synthesis to tree stage, then global route of the tree without the branch-buffer moves",groute,-1.28,-41.41,0.03,0,not run,2047762 (tree stage),not reported
+signoff-16,"make signoff at de25684 from a clean checkout (release 1.2 attempt): SIGNOFF FAIL on parasitics (6 spare tie nets partial), every other check passing",signoff,0.0738,0.00,0.0507,0,0,1286263,92258

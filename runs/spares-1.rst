@@ -87,3 +87,28 @@ insertion, slow (ns)           1.052 to 2.457      1.047 to 2.461
 clock-pin slew, typical (ns)   0.148               0.149
 design area (µm²)              2,005,493           2,047,762
 =============================  ==================  ==================
+
+The flow's tree-stage power estimate (``make power-cts``) on this database is 71.86 mW over the whole
+workload run and 83.73 mW over the six-user window, against 69.07 and 80.94 mW on release 1.1's tree-stage
+database. The spares cost 2.79 mW (1.40 mW in their clock pins, 1.51 mW in the clock tree, which grew by
+115 cells), against the 2 mW estimated before the trial. ``doc/plan.rst`` gives the table.
+
+Global route
+------------
+
+The global-route stage on this trial (without the branch-buffer change of 8f4d198) routed with no
+overflow, but ended at -1.28 ns (TNS -41.41 ns) against -0.21 ns on release 1.1:
+
+.. code-block:: text
+
+   Total          1964582        482390           24.55%             0 /  0 /  0
+   worst slack max -1.28
+   worst slack min 0.03
+   tns max -41.41
+
+All 20 reported paths run through the weight unit's divider, from ``u_weight.u_divider.remainder[0]``,
+and lose their time on two a22oi_1 of its ripple chain that drive 0.049 and 0.092 pF at 0.67 and 1.20 ns
+of slew. Their nets are short (the loads of ``_008537_`` lie within 25 µm of the driver), but their
+global-route guides repeat the same few gcells on every layer up to Metal5 many times over, so the
+estimate counts a long wire. No spare cluster stands within 80 µm of them. The full run that followed
+shows whether the detailed routes and extraction give the same.
