@@ -16,30 +16,34 @@ vertical) of the grid, and the standard cells and decap cells (green). The die i
 ## Status
 
 **Release 1.1 is the signed-off release**: the layout, RTL, constraints and flow of commit 2c00ac6,
-recorded by the commit that adds runs/signoff-14.rst and runs/signoff-15.rst. Its closure run signoff-14,
-one `make signoff` from a clean checkout with an empty `HOME` and `build/`, ended in `SIGNOFF PASS` (29
-checks passed; frozen, rebuilt, levels and faults have nothing to judge, and record wrote
-`runs/signoff.csv`) with every project check passing and make exiting 0, in 152 minutes. `signoff run
-signoff/fde.toml --release` on that layout (run signoff-15) ended in `SIGNOFF PASS`. The block draws
-70.49 mW at the workload against the goal of at most 76 mW (release 1.0: 91.27 mW), with the same outline,
-pins and targets; the pin table equals release 1.0's. The commits after 2c00ac6 change only documents,
-run records and one comment in flow/global_route.tcl, so main builds the same layout.
+recorded by commit 41ec6c6 (runs signoff-14 and signoff-15). Its closure run signoff-14, one
+`make signoff` from a clean checkout with an empty `HOME` and `build/`, ended in `SIGNOFF PASS` with every
+project check passing, and `signoff run signoff/fde.toml --release` on that layout (run signoff-15) ended
+in `SIGNOFF PASS`. It draws 70.49 mW at the workload against the goal of at most 76 mW.
 
-**Release 1.0** is commit 85ee042, recorded by commit d6168d8 (runs signoff-10 and signoff-11). Its
-figures stand beside release 1.1's in the table.
+**Release 1.2 is not signed off yet.** It adds 134 clusters of spare cells to the base layers (19 spares
+and 6 ties each, 268 spare flops on the free clk and hclk trees, stitched into the chains), so that a late
+fix can be made in the metal masks alone, with the same outline, pins, macros, grid, targets and power
+goal. Its first full run, signoff-16 at commit de25684, ended in `SIGNOFF FAIL` on one check: six spare tie
+nets had partial parasitics, because the router joined the two inputs of an xor2_1 on one tie through a
+pin. Every other sign-off check and every project check passed there, at 72.88 mW, +0.074 ns setup and
++0.051 ns hold. Commit 198159d gives each spare's inputs their own ties; its full run had not finished when
+this README was written, so `signoff/pending` lists the parasitics check.
 
-Release 1.1 carries: clock gates on eleven register banks (1,203 registers) chosen from their load
-enables; a clock tree sized to its loads (buf_4 leaves, no dummy loads, a root buffer after every bank
-gate); a clock-pin slew check after the tree stage; the flow's own power estimate at the tree stage and
-after routing, over the whole workload run and a six-user window; a breakdown of sign-off's power table
-(`make power-breakdown`); the worst paths of each sign-off run (`make paths`); SRAM input buffers at global
-route; and post-route, hold and electrical ECO stages that route again only the nets they change, extract
-in a second session, buffer slow loads and SRAM inputs by name, and stop on a net left unrouted.
+**Release 1.0** is commit 85ee042, recorded by commit d6168d8 (runs signoff-10 and signoff-11).
 
-Closed in this work: the README names releases by commit; the run records carry the worst paths; the
-electrical ECO's timing branch has run on planted misses (eco-5, eco-6) and fails loudly on a miss it
-leaves; the power goal (70.49 mW); the review of the power plan in `doc/design_review.rst`; the power
-section and the clock gates in `doc/plan.rst`. Open: the items under Open items below.
+Work of release 1.2 on main: the spare clusters, made and fixed in the global stage around a first
+placement that finds the control logic (`flow/spares.tcl`, `doc/flow.rst`), with the floorplan check
+counting them by type, their spare flops in each chain and the reach from every control register to a
+free spare flop of its clock (runs spares-1 and signoff-16); the sizing case of the first planned ECO in
+`doc/plan.rst`; the clusters for the chip team in `doc/integration.rst`; and the sixth design review.
+It also carries the fixes of the findings on release 1.1: the branch buffers of the gated trees moved to
+their loads, which clocks the transform's stage-4 registers 0.086 ns earlier (run cts-4, signoff-16); a
+bench run, freeze, that holds the output FIFO at seven chips through the T slots and makes the sign-off
+mutant check catch the feed's tap-capture mutant (`tb/README.rst`); ECO rounds that route again only the
+nets they change, 19 and 28 nets in place of about 2,600 (run postroute-10), with pin swaps counted as
+changed; and an electrical ECO that repairs on the extracted parasitics of the unchanged nets, seen to
+mend a planted setup miss (run eco-7).
 
 | target | limit | release 1.1 (signoff-14) | release 1.0 (signoff-10) |
 |---|---|---|---|
@@ -100,42 +104,36 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 
 ## Open items
 
-- Setup closes with 0.073 ns to spare at the slow corner. The worst path runs from
-  u_fft.g_stage[4].u_stage.out_position[4] to the stage-5 output registers, whose last gate (an a22oi_1)
-  drives a long wire; on the routed layout one of them missed by 0.025 ns until the post-route stage
-  buffered it (run signoff-14). The weight unit's product path (about 58 cell levels) follows at about
-  +0.11 ns; its product bits are clocked about 0.3 ns late behind three buf_4 (`flow/cts.tcl`), which makes
-  u_weight.product[2] the latest sink (2.443 ns of the 2.7 ns cap) and widens the clk spread to 0.719 ns.
+- Release 1.2 is not signed off: the full run of 198159d, whose spare ties fix the parasitics check of
+  signoff-16, has not finished (`signoff/pending`).
+- Setup closes with about 0.074 ns to spare at the slow corner. On signoff-16 the worst path runs from
+  u_feed.capture_stage[4] into the combiner (+0.0738 ns), the transform's stage-4 output paths follow at
+  +0.0758 ns, and the weight unit's product path at about +0.11 ns. Moving the transform tree's branch
+  buffers took 0.086 ns off the stage-4 launch clock, but the feed path, which was as close in release
+  1.1, now sets the margin.
+- The spares cost 2.8 mW at the tree stage (run spares-1), more than the 2 mW estimated, because the
+  flops of a cluster on the coarse grid get a leaf buffer of their own. Sign-off read 72.88 mW on
+  signoff-16.
+- The global-route stage reads -1.28 ns on the weight unit's divider, from two nets whose global-route
+  guides loop over the same gcells. Extraction of the routed layout does not confirm it (+0.074 ns), but
+  the stage's repair works against it and the stage margin check counts it.
 - Global routing leaves one fanout violator (u_config_sync.holding[41]: five loads and four antenna
-  diodes), which the post-route stage repairs. The repair_design that the global-route stage runs after
-  stripping the rebuffer chains does not remove it, since the diodes come after it.
-- Each ECO round routes again every net with an SRAM pin or a port (about 2,600), not only the changed
-  nets, since the trials that stopped on DRT-1010 did not separate the in-session extraction from the
-  off-grid pins as its cause (runs/postroute-4.rst). The reroute log counts nets whose wires repair_timing
-  removed (pin swaps) as unwired, not as changed.
+  diodes), which the post-route stage repairs.
 - After routing, repair_design and repair_timing still time the nets they change with wire loads
   (EST-0027). SRAM inputs over their slew limit and slow loads on paths below the setup margin are
-  buffered by name instead; other slews are seen only at the next extraction. The electrical ECO's timing
-  branch, which estimates from placement, has not been shown to repair a setup miss (eco-6); no release
-  run has taken it.
-- The bank gates' registers are clocked near their clocks' free registers by lifting each gate up the
-  register tree (run cts-3). Sign-off's port-skew items passed on release 1.1: 0.223 ns in func at the
-  slow corner (at most 0.5 ns; the latest port register is the output FIFO's u_output.entries[1][32]) and
-  0.367 ns in shift (at most 1.5 ns).
+  buffered by name instead. The electrical ECO's setup branch has mended a planted miss by sizing (run
+  eco-7); buffering for setup on the routed layout has not been seen to work there.
 - Four gates open in reset as well as on their load enable, because a reset held low from power-up has
   no falling edge in simulation and their registers would otherwise take reset values only on a clock edge.
-- Four mutants survive in the sign-off draw (a long block counter, a busy flag that only holds a clock
-  gate open, a repeated capture write, and the feed's tap capture loaded in every cycle). `tb/README.rst`
-  gives the reasons. The block counter and the tap capture are caught by unit benches, which the sign-off
-  check does not run.
+- Three mutants survive in the sign-off draw (a long block counter, a busy flag that only holds a clock
+  gate open, and a repeated capture write). `tb/README.rst` gives the reasons.
 - The transform's delay line keeps both ports enabled on every `advance` cycle; the saving of about
   0.5 mW at six users was not taken, because the read port must cover the drain cycles before idle slots.
 - The static IR figure feeds every TopMetal1 strap along its length. It holds only if the chip's
   TopMetal2 lands on every strap at most every 200 um (`doc/integration.rst`); no chip bump map was given.
 - The decap density rests on an assumed 10% share of the charge per cycle; no dynamic IR analysis was run.
 - The kit deck's density rules were not run by sign-off, and the stricter antenna deck was not run.
-- DRC and LVS treat the kit's three SRAM macros as black boxes and do not check inside them (the tool's
-  note on signoff-10, signoff-11 and signoff-14).
+- DRC and LVS treat the kit's three SRAM macros as black boxes and do not check inside them.
 - The fast Liberty model carries the early clock-to-output at each output, for hold at the chip, and is
   optimistic for setup at the fast corner by up to 1.07 ns (hrdata). The models carry no derate.
 - Icarus Verilog cannot elaborate the RTL, so the four-state check runs on the synthesized netlist.
