@@ -74,7 +74,7 @@ Stages
 
 ``make ci`` runs the checks that a landing needs in about 20 minutes (bench, coverage, mutants, unit
 benches, the floorplan check and the early sign-off on global placement). ``make signoff`` runs the whole
-flow and every check, which took 152 minutes on 15 cores in run signoff-14 (161 in signoff-10).
+flow and every check, which took 139 minutes on 15 cores in run signoff-17 (152 in signoff-14).
 
 Spare cells
 -----------

@@ -4,7 +4,7 @@ FDE integration notes
 The block ``fde`` is one hardened level of 2,319.36 × 1,546.02 µm with nine SRAM macros inside. The chip places six
 instances, one for each sector-carrier, and supplies the two clocks, the two resets, the power on
 TopMetal2 and the scan controls. This guide gives what you need for that. The figures come from run
-signoff-14 (commit 2c00ac6, release 1.1), the full ``make signoff`` from a clean checkout, which also built
+signoff-17 (commit 198159d, release 1.2), the full ``make signoff`` from a clean checkout, which also built
 the views. The pin table is release 1.0's unchanged.
 
 Views
@@ -81,50 +81,50 @@ extracted parasitics, one corner to a session.
      - Spread
    * - clk
      - slow
-     - 0.901 ns
-     - 1.868 ns
-     - 2.263 ns
-     - 1.362 ns
+     - 0.858 ns
+     - 1.816 ns
+     - 2.248 ns
+     - 1.390 ns
    * - clk
      - typical
-     - 0.577 ns
-     - 1.198 ns
-     - 1.448 ns
-     - 0.871 ns
+     - 0.548 ns
+     - 1.162 ns
+     - 1.439 ns
+     - 0.891 ns
    * - clk
      - fast
-     - 0.398 ns
-     - 0.821 ns
-     - 1.023 ns
-     - 0.625 ns
+     - 0.378 ns
+     - 0.792 ns
+     - 0.992 ns
+     - 0.614 ns
    * - hclk
      - slow
-     - 0.498 ns
-     - 0.613 ns
-     - 0.697 ns
-     - 0.199 ns
+     - 0.579 ns
+     - 0.616 ns
+     - 0.684 ns
+     - 0.105 ns
    * - hclk
      - typical
-     - 0.317 ns
-     - 0.390 ns
-     - 0.442 ns
-     - 0.125 ns
+     - 0.370 ns
+     - 0.392 ns
+     - 0.431 ns
+     - 0.061 ns
    * - hclk
      - fast
-     - 0.218 ns
-     - 0.264 ns
-     - 0.297 ns
-     - 0.079 ns
+     - 0.250 ns
+     - 0.265 ns
+     - 0.288 ns
+     - 0.038 ns
 
-The figures above are those of the hand-off SDC of run signoff-14, timed without a driving cell on the clock
+The figures above are those of the hand-off SDC of run signoff-17, timed without a driving cell on the clock
 port. Minimum and maximum are late arrivals, and the mean is the midpoint of early and late arrival that
 the port budgets count from. Timed with the SDC's driving cell, as sign-off does, clk reaches its
-registers 1.013 to 2.443 ns at the slow corner and 0.441 to 1.098 ns at the fast one, with a mean arrival
-of 1.931 ns (slow), 1.236 ns (typical) and 0.843 ns (fast) at the port registers; hclk's mean is 0.707,
-0.443 and 0.294 ns. Sign-off gives a register-to-register skew of 0.682 ns for clk. The spread is wider
+registers 0.969 to 2.429 ns at the slow corner and 0.421 to 1.066 ns at the fast one, with a mean arrival
+of 1.880 ns (slow), 1.200 ns (typical) and 0.815 ns (fast) at the port registers; hclk's mean is 0.705,
+0.442 and 0.294 ns. Sign-off gives a register-to-register skew of 0.690 ns for clk. The spread is wider
 than at release 1.0 (0.322 ns) because the weight unit's product registers are clocked about 0.3 ns late
 on purpose and the bank gates' registers hang from the register tree; the port registers stay within
-0.223 ns of the mean in func mode at the slow corner.
+0.127 ns of the mean in func mode at the slow corner.
 
 The port budgets count from the mean clock arrival at the port registers, so the chip must balance its
 clock to the block's mean insertion delay, and each budget already includes it. The insertion delay must
@@ -138,13 +138,13 @@ full height of the die, centred at x = 31.52 + 80·k µm for VDD (29 straps) and
 1.0 µm every 75.6 µm a net cross the core and join every TopMetal1 strap of their net, and the SRAMs have
 Metal5 straps of their own at a 20 µm pitch.
 
-The static IR drop of 0.078% (0.94 mV, limit 3%; 0.149% at release 1.0) is computed with every TopMetal1 strap fed along its whole length. The
+The static IR drop of 0.130% (1.56 mV, limit 3%; 0.078% at release 1.1) is computed with every TopMetal1 strap fed along its whole length. The
 chip's TopMetal2 straps must therefore cross the block at a pitch of at most 200 µm for each net and land
 on every TopMetal1 strap of their net with TopVia2 cuts. At that pitch a TopMetal1 strap adds less than
 0.1 mV between two feeds (2.6 mA a strap at release 1.0's 91.3 mW, less now; 0.021 Ω/sq). The chip's own drop comes on top, since the drops
-of the two levels add. The block draws 70.5 mW at the workload (sign-off's power check on the locked
-bench's workload run, typical corner; release 1.0 drew 91.3 mW), and the flow's estimate over a window
-in which all six users are active in every block is 82.2 mW.
+of the two levels add. The block draws 72.9 mW at the workload (sign-off's power check on the bench's
+workload run, typical corner; release 1.1 drew 70.5 mW and release 1.0 91.3 mW), and the flow's estimate
+over a window in which all six users are active in every block is 84.5 mW.
 
 Scan
 ----
@@ -163,14 +163,15 @@ high while you shift. Each chain is on one clock.
      - Ports
    * - 0 to 6
      - clk
-     - 1,030 or 1,031
+     - 1,066 or 1,067
      - scan_in[0] to scan_in[6], scan_out[0] to scan_out[6]
    * - 7
      - hclk
-     - 171
+     - 187
      - scan_in[7], scan_out[7]
 
-Chains 3 and 6 hold 1,031 registers and the other clk chains 1,030. The scan ports are on the south edge
+Chains 3 and 6 hold 1,067 registers and the other clk chains 1,066, the spare flops included (252 on
+clk, 16 on hclk). The scan ports are on the south edge
 (Metal2).
 
 The tester drives every input and strobes every output within 10 ns of the shift clock's edge at the

@@ -912,6 +912,10 @@ The flow's routed estimate on that layout (``make power-route``) is 70.04 mW ove
 below sign-off, and 82.18 mW over the six-user window. The data buffers grew by 1,944 cells, of which 189
 are the SRAM input buffers that global routing now adds.
 
+At release 1.2 (run signoff-17, commit 198159d) sign-off gives 72.87 mW with clock_power_mw 13.76, and the
+flow's routed estimate 72.44 mW over the whole run and 84.52 mW over the six-user window. The increase over
+release 1.1 is the spare flops and their leaves (see Spare cells).
+
 The transform's two-port delay line (7.0 mW at release 1.0) is enabled on every ``advance`` cycle. Its
 write port could follow valid stage-6 input, but its read port must stay enabled while a valid word is due
 out, including the 64 drain cycles after a job that precedes an idle slot, or spectrum bins are lost. The
@@ -968,7 +972,10 @@ from the clk grid by 40 µm in both directions. The clusters near the register f
 the synchronizers are therefore on hclk and all others on clk. A point whose cluster would touch a macro
 halo, a channel blockage, the 20 µm along the core edge or the clock trunk's straight run from the clk pin
 to the core centre moves to the nearest free site within a quarter of its pitch, or is dropped. Points
-on the macros are dropped.
+on the macros are dropped. On this floorplan the grids give 134 clusters, 126 on clk and 8 on hclk (37
+points around the control logic and 135 on the coarse grid, of which 38 fall on macros), a few more than
+the 110 to 130 first estimated, because the output FIFO's 300 registers fill about ten squares of the control
+grid.
 
 Clusters are created and fixed in the global placement stage, ahead of global placement, because they are
 not in the synthesized netlist. The outline and the 52% starting utilization of the synthesized logic
@@ -1057,7 +1064,8 @@ The spares cost 2.8 mW, about 10 µW a spare flop, more than the estimate. A clu
 more than a leaf's 60 µm reach from the nearest registers, so its two flops get a leaf buffer of their own
 (115 more tree cells), and the leaf's wire and buffer cost about as much as the two clock pins. The cost is
 the same at six users, since the spare flops are clocked on every cycle. The goal of at most 76 mW still
-holds with about 3 mW to spare (release 1.1 drew 70.49 mW at sign-off).
+holds: sign-off gives 72.87 mW on release 1.2 (run signoff-17), 2.38 mW over release 1.1's 70.49 mW, with
+1.36 mW more in the registers and 1.36 mW more in the clock tree, offset by 0.36 mW fewer in data buffers.
 
 Verification
 ------------

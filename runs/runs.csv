@@ -77,3 +77,5 @@ cts-4b,"tree stage at 41ec6c6 plus the working tree's flow/cts.tcl on release 1.
 cts-4c,"global route of cts-4b",groute,-0.22,-1.17,0.03,0,not run,2031764,89275
 spares-1,"a772a8f with the spare scripts of 815a652 and the hclk change of de25684, synthesis to tree stage, then global route of the tree without the branch-buffer moves",groute,-1.28,-41.41,0.03,0,not run,2047762 (tree stage),not reported
 signoff-16,"make signoff at de25684 from a clean checkout (release 1.2 attempt): SIGNOFF FAIL on parasitics (6 spare tie nets partial), every other check passing",signoff,0.0738,0.00,0.0507,0,0,1286263,92258
+signoff-17,"make signoff at 198159d from a clean checkout (release 1.2): SIGNOFF PASS, every project check passing",signoff,0.1742,0.00,0.0518,0,0,1285976,92249
+signoff-18,"signoff run --release on signoff-17's layout at 198159d: SIGNOFF PASS, record 16 of 16",signoff,0.1742,0.00,0.0518,0,0,1285976,92249

@@ -7,77 +7,82 @@ despreader. The core runs at 115.2 MHz (30 cycles a chip), the AHB-Lite register
 is one flat level in IHP SG13G2 with nine kit SRAM macros, built with the block's own Yosys and OpenROAD
 Tcl flow from RTL to GDS.
 
-![routed layout of run signoff-14, without fill](runs/signoff-14.png)
+![routed layout of run signoff-17, without fill](runs/signoff-17.png)
 
-The picture is the routed layout of run signoff-14 (release 1.1) without fill: the nine SRAMs along the outline with
+The picture is the routed layout of run signoff-17 (release 1.2) without fill: the nine SRAMs along the outline with
 their pin edges facing the core, the Metal5 straps (blue, horizontal) and the TopMetal1 straps (grey,
 vertical) of the grid, and the standard cells and decap cells (green). The die is 2,319.36 x 1,546.02 um.
+runs/signoff-17-spares.png marks the 134 spare clusters on the same layout.
 
 ## Status
 
-**Release 1.1 is the signed-off release**: the layout, RTL, constraints and flow of commit 2c00ac6,
-recorded by commit 41ec6c6 (runs signoff-14 and signoff-15). Its closure run signoff-14, one
-`make signoff` from a clean checkout with an empty `HOME` and `build/`, ended in `SIGNOFF PASS` with every
-project check passing, and `signoff run signoff/fde.toml --release` on that layout (run signoff-15) ended
-in `SIGNOFF PASS`. It draws 70.49 mW at the workload against the goal of at most 76 mW.
+**Release 1.2 is the signed-off release**: the layout, RTL, constraints and flow of commit 198159d,
+recorded by the commit that adds runs/signoff-17.rst and runs/signoff-18.rst. Its closure run signoff-17,
+one `make signoff` from a clean checkout with an empty `HOME` and `build/`, ended in `SIGNOFF PASS` (29
+checks passed; frozen, rebuilt, levels and faults have nothing to judge, and record wrote
+`runs/signoff.csv`) with every project check passing and make exiting 0, in 139 minutes. `signoff run
+signoff/fde.toml --release` on that layout (run signoff-18) ended in `SIGNOFF PASS`. The commits after
+198159d change only documents and run records, so main builds the same layout.
 
-**Release 1.2 is not signed off yet.** It adds 134 clusters of spare cells to the base layers (19 spares
-and 6 ties each, 268 spare flops on the free clk and hclk trees, stitched into the chains), so that a late
-fix can be made in the metal masks alone, with the same outline, pins, macros, grid, targets and power
-goal. Its first full run, signoff-16 at commit de25684, ended in `SIGNOFF FAIL` on one check: six spare tie
-nets had partial parasitics, because the router joined the two inputs of an xor2_1 on one tie through a
-pin. Every other sign-off check and every project check passed there, at 72.88 mW, +0.074 ns setup and
-+0.051 ns hold. Commit 198159d gives each spare's inputs their own ties; its full run had not finished when
-this README was written, so `signoff/pending` lists the parasitics check.
+Release 1.2 adds 134 clusters of spare cells to the base layers, so that a late fix can be made in the
+metal masks alone: 19 spares and 6 ties each (two scan flops, 17 gates), 3,350 cells in all, with the
+same outline, pins (the pin table equals release 1.0's), macros, grid, targets and power goal. The 268
+spare flops hang on the free clk and hclk trees and sit in the scan chains. Every control register lies
+within 145.7 um of a free spare flop of its own clock, and the first planned fix (an interrupt on the
+weights-valid bits, with a sequencer change beside it) fits in four named clusters (`doc/plan.rst`). The
+spares cost 2.4 mW: the block draws 72.87 mW at the workload against the goal of at most 76 mW.
 
-**Release 1.0** is commit 85ee042, recorded by commit d6168d8 (runs signoff-10 and signoff-11).
+It also carries the fixes of the findings on release 1.1: the branch buffers of the gated trees stand at
+their loads, which clocks the transform's stage-4 registers 0.104 ns earlier (their worst path went from
++0.073 to +0.390 ns); the bench's freeze run holds the output FIFO at seven chips through the T slots, and
+the sign-off mutant check now catches the feed's tap-capture mutant; ECO rounds route again only the nets
+they change (10 to 74 nets in place of about 2,600) and count pin swaps as changed; and the electrical
+ECO repairs on the extracted parasitics of the unchanged nets, seen to mend a planted setup miss (run
+eco-7). The first full run, signoff-16 at de25684, failed on six spare tie nets with partial parasitics;
+each spare's inputs now have their own ties.
 
-Work of release 1.2 on main: the spare clusters, made and fixed in the global stage around a first
-placement that finds the control logic (`flow/spares.tcl`, `doc/flow.rst`), with the floorplan check
-counting them by type, their spare flops in each chain and the reach from every control register to a
-free spare flop of its clock (runs spares-1 and signoff-16); the sizing case of the first planned ECO in
-`doc/plan.rst`; the clusters for the chip team in `doc/integration.rst`; and the sixth design review.
-It also carries the fixes of the findings on release 1.1: the branch buffers of the gated trees moved to
-their loads, which clocks the transform's stage-4 registers 0.086 ns earlier (run cts-4, signoff-16); a
-bench run, freeze, that holds the output FIFO at seven chips through the T slots and makes the sign-off
-mutant check catch the feed's tap-capture mutant (`tb/README.rst`); ECO rounds that route again only the
-nets they change, 19 and 28 nets in place of about 2,600 (run postroute-10), with pin swaps counted as
-changed; and an electrical ECO that repairs on the extracted parasitics of the unchanged nets, seen to
-mend a planted setup miss (run eco-7).
+**Release 1.1** is commit 2c00ac6, recorded by commit 41ec6c6 (runs signoff-14 and signoff-15), and
+**release 1.0** is commit 85ee042, recorded by commit d6168d8 (runs signoff-10 and signoff-11). Their
+figures stand beside release 1.2's in the table.
 
-| target | limit | release 1.1 (signoff-14) | release 1.0 (signoff-10) |
-|---|---|---|---|
-| bench block cycles (six users, tap updates) | at most 3,840 | 3,736 | 3,736 |
-| bench, coverage, mutants, gate simulation | pass | pass | pass (lines 99.9%, branches 99.8%, mutants 90%, control mutants 100%) |
-| equivalence, RTL match, structure, crossings | pass | pass | pass |
-| setup slack, func, slow corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.073 ns | +0.073 ns |
-| setup slack, typical and fast corners, and shift mode | at least 0 | +1.96, +2.71, +32.7 ns | +2.06, +2.77, +12.7 ns |
-| hold slack, func and shift, every corner | at least 0 | +0.050 ns (fast) | +0.048 ns (fast) |
-| slew, capacitance, fanout | Liberty and SDC limits | met | met; worst SRAM input slew 0.580 ns of 0.595 ns (slow) |
-| clock insertion delay, every sink of clk, routed | at most 2.7 ns | 1.013 to 2.443 ns slow, 0.441 to 1.098 ns fast | 1.013 to 2.174 ns slow, 0.438 to 0.986 ns fast |
-| clock skew, registers of clk | reported | 0.682 ns (sign-off); spread 0.719 ns slow, 0.337 ns fast | 0.322 ns (sign-off); spread 0.332 ns slow, 0.176 ns fast |
-| clock-pin slew at typical, tree stage | at most 150 ps | 0.148 ns (`flow/checks/clock_slew.tcl`); 88 ps routed (sign-off) | 0.149 ns; 122 ps routed |
-| tree-stage clock estimate against extraction | within 5% | slow: median 1.7%, latest sink +0.6%; fast: median 1.6% | slow: median 1.0%, latest sink +1.8%; fast: median 1.5% |
-| static IR drop | at most 3% a rail | 0.078% (0.94 mV) | 0.149% (1.79 mV) |
-| grid on Metal5 and TopMetal1, every rail tied | grid check | pass | pass |
-| die area | at most 3,600,000 um² | 3,585,777 um² (3:2 within a site) | 3,585,777 um² |
-| router, antenna, macros, LVS | clean | clean | clean |
-| DRC (kit deck, no waiver) | clean | clean | clean |
-| power, workload | at most 76 mW (goal of release 1.1) | 70.49 mW (clock 12.39 mW) | 91.27 mW (clock 28.64 mW) |
-| power, six-user window, flow estimate | reported | 82.18 mW (`make power-route`) | 102.97 mW at the tree stage (`make power-cts`) |
-| layer RC against extraction, worst 1,000 paths | median within 3%, 95% within 8% | 2.12%, worst 7.85% | 2.51%, 100% |
-| stage margins | cover the loss to sign-off, at most 0.868 ns | losses 0.31, 0.40, 0.41, 0.15 ns against 0.75, 0.70, 0.65, 0.30 ns | losses 0.33, 0.30, 0.34, 0.13 ns |
-| flow's final setup against sign-off | within 0.03 ns | 0.000 ns | 0.000 ns |
-| hand-off views read back | within 10 ps of flat timing | 1,082 items pass | 1,082 items pass, within 0.5 ps |
-| pin table | equal to release 1.0's | equal (`make pins-check`) | .. |
-| scan chains (shift simulation) | all eight shift | 7 x 1,030 or 1,031 on clk, 171 on hclk, all pass | the same |
-| four-state check after each reset | no X on control outputs | pass | pass |
-| unit benches | pass | pass | pass |
-| logic cells (buffers and ties aside) | planned about 32,000, ceiling 96,000 | 67,361 | 67,812 |
+| target | limit | release 1.2 (signoff-17) | release 1.1 (signoff-14) | release 1.0 (signoff-10) |
+|---|---|---|---|---|
+| bench block cycles (six users, tap updates) | at most 3,840 | 3,736 | 3,736 | 3,736 |
+| bench, coverage, mutants, gate simulation | pass | pass (ten runs with freeze; lines 99.9%, branches 99.7%, mutants 90%, control mutants 100%) | pass | pass |
+| equivalence, RTL match, structure, crossings | pass | pass, with the spares in and no new allowance | pass | pass |
+| setup slack, func, slow corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.174 ns | +0.073 ns | +0.073 ns |
+| setup slack, typical and fast corners, and shift mode | at least 0 | +2.08, +2.79, +15.9 ns | +1.96, +2.71, +32.7 ns | +2.06, +2.77, +12.7 ns |
+| hold slack, func and shift, every corner | at least 0 | +0.052 ns (fast) | +0.050 ns (fast) | +0.048 ns (fast) |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met | met |
+| clock insertion delay, every sink of clk, routed | at most 2.7 ns | 0.969 to 2.429 ns slow, 0.421 to 1.066 ns fast | 1.013 to 2.443 ns slow, 0.441 to 1.098 ns fast | 1.013 to 2.174 ns slow, 0.438 to 0.986 ns fast |
+| clock skew, registers of clk | reported | 0.690 ns (sign-off); spread 0.728 ns slow, 0.322 ns fast | 0.682 ns; spread 0.719 ns slow, 0.337 ns fast | 0.322 ns; spread 0.332 ns slow, 0.176 ns fast |
+| port skew, clk, func, slow corner | at most 0.5 ns | 0.127 ns | 0.223 ns | .. |
+| clock-pin slew at typical, tree stage | at most 150 ps | 0.149 ns (`flow/checks/clock_slew.tcl`); 93 ps routed (sign-off) | 0.148 ns; 88 ps routed | 0.149 ns; 122 ps routed |
+| tree-stage clock estimate against extraction | within 5% | slow: median 2.9%, latest sink +1.3%; fast: median 1.3% | slow: median 1.7%, latest sink +0.6%; fast: median 1.6% | slow: median 1.0%, latest sink +1.8%; fast: median 1.5% |
+| static IR drop | at most 3% a rail | 0.130% (1.56 mV) | 0.078% (0.94 mV) | 0.149% (1.79 mV) |
+| grid on Metal5 and TopMetal1, every rail tied | grid check | pass | pass | pass |
+| die area | at most 3,600,000 um² | 3,585,777 um² (3:2 within a site) | 3,585,777 um² | 3,585,777 um² |
+| router, antenna, macros, LVS, parasitics | clean | clean | clean | clean |
+| DRC (kit deck, no waiver) | clean | clean | clean | clean |
+| power, workload | at most 76 mW | 72.87 mW (clock 13.76 mW) | 70.49 mW (clock 12.39 mW) | 91.27 mW (clock 28.64 mW) |
+| power, six-user window, flow estimate | reported | 84.52 mW (`make power-route`) | 82.18 mW | 102.97 mW at the tree stage |
+| layer RC against extraction, worst 1,000 paths | median within 3%, 95% within 8% | 2.17%, 96.4% within 8% | 2.12%, worst 7.85% | 2.51%, 100% |
+| stage margins | cover the loss to sign-off, at most 0.868 ns | losses 0.33, 0.37, 0.31, 0.10 ns against 0.75, 0.70, 0.65, 0.30 ns | losses 0.31, 0.40, 0.41, 0.15 ns | losses 0.33, 0.30, 0.34, 0.13 ns |
+| flow's final setup against sign-off | within 0.03 ns | 0.000 ns | 0.000 ns | 0.000 ns |
+| hand-off views read back | within 10 ps of flat timing | 1,082 items pass | 1,082 items pass | 1,082 items pass, within 0.5 ps |
+| pin table | equal to release 1.0's | equal (`make pins-check`) | equal | .. |
+| scan chains (shift simulation) | all eight shift | 7 x 1,066 or 1,067 on clk, 187 on hclk, all pass | 7 x 1,030 or 1,031, 171 on hclk | the same |
+| spare clusters | plan: about 110 to 130 on 160 and 80 um grids | 134 (3,350 cells, 268 spare flops: 252 clk, 16 hclk), all complete and fixed | none | none |
+| spare reach, control register to a free spare flop of its clock | at most 160 um | 145.7 um (u_tap_input.queue[3][5]) | .. | .. |
+| first planned ECO (interrupt near the register file, change near the sequencer) | fits | u_spare_004, 002, 005 (hclk, 33.5 to 116.7 um); u_spare_009 (clk, 100.1 um) | .. | .. |
+| four-state check after each reset | no X on control outputs | pass | pass | pass |
+| unit benches | pass | pass | pass | pass |
+| logic cells (buffers and ties aside) | planned about 32,000, ceiling 96,000 | 67,361 (spares are added after synthesis) | 67,361 | 67,812 |
 
-Figures of release 1.1 come from run signoff-14 at commit 2c00ac6 (sign-off's report and the project
-checks in `make signoff`), those of release 1.0 from run signoff-10 at commit 85ee042. Power by kind and
-unit before and after is in runs/signoff-14.rst and `doc/plan.rst`.
+Figures of release 1.2 come from run signoff-17 at commit 198159d (sign-off's report and the project
+checks in `make signoff`), those of release 1.1 from run signoff-14 at commit 2c00ac6, and those of release
+1.0 from run signoff-10 at commit 85ee042. Power by kind and unit before and after is in
+runs/signoff-17.rst and `doc/plan.rst`; the spare figures are in runs/signoff-17.rst and `doc/plan.rst`.
 
 ## RTL freeze and outline
 
@@ -104,16 +109,15 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 
 ## Open items
 
-- Release 1.2 is not signed off: the full run of 198159d, whose spare ties fix the parasitics check of
-  signoff-16, has not finished (`signoff/pending`).
-- Setup closes with about 0.074 ns to spare at the slow corner. On signoff-16 the worst path runs from
-  u_feed.capture_stage[4] into the combiner (+0.0738 ns), the transform's stage-4 output paths follow at
-  +0.0758 ns, and the weight unit's product path at about +0.11 ns. Moving the transform tree's branch
-  buffers took 0.086 ns off the stage-4 launch clock, but the feed path, which was as close in release
-  1.1, now sets the margin.
-- The spares cost 2.8 mW at the tree stage (run spares-1), more than the 2 mW estimated, because the
-  flops of a cluster on the coarse grid get a leaf buffer of their own. Sign-off read 72.88 mW on
-  signoff-16.
+- Setup closes with 0.174 ns to spare at the slow corner (signoff-17). The worst path runs from
+  u_feed.capture_stage[4] into the combiner; on signoff-16, whose post-route repair ended elsewhere, the
+  same path had +0.074 ns, so the margin depends on the post-route rounds more than on the tree. The
+  transform's stage-4 paths are at +0.390 ns.
+- The spares cost 2.8 mW at the tree stage (run spares-1) and 2.4 mW at sign-off, more than the 2 mW
+  estimated, because the flops of a cluster on the coarse grid get a leaf buffer of their own.
+- Chain 3 holds no spare flop, since its band of the core has no coarse grid row; the chains stay
+  balanced by length. The spares have not been used by an ECO yet; the sizing case counts cells and
+  distances only.
 - The global-route stage reads -1.28 ns on the weight unit's divider, from two nets whose global-route
   guides loop over the same gcells. Extraction of the routed layout does not confirm it (+0.074 ns), but
   the stage's repair works against it and the stage margin check counts it.
@@ -144,7 +148,7 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 |---|---|
 | `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the unit benches, the flow through global placement, the floorplan check, and `signoff run --early` on the placed database |
 | `make` | every result from the committed files: synthesis, floorplan, placement, scan, clock tree, routing with decap, post-route repair, shift-mode hold ECO, electrical ECO, fill, GDS |
-| `make signoff` | `make`, then the whole `signoff run --record` beside the project's own checks, the views, the pin-table comparison and the routed power estimate, then the stage margins, the worst paths and the breakdown of sign-off's power table; 152 minutes on 15 cores in run signoff-14 |
+| `make signoff` | `make`, then the whole `signoff run --record` beside the project's own checks, the views, the pin-table comparison and the routed power estimate, then the stage margins, the worst paths and the breakdown of sign-off's power table; 139 minutes on 15 cores in run signoff-17 |
 | `make views`, `make views-check` | the hand-off views in `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode, pin table) and their read-back check |
 | `make unit` | the unit benches of the transform, tail, weight, engine, interfaces and feed |
 | `make power-cts`, `make power-route` | the flow's power estimate at the tree stage or on the final layout, over the whole workload run and the six-user window (`POWER_DATABASE`, `POWER_OUT` for other databases) |
