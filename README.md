@@ -17,7 +17,7 @@ runs/signoff-17-spares.png marks the 134 spare clusters on the same layout.
 ## Status
 
 **Release 1.2 is the signed-off release**: the layout, RTL, constraints and flow of commit 198159d,
-recorded by the commit that adds runs/signoff-17.rst and runs/signoff-18.rst. Its closure run signoff-17,
+recorded by commit e72a20f (runs signoff-17 and signoff-18). Its closure run signoff-17,
 one `make signoff` from a clean checkout with an empty `HOME` and `build/`, ended in `SIGNOFF PASS` (29
 checks passed; frozen, rebuilt, levels and faults have nothing to judge, and record wrote
 `runs/signoff.csv`) with every project check passing and make exiting 0, in 139 minutes. `signoff run
