@@ -137,10 +137,43 @@ spread stays at 0.109 ns.
 The transform's stage-4 paths before and after
 ----------------------------------------------
 
-Release 1.1's worst path launched at u_fft.g_stage[4].u_stage.out_position[4]. The same OpenSTA session
-was run on both sign-off databases (sign-off's final.odb and slow SPEF, the func SDC, propagated clocks),
-with report_checks from the seven stage-4 out_position registers. It reproduces sign-off's +0.0732 ns on
-signoff-14:
+Release 1.1's worst path launched at u_fft.g_stage[4].u_stage.out_position[4]. The figures below come
+from flow/checks/fft_stage4_probe.tcl, which times one final database as sign-off times the slow corner in
+func mode (the slow Liberty set, the final slow SPEF read before and after constraints/fde_func.sdc,
+propagated clocks, OCV). It reports the worst setup path from all 554 registers of
+u_fft.g_stage[4].u_stage, then from its seven out_position registers, and fails if the SPEF does not
+annotate the database or a register is missing. You run it from the top of the checkout:
+
+.. code-block:: text
+
+   CHECK_DATABASE=build/final/fde.odb CHECK_SPEF=build/final/fde.final.slow.spef \
+       openroad -threads 4 -no_init -no_splash -exit flow/checks/fft_stage4_probe.tcl
+
+On release 1.1's final database it printed, for both register sets alike:
+
+.. code-block:: text
+
+   stage4 startpoint: u_fft.g_stage[4].u_stage.out_position[4]/Q
+   stage4 endpoint: u_fft.g_stage[5].u_stage.out_data[5]/D
+   stage4 launch clock latency: 2.1544 ns
+   stage4 slack: +0.0732 ns
+
+On this run's final database it printed:
+
+.. code-block:: text
+
+   stage4 startpoint: u_fft.g_stage[4].u_stage.out_data[17]/Q
+   stage4 endpoint: u_fft.g_stage[5].u_stage.u_delay.g_flops.line[0][26]/D
+   stage4 launch clock latency: 2.0188 ns
+   stage4 slack: +0.2891 ns
+   out_position startpoint: u_fft.g_stage[4].u_stage.out_position[4]/Q
+   out_position endpoint: u_fft.g_stage[5].u_stage.u_delay.g_flops.line[0][26]/D
+   out_position launch clock latency: 2.0506 ns
+   out_position slack: +0.3897 ns
+
+The probe gives sign-off's own +0.0732 ns on signoff-14, and its +0.2891 ns on this run equals the slack
+that sign-off lists for line[0][26] (0.289062 ns). The out_position paths, which the moved buffer
+clkbuf_3_4_0 clocks, compare as follows:
 
 ========================  =====================================  =====================================
                           release 1.1 (signoff-14)               release 1.2 (signoff-17)
@@ -153,9 +186,10 @@ capture clock latency     1.8999 ns                              1.8075 ns
 reconvergence credit      0.1794 ns                              0.2067 ns
 ========================  =====================================  =====================================
 
-The launch registers are clocked 0.104 ns earlier, because the branch buffer of the transform's tree that
-clocks them now stands at its loads (run cts-4). Their paths are no longer near the worst: the block's
-worst setup path is u_feed.capture_stage[4] into the combiner at +0.1742 ns, listed below.
+The out_position registers are clocked 0.104 ns earlier, because the branch buffer that clocks them now
+stands at its loads (run cts-4). Stage 4's worst path now starts at out_data[17] under clkbuf_3_6_0, a
+branch that was not moved, at +0.289 ns. Neither is near the worst: the block's worst setup path is
+u_feed.capture_stage[4] into the combiner at +0.1742 ns, listed below.
 
 Power before and after
 ----------------------

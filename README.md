@@ -33,13 +33,14 @@ weights-valid bits, with a sequencer change beside it) fits in four named cluste
 spares cost 2.4 mW: the block draws 72.87 mW at the workload against the goal of at most 76 mW.
 
 It also carries the fixes of the findings on release 1.1: the branch buffers of the gated trees stand at
-their loads, which clocks the transform's stage-4 registers 0.104 ns earlier (their worst path went from
-+0.073 to +0.390 ns); the bench's freeze run holds the output FIFO at seven chips through the T slots, and
-the sign-off mutant check now catches the feed's tap-capture mutant; ECO rounds route again only the nets
-they change (10 to 74 nets in place of about 2,600) and count pin swaps as changed; and the electrical
-ECO repairs on the extracted parasitics of the unchanged nets, seen to mend a planted setup miss (run
-eco-7). The first full run, signoff-16 at de25684, failed on six spare tie nets with partial parasitics;
-each spare's inputs now have their own ties.
+their loads, which clocks the transform's stage-4 out_position registers 0.104 ns earlier (their worst
+path went from +0.073 to +0.390 ns, and stage 4's worst is now +0.289 ns from out_data[17]); the bench's
+freeze run holds the output FIFO at seven chips through the T slots, and the sign-off mutant check now
+catches the feed's tap-capture mutant; ECO rounds route again only the nets they change (10 to 74 nets in
+place of about 2,600) and count pin swaps as changed; and the electrical ECO repairs on the extracted
+parasitics of the unchanged nets, seen to mend a planted setup miss (run eco-7). The first full run,
+signoff-16 at de25684, failed on six spare tie nets with partial parasitics; each spare's inputs now have
+their own ties.
 
 **Release 1.1** is commit 2c00ac6, recorded by commit 41ec6c6 (runs signoff-14 and signoff-15), and
 **release 1.0** is commit 85ee042, recorded by commit d6168d8 (runs signoff-10 and signoff-11). Their
@@ -112,7 +113,7 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 - Setup closes with 0.174 ns to spare at the slow corner (signoff-17). The worst path runs from
   u_feed.capture_stage[4] into the combiner; on signoff-16, whose post-route repair ended elsewhere, the
   same path had +0.074 ns, so the margin depends on the post-route rounds more than on the tree. The
-  transform's stage-4 paths are at +0.390 ns.
+  transform's stage-4 paths are at +0.289 ns (`flow/checks/fft_stage4_probe.tcl`).
 - The spares cost 2.8 mW at the tree stage (run spares-1) and 2.4 mW at sign-off, more than the 2 mW
   estimated, because the flops of a cluster on the coarse grid get a leaf buffer of their own.
 - Chain 3 holds no spare flop, since its band of the core has no coarse grid row; the chains stay
