@@ -33,6 +33,111 @@ proc um {value} {
     return [expr {double($value) / $dbu}]
 }
 
+# Find an instance pin by its netlist name
+# The database escapes the brackets of bus bits in instance names, and patch files do not.
+proc find_pin {block reference} {
+    if {![regexp {^(.+)/([^/]+)$} $reference -> name pin]} { return NULL }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$inst eq "NULL"} { return NULL }
+    return [$inst findITerm $pin]
+}
+proc net_name {iterm} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return none }
+    return [[$iterm getNet] getName]
+}
+
+# Read the patch netlist and its map
+# An ECO layout is checked against the patch netlist, the map of patch cells to spares that the ECO stage
+# wrote, and the base database that the patch was made on. Setting any one of the three asks for all.
+set eco 0
+foreach variable {CHECK_PATCH CHECK_PATCH_MAP CHECK_BASE_DATABASE} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} { set eco 1 }
+}
+if {$eco} {
+    foreach variable {CHECK_PATCH CHECK_PATCH_MAP CHECK_BASE_DATABASE} {
+        if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+            puts "FAIL ECO mode needs a readable $variable"
+            exit 1
+        }
+    }
+    set patch_file $::env(CHECK_PATCH)
+    puts "ECO mode: patch $patch_file, map $::env(CHECK_PATCH_MAP), base $::env(CHECK_BASE_DATABASE)"
+
+    # Read the patch cells and moved pins
+    set patch_cells [dict create]
+    set patch_moves {}
+    set handle [open $patch_file]
+    set number 0
+    while {[gets $handle line] >= 0} {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [regexp -all -inline {\S+} $line]
+        set readable 0
+        if {[lindex $fields 0] eq "cell" && [llength $fields] >= 4 && ![dict exists $patch_cells [lindex $fields 1]]} {
+            set clock ""
+            set pins [dict create]
+            set readable 1
+            foreach field [lrange $fields 3 end] {
+                if {[regexp {^clock=(\S+)$} $field -> clock]} continue
+                if {[regexp {^([A-Za-z0-9_]+)=(\S+)$} $field -> pin net] && ![dict exists $pins $pin]} {
+                    dict set pins $pin $net
+                } else {
+                    set readable 0
+                }
+            }
+            if {$readable && [dict size $pins]} {
+                dict set patch_cells [lindex $fields 1] [dict create type [lindex $fields 2] clock $clock pins $pins]
+            } else {
+                set readable 0
+            }
+        } elseif {[lindex $fields 0] eq "move" && [llength $fields] == 3 && [string first / [lindex $fields 1]] > 0 &&
+                  [string index [lindex $fields 2] 0] ne "@"} {
+            lappend patch_moves [lrange $fields 1 2]
+            set readable 1
+        }
+        if {!$readable} { fail "patch line $number cannot be read: $line" }
+    }
+    close $handle
+    if {![dict size $patch_cells]} { fail "patch $patch_file holds no cell" }
+
+    # Read the map of patch cells to spares
+    # Each line is PATCHCELL SPAREINSTANCE TYPE DISTANCE_UM.
+    set patch_map [dict create]
+    set spare_users [dict create]
+    set handle [open $::env(CHECK_PATCH_MAP)]
+    set number 0
+    while {[gets $handle line] >= 0} {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 3]] || [lindex $fields 3] < 0} {
+            fail "map line $number cannot be read: $line"
+            continue
+        }
+        lassign $fields cell spare type distance
+        if {[dict exists $patch_map $cell]} {
+            fail "map line $number gives $cell a second spare"
+        } elseif {[dict exists $spare_users $spare]} {
+            fail "map line $number gives $spare to $cell and to [dict get $spare_users $spare]"
+        } else {
+            dict set patch_map $cell [list $spare $type $distance]
+            dict set spare_users $spare $cell
+        }
+    }
+    close $handle
+
+    # Read the base database beside the layout
+    set base_database [odb::dbDatabase_create]
+    if {[catch {odb::read_db $base_database $::env(CHECK_BASE_DATABASE)} message] || [$base_database getChip] eq "NULL"} {
+        puts "FAIL cannot read base database $::env(CHECK_BASE_DATABASE): $message"
+        exit 1
+    }
+    set base_block [[$base_database getChip] getBlock]
+}
+
 # Check the settings
 if {$utilization == 0.52} { pass "starting utilization setting 52%" } else { fail "starting utilization setting is $utilization" }
 if {$aspect_ratio == 1.5} { pass "aspect ratio setting 3:2" } else { fail "aspect ratio setting is $aspect_ratio" }
@@ -332,6 +437,34 @@ proc clock_port {net} {
     return ""
 }
 
+# Find the next register or scan_out port on a chain
+proc next_on_chain {net} {
+    upvar scan_in_pin scan_in_pin scan_output_pin scan_output_pin scan_flop_cells scan_flop_cells
+    set queue [list $net]
+    for {set step 0} {$step < 64 && [llength $queue]} {incr step} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match {scan_out\[*} [$bterm getName]]} { return [$bterm getName] }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq $scan_in_pin && $master in $scan_flop_cells} { return $inst }
+            # Repair puts delay cells and inverter pairs on scan hops after placement
+            if {$pin eq "A" && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} { lappend queue $output }
+            } elseif {$pin eq "A" && [string match sg13g2_inv_* $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend queue $output }
+            }
+        }
+    }
+    return ""
+}
+
 # Check registers and chains
 set registers {}
 foreach inst $cells {
@@ -354,33 +487,6 @@ if {$stitched == 0} {
 } elseif {$stitched != [llength $registers]} {
     fail "[expr {[llength $registers] - $stitched}] of [llength $registers] registers are off the chains"
 } else {
-    # Follow each chain through buffers from scan_in to scan_out
-    proc next_on_chain {net chain} {
-        upvar scan_in_pin scan_in_pin scan_output_pin scan_output_pin scan_flop_cells scan_flop_cells
-        set queue [list $net]
-        for {set step 0} {$step < 64 && [llength $queue]} {incr step} {
-            set net [lindex $queue 0]
-            set queue [lrange $queue 1 end]
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$chain\]"} { return end }
-            }
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                set pin [[$iterm getMTerm] getName]
-                if {$pin eq $scan_in_pin && $master in $scan_flop_cells} { return $inst }
-                # Repair puts delay cells and inverter pairs on scan hops after placement
-                if {$pin eq "A" && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
-                    set output [[$inst findITerm X] getNet]
-                    if {$output ne "NULL"} { lappend queue $output }
-                } elseif {$pin eq "A" && [string match sg13g2_inv_* $master]} {
-                    set output [[$inst findITerm Y] getNet]
-                    if {$output ne "NULL"} { lappend queue $output }
-                }
-            }
-        }
-        return ""
-    }
     set on_chain 0
     set chain_lengths [dict create]
     for {set chain 0} {$chain < 8} {incr chain} {
@@ -390,16 +496,16 @@ if {$stitched == 0} {
         set last ""
         set foreign 0
         set spares 0
-        set next [next_on_chain $net $chain]
-        while {$next ne "" && $next ne "end" && $length <= [llength $registers]} {
+        set next [next_on_chain $net]
+        while {$next ne "" && ![string match scan_out* $next] && $length <= [llength $registers]} {
             incr length
             set last $next
             if {[string match u_spare_* [$last getName]]} { incr spares }
             if {[clock_port [[$last findITerm $scan_clock_pin] getNet]] ne $domain} { incr foreign }
-            set next [next_on_chain [[$last findITerm $scan_output_pin] getNet] $chain]
+            set next [next_on_chain [[$last findITerm $scan_output_pin] getNet]]
         }
         if {$foreign} { fail "chain $chain holds $foreign registers not clocked by $domain" }
-        if {$next ne "end"} {
+        if {$next ne "scan_out\[$chain\]"} {
             fail "chain $chain does not reach scan_out\[$chain\] after $length registers"
         } elseif {[string match *.stage1 [$last getName]]} {
             fail "chain $chain ends on synchronizer stage [$last getName]"
@@ -424,7 +530,9 @@ if {$stitched == 0} {
 
 # Check the spare clusters
 # Every cluster must hold the full set, fixed, with each input tied or on the scan and clock nets, ties of
-# at most spare_tie_loads loads, and outputs that drive nothing but the scan path.
+# at most spare_tie_loads loads, and outputs that drive nothing but the scan path. On an ECO layout the
+# spares that the patch takes are held to the patch instead, and the tie rules cover the other inputs.
+if {$eco && $stage ne "placed"} { fail "ECO mode needs a placed layout" }
 if {$stage eq "placed"} {
     set expected [dict create]
     foreach cell $spare_cells { dict incr expected sg13g2_$cell }
@@ -439,15 +547,27 @@ if {$stage eq "placed"} {
     set crowded 0
     set shared 0
     set spare_flops {}
+    set driving [dict create]
+    set patch_pins [dict create]
+    if {$eco} {
+        dict for {spare cell} $spare_users {
+            if {[dict exists $patch_cells $cell]} { dict set patch_pins $spare [dict keys [dict get $patch_cells $cell pins]] }
+        }
+    }
     dict for {prefix members} $clusters {
         set counts [dict create]
         foreach inst $members {
+            set name [$inst getName]
             set master [[$inst getMaster] getName]
+            set used_pins [expr {[dict exists $patch_pins $name] ? [dict get $patch_pins $name] : {}}]
             dict incr counts $master
             dict incr type_counts $master
             if {[$inst getPlacementStatus] ne "FIRM"} { incr loose }
+
+            # Compare only the inputs that the patch leaves alone
             set input_nets {}
             foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getName] in $used_pins} continue
                 if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend input_nets [[$iterm getNet] getName] }
             }
             if {[llength [lsort -unique $input_nets]] != [llength $input_nets]} { incr shared }
@@ -458,6 +578,10 @@ if {$stage eq "placed"} {
                 if {[$mterm getIoType] eq "INPUT" && $net eq "NULL" && ($stitched || [$mterm getName] ne $scan_in_pin)} { incr incomplete }
                 if {[$mterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
                 set load_count 0
+                set drives 0
+                foreach bterm [$net getBTerms] {
+                    if {!($master in $scan_flop_cells && [string match scan_out* [$bterm getName]])} { set drives 1 }
+                }
                 foreach load [$net getITerms] {
                     if {![$load isInputSignal]} continue
                     incr load_count
@@ -465,8 +589,12 @@ if {$stage eq "placed"} {
                     set load_pin [[$load getMTerm] getName]
                     set scan_load [expr {$load_pin eq $scan_in_pin || [string match scan_* [[$load getInst] getName]] ||
                         [string match sg13g2_dlygate* $load_master] || [string match sg13g2_buf_* $load_master]}]
-                    if {![string match sg13g2_tie* $master] && !($master in $scan_flop_cells && $scan_load)} { incr loaded }
+                    if {![string match sg13g2_tie* $master] && !($master in $scan_flop_cells && $scan_load)} {
+                        incr loaded
+                        set drives 1
+                    }
                 }
+                if {$drives && ![string match sg13g2_tie* $master]} { dict set driving $name 1 }
                 if {[string match sg13g2_tie* $master] && $load_count > $spare_tie_loads} { incr crowded }
             }
             if {$master in $scan_flop_cells} {
@@ -477,6 +605,7 @@ if {$stage eq "placed"} {
                         if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
                     }
                 }
+                if {$eco && [dict exists $spare_users $name]} { set tied 0 }
                 set box [$inst getBBox]
                 lappend spare_flops [list $inst [clock_port [[$inst findITerm $scan_clock_pin] getNet]] $tied \
                     [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -497,7 +626,9 @@ if {$stage eq "placed"} {
     puts "spare cells by type: [join $summary {, }]"
     if {$incomplete} { fail "$incomplete missing spare cells or open spare inputs" } else { pass "every cluster holds the full set, every input connected" }
     if {$loose} { fail "$loose spare cells are not fixed" } else { pass "every spare cell is fixed" }
-    if {$loaded} { fail "$loaded spare outputs drive logic" } else { pass "spare outputs drive only the scan path" }
+    if {!$eco} {
+        if {$loaded} { fail "$loaded spare outputs drive logic" } else { pass "spare outputs drive only the scan path" }
+    }
     if {$crowded} { fail "$crowded spare ties drive more than $spare_tie_loads inputs" } else { pass "spare ties drive at most $spare_tie_loads inputs" }
 
     # Keep each spare's inputs on separate nets
@@ -505,9 +636,220 @@ if {$stage eq "placed"} {
     # not follow.
     if {$shared} { fail "$shared spare cells have two inputs on one net" } else { pass "no spare cell has two inputs on one net" }
 
+    # Check the spares that the patch takes
+    if {$eco} {
+        # Match the map to the patch
+        set mapped 0
+        set longest 0.0
+        dict for {cell entry} $patch_map {
+            lassign $entry spare type distance
+            if {![dict exists $patch_cells $cell]} {
+                fail "map names $cell, which is not a patch cell"
+                continue
+            }
+            set patch_type [dict get $patch_cells $cell type]
+            set inst [$block findInst $spare]
+            if {![string match u_spare_* $spare] || $inst eq "NULL"} {
+                fail "map puts $cell on $spare, which is not a spare cell of the layout"
+            } elseif {$type ne $patch_type || [[$inst getMaster] getName] ne "sg13g2_$patch_type"} {
+                fail "map puts $cell ($patch_type in the patch) on $spare, a $type in the map and a [[$inst getMaster] getName] in the layout"
+            } else {
+                incr mapped
+                set longest [expr {max($longest, $distance)}]
+            }
+        }
+        foreach cell [dict keys $patch_cells] {
+            if {![dict exists $patch_map $cell]} { fail "patch cell $cell has no spare in the map" }
+        }
+        if {$mapped == [dict size $patch_cells] && $mapped == [dict size $patch_map]} {
+            pass [format "map gives each of %d patch cells its own spare of its type, farthest %.1f um" $mapped $longest]
+        }
+
+        # Compare the driving spares with the map
+        set outside {}
+        foreach spare [lsort [dict keys $driving]] {
+            if {![dict exists $spare_users $spare]} { lappend outside $spare }
+        }
+        set idle {}
+        foreach spare [lsort [dict keys $spare_users]] {
+            if {![dict exists $driving $spare]} { lappend idle $spare }
+        }
+        if {[llength $outside]} { fail "[llength $outside] spares drive logic outside the patch: [join [lrange $outside 0 9]]" }
+        if {[llength $idle]} { fail "[llength $idle] spares of the patch drive nothing: [join [lrange $idle 0 9]]" }
+        if {![llength $outside] && ![llength $idle]} { pass "exactly the [dict size $spare_users] spares of the patch drive logic" }
+
+        # Check the pins on base nets and gather the patch nets
+        set patch_nets [dict create]
+        set on_base 0
+        set off_base 0
+        dict for {cell entry} $patch_map {
+            set inst [$block findInst [lindex $entry 0]]
+            if {$inst eq "NULL" || ![dict exists $patch_cells $cell]} continue
+            dict for {pin net} [dict get $patch_cells $cell pins] {
+                set iterm [$inst findITerm $pin]
+                if {$iterm eq "NULL"} {
+                    fail "$cell names pin $pin, which [$inst getName] does not have"
+                    incr off_base
+                } elseif {[string index $net 0] ne "@"} {
+                    dict lappend patch_nets $net $iterm
+                } else {
+                    set reference [find_pin $block [string range $net 1 end]]
+                    if {$reference eq "NULL" || [$reference getNet] eq "NULL"} {
+                        fail "$cell pin $pin: $net is no connected pin of the layout"
+                        incr off_base
+                    } elseif {[$reference getNet] ne [$iterm getNet]} {
+                        fail "$cell pin $pin ([$inst getName]) is on [net_name $iterm], not on [net_name $reference] ($net)"
+                        incr off_base
+                    } else {
+                        incr on_base
+                    }
+                }
+            }
+        }
+        foreach move $patch_moves {
+            lassign $move reference net
+            set iterm [find_pin $block $reference]
+            if {$iterm eq "NULL"} {
+                fail "moved pin $reference is not in the layout"
+            } else {
+                dict lappend patch_nets $net $iterm
+            }
+        }
+        if {!$off_base} { pass "$on_base spare pins are on the base nets that the patch names" }
+
+        # Check each patch net
+        # A patch net holds its own pins and, where a spare flop drives it, the scan path that the flop's
+        # output had in the base.
+        set claimed [dict create]
+        set whole 0
+        dict for {patch_net iterms} $patch_nets {
+            set nets [lsort -unique [lmap iterm $iterms {$iterm getNet}]]
+            if {[llength $nets] != 1 || [lindex $nets 0] eq "NULL"} {
+                set names [lsort -unique [lmap iterm $iterms {net_name $iterm}]]
+                fail "patch net $patch_net spans [llength $names] nets of the layout: [join [lrange $names 0 4]]"
+                continue
+            }
+            set net [lindex $nets 0]
+            if {[dict exists $claimed $net]} {
+                fail "patch nets $patch_net and [dict get $claimed $net] are one net [$net getName]"
+                continue
+            }
+            dict set claimed $net $patch_net
+            set allowed {}
+            foreach iterm $iterms {
+                lappend allowed "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                if {![$iterm isOutputSignal]} continue
+                set base_inst [$base_block findInst [[$iterm getInst] getName]]
+                if {$base_inst eq "NULL"} continue
+                set base_net [[$base_inst findITerm [[$iterm getMTerm] getName]] getNet]
+                if {$base_net eq "NULL"} continue
+                foreach base_iterm [$base_net getITerms] {
+                    lappend allowed "[[$base_iterm getInst] getName]/[[$base_iterm getMTerm] getName]"
+                }
+                foreach bterm [$base_net getBTerms] { lappend allowed [$bterm getName] }
+            }
+            set extra {}
+            foreach iterm [$net getITerms] {
+                set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                if {$pin ni $allowed} { lappend extra $pin }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] ni $allowed} { lappend extra [$bterm getName] }
+            }
+            if {[llength $extra]} {
+                fail "patch net $patch_net ([$net getName]) also reaches [join [lrange $extra 0 4]]"
+            } else {
+                incr whole
+            }
+        }
+        if {$whole == [dict size $patch_nets]} { pass "$whole patch nets each hold exactly their own pins" }
+
+        # Keep the patch flops in their clock and chain places
+        set kept 0
+        set flops 0
+        set flop_pins [list $scan_clock_pin $scan_in_pin $scan_enable_pin]
+        dict for {spare cell} $spare_users {
+            set inst [$block findInst $spare]
+            if {$inst eq "NULL" || [[$inst getMaster] getName] ni $scan_flop_cells} continue
+            incr flops
+            set base_inst [$base_block findInst $spare]
+            if {$base_inst eq "NULL"} {
+                fail "patch flop $cell sits on $spare, which the base does not have"
+                continue
+            }
+            set moved {}
+            foreach pin $flop_pins {
+                set now [net_name [$inst findITerm $pin]]
+                set before [net_name [$base_inst findITerm $pin]]
+                if {$now ne $before} { lappend moved "$pin on $now, was $before" }
+            }
+            set successors {}
+            foreach item [list $inst $base_inst] {
+                set net [[$item findITerm $scan_output_pin] getNet]
+                set next [expr {$net eq "NULL" ? "" : [next_on_chain $net]}]
+                if {$next eq ""} {
+                    lappend successors none
+                } elseif {[string match scan_out* $next]} {
+                    lappend successors $next
+                } else {
+                    lappend successors [$next getName]
+                }
+            }
+            if {[lindex $successors 0] ne [lindex $successors 1]} {
+                lappend moved "scan successor [lindex $successors 0], was [lindex $successors 1]"
+            }
+            set clock [dict get $patch_cells $cell clock]
+            set domain [clock_port [[$inst findITerm $scan_clock_pin] getNet]]
+            if {$clock ne "" && $domain ne $clock} { lappend moved "clocked from '$domain', not $clock" }
+            if {[llength $moved]} {
+                fail "patch flop $cell on $spare: [join $moved {, }]"
+            } else {
+                incr kept
+            }
+        }
+        if {$flops == 0} {
+            puts "note the patch takes no spare flop"
+        } elseif {$kept == $flops} {
+            pass "$flops patch flops keep their clock, scan input, scan enable and scan successor"
+        }
+
+        # Keep every other spare pin on its base net
+        set changed {}
+        set compared 0
+        dict for {prefix members} $clusters {
+            foreach inst $members {
+                set name [$inst getName]
+                set used_pins [expr {[dict exists $patch_pins $name] ? [dict get $patch_pins $name] : {}}]
+                if {[dict exists $spare_users $name] && [[$inst getMaster] getName] in $scan_flop_cells} {
+                    lappend used_pins {*}$flop_pins
+                }
+                set base_inst [$base_block findInst $name]
+                if {$base_inst eq "NULL"} {
+                    lappend changed "$name (not in the base)"
+                    continue
+                }
+                foreach iterm [$inst getITerms] {
+                    set pin [[$iterm getMTerm] getName]
+                    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || $pin in $used_pins} continue
+                    incr compared
+                    if {[net_name $iterm] ne [net_name [$base_inst findITerm $pin]]} {
+                        lappend changed "$name/$pin on [net_name $iterm], was [net_name [$base_inst findITerm $pin]]"
+                    }
+                }
+            }
+        }
+        if {[llength $changed]} {
+            fail "[llength $changed] spare pins outside the patch left their base nets: [join [lrange $changed 0 4] {; }]"
+        } else {
+            pass "$compared spare pins outside the patch are on their base nets"
+        }
+    }
+
     # Measure the reach of free spare flops
-    # A spare flop is free while its D input is still tied. Each control register is measured to the nearest
-    # free spare flop of its own clock, in Manhattan distance between cell centres.
+    # A spare flop is free while its D input is still tied and no patch cell sits on it. Each control
+    # register is measured to the nearest free spare flop of its own clock, in Manhattan distance between
+    # cell centres. An ECO layout only reports the reach, since its used flops leave gaps near the logic
+    # that the patch changed.
     set free_count [dict create clk 0 hclk 0]
     foreach flop $spare_flops {
         lassign $flop spare spare_domain tied
@@ -542,10 +884,20 @@ if {$stage eq "placed"} {
         } else {
             set text [format "%-14s %-4s farthest control register %s is %.1f um from a free spare flop" {*}$key $name $distance]
         }
-        if {$distance > $spare_reach} { fail $text } else { pass $text }
+        if {$eco} {
+            puts "note $text[expr {$distance > $spare_reach ? " (over $spare_reach um)" : ""}]"
+        } elseif {$distance > $spare_reach} {
+            fail $text
+        } else {
+            pass $text
+        }
     }
     if {[dict size $worst] == 0} { fail "no control register found" }
-    if {$far} { fail "$far control registers are beyond the spare reach of $spare_reach um" }
+    if {$far && $eco} {
+        puts "note $far control registers are beyond the spare reach of $spare_reach um"
+    } elseif {$far} {
+        fail "$far control registers are beyond the spare reach of $spare_reach um"
+    }
 }
 
 # Report the verdict
@@ -553,5 +905,5 @@ if {$failures} {
     puts "CHECK FAIL: $failures failures in $database"
     exit 1
 }
-puts "CHECK PASS: $database ($stage)"
+puts "CHECK PASS: $database ($stage[expr {$eco ? ", patch [file tail $patch_file]" : ""}])"
 exit 0
