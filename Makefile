@@ -20,7 +20,7 @@ KIT_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef \
 		$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
-.PHONY: all tech synth floorplan global place scan check ci fourstate scan-sim own-checks margins paths unit signoff FORCE
+.PHONY: all tech synth floorplan global place scan check ci fourstate scan-sim own-checks margins paths unit signoff signoff-base FORCE
 all: final
 
 # Record input content
@@ -84,9 +84,11 @@ check: build/floorplan/$(TOP).odb build/place/$(TOP).odb build/scan/$(TOP).odb
 	CHECK_DATABASE=build/scan/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
 
 # Landing checks
-# CI takes the flow through global placement only, to stay near 20 minutes.
-ci: build/global/$(TOP).odb unit
+# CI takes the flow through global placement only, to stay near 20 minutes. The bench runs on release
+# 1.2's RTL and on release 1.3's patched RTL.
+ci: build/global/$(TOP).odb unit build/eco1/src/done
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+	signoff run signoff/fde_eco1.toml --only bench --out build/signoff/ci-eco1 -j 8
 	CHECK_DATABASE=build/floorplan/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
 	signoff run signoff/fde.toml --early build/global/$(TOP).odb
 
@@ -108,6 +110,8 @@ unit:
 # Back end from clock tree to GDS
 include flow/backend.mk
 include flow/views.mk
+include flow/eco/base.mk
+include flow/eco/eco.mk
 
 # Project checks on the final layout
 # Each runs even after another fails, so that one pass lists every miss; the log is read for FAIL.
@@ -135,9 +139,9 @@ paths:
 	python3 flow/worst_paths.py build/signoff/fde > build/signoff/paths.rst.new
 	mv build/signoff/paths.rst.new build/signoff/paths.rst
 
-# Full sign-off from a clean checkout
+# Release 1.2 sign-off on the rebuilt base
 # signoff runs beside the project checks and the views, and the margin check waits for its report.
-signoff: final
+signoff-base: final
 	@mkdir -p build/signoff
 	signoff run signoff/fde.toml --record --out build/signoff/fde -j 10 > build/signoff/fde.log 2>&1 & \
 	$(MAKE) own-checks views views-check pins-check power-route 2>&1 | tee build/signoff/scripts.log; \
@@ -148,6 +152,21 @@ signoff: final
 	tail -n 3 build/signoff/fde.log
 	grep -q "^SIGNOFF PASS" build/signoff/fde.log
 	! grep -E -q "^(CHECK|SCAN|FOURSTATE|VIEWS|PINS|PATHS|POWER|BREAKDOWN|SPARES) FAIL|^FAIL:|^UNIT .* FAIL|unit tests: .*fail|Error [0-9]+ \(ignored\)|^make.*Error" build/signoff/scripts.log
+
+# Full sign-off of release 1.3 from a clean checkout
+# The base is built and checked against its manifest, the ECO stage patches it, and signoff judges the
+# ECO layout while the project checks run on it.
+signoff: eco1 eco1-synth
+	@mkdir -p build/signoff
+	signoff run signoff/fde_eco1.toml --record --out build/signoff/fde_eco1 -j 10 > build/signoff/fde_eco1.log 2>&1 & \
+	$(MAKE) eco1-checks 2>&1 | tee build/signoff/scripts.log; \
+	wait $$!; true
+	-python3 flow/worst_paths.py build/signoff/fde_eco1 > build/signoff/paths.rst 2>&1 | tee -a build/signoff/scripts.log
+	-$(MAKE) power-breakdown POWER_TABLE=build/signoff/fde_eco1/power/instances.tsv POWER_BREAKDOWN_DATABASE=build/eco1/final/$(TOP).odb \
+		2>&1 | tee build/signoff/power.rst | tee -a build/signoff/scripts.log
+	tail -n 3 build/signoff/fde_eco1.log
+	grep -q "^SIGNOFF PASS" build/signoff/fde_eco1.log
+	! grep -E -q "^(CHECK|SCAN|FOURSTATE|VIEWS|PINS|PATHS|POWER|BREAKDOWN|MANIFEST) FAIL|^FAIL:|^UNIT .* FAIL|unit tests: .*fail|Error [0-9]+ \(ignored\)|^make.*Error" build/signoff/scripts.log
 
 .DELETE_ON_ERROR:
 FORCE:

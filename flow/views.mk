@@ -1,6 +1,9 @@
 # fde hand-off views and their read-back check
 
 STA := sta -threads 4 -no_init -no_splash -exit
+# The views are made of the base's final layout, or of an ECO's with FINAL=build/eco1/final
+FINAL ?= build/final
+export FINAL_DIR := $(FINAL)
 VIEW_CORNERS := slow typ fast
 TYPICAL_VIEWS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
@@ -9,8 +12,8 @@ VIEW_SCRIPTS := flow/views.tcl flow/views_clock.tcl flow/views_model.tcl flow/vi
 .PHONY: views views-check views-fault pins-check
 
 # Views of the final layout
-build/views/inputs.sha256: build/final/$(TOP).odb FORCE
-	$(call record_inputs,build/final/$(TOP).odb build/final/$(TOP).gds build/final/$(TOP).def $(VIEW_SCRIPTS) \
+build/views/inputs.sha256: $(FINAL)/$(TOP).odb FORCE
+	$(call record_inputs,$(FINAL)/$(TOP).odb $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def $(VIEW_SCRIPTS) \
 		constraints/fde_func.sdc constraints/fde_shift.sdc /opt/signoff/sdc.tcl $(SETTINGS) $(KIT_VIEWS) $(TYPICAL_VIEWS))
 build/views/done: build/views/inputs.sha256
 	@rm -f $@
@@ -19,7 +22,7 @@ build/views/done: build/views/inputs.sha256
 	for corner in $(VIEW_CORNERS); do \
 		time VIEWS_CORNER=$$corner $(OPENROAD) flow/views_model.tcl 2>&1 | tee build/views/model_$$corner.log || exit 1; \
 	done
-	python3 flow/pin_table.py build/final/$(TOP).def build/views/pins.rst
+	python3 flow/pin_table.py $(FINAL)/$(TOP).def build/views/pins.rst
 	touch $@
 views: build/views/done
 
@@ -32,7 +35,7 @@ views-check: build/views/done
 				| tee build/views/check/$${side}_$$corner.log || exit 1; \
 		done; \
 	done
-	python3 flow/checks/check_views.py build/views build/final/$(TOP).def 2>&1 | tee build/views/check/check_views.rpt
+	python3 flow/checks/check_views.py build/views $(FINAL)/$(TOP).def 2>&1 | tee build/views/check/check_views.rpt
 
 # Show the check failing on bad views
 views-fault: build/views/done

@@ -5,16 +5,17 @@ source flow/tech/cells.tcl
 source flow/extract.tcl
 source flow/views_setup.tcl
 source flow/views_sdc.tcl
+set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/final"}]
 file mkdir $views $views/model
 
 # Read the final database at every corner
 read_corner_libs $view_corners
-read_db build/final/$top.odb
+read_db $final_dir/$top.odb
 
 # Copy the GDS
 # The final stage streams the filled layout, so the hand-off takes that file as it is.
-file copy -force build/final/$top.gds $views/$top.gds
-puts "copied build/final/$top.gds"
+file copy -force $final_dir/$top.gds $views/$top.gds
+puts "copied $final_dir/$top.gds"
 
 # Write the abstract
 # Every routing layer is obstructed over the whole block, so the chip routes over it only on TopMetal2.

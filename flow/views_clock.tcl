@@ -3,10 +3,11 @@
 source flow/settings.tcl
 source flow/views_setup.tcl
 source flow/views_sdc.tcl
+set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/final"}]
 
 # Read the final database with its corner parasitics
 read_corner_libs $view_corners
-read_db build/final/$top.odb
+read_db $final_dir/$top.odb
 foreach corner $view_corners {
     read_spef -corner $corner $views/$top.$corner.spef
 }

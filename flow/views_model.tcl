@@ -2,13 +2,14 @@
 
 source flow/settings.tcl
 source flow/views_setup.tcl
+set final_dir [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/final"}]
 set corner $::env(VIEWS_CORNER)
 set library [dict get $corner_library_names $corner]
 
 # Read the final database at this corner alone
 # With several corners loaded the model takes the slow delays at every corner.
 read_corner_libs [list $corner]
-read_db build/final/$top.odb
+read_db $final_dir/$top.odb
 read_spef -corner $corner $views/$top.$corner.spef
 
 # Constrain the functional mode without driving cells or loads

@@ -30,7 +30,7 @@ for side in flat model; do
 done
 
 # Expect failures at the input ports
-python3 flow/checks/check_views.py $fault build/final/fde.def > $fault/driving_cell.rpt
+python3 flow/checks/check_views.py $fault ${FINAL_DIR:-build/final}/fde.def > $fault/driving_cell.rpt
 status=$?
 inputs=$(grep -cE "^FAIL timing/slow/(setup|hold) " $fault/driving_cell.rpt)
 grep -E "^FAIL timing/slow/(setup|hold) " $fault/driving_cell.rpt | head -3
@@ -43,7 +43,7 @@ echo "driving cell: $inputs input checks fail, as they must"
 
 # Expect a failure on a missing view
 rm $fault/fde.lef
-python3 flow/checks/check_views.py $fault build/final/fde.def > $fault/missing_lef.rpt
+python3 flow/checks/check_views.py $fault ${FINAL_DIR:-build/final}/fde.def > $fault/missing_lef.rpt
 status=$?
 grep "^FAIL views" $fault/missing_lef.rpt
 tail -1 $fault/missing_lef.rpt
