@@ -3,9 +3,9 @@ design = "eco/eco1/design.json"
 patience = 4
 
 # Release 1.3 is release 1.2's base layers with the first metal-only ECO: the patched RTL and bench in
-# build/eco1/src, their resynthesized netlist, and the ECO stage's layout.
+# build/eco1/src, their resynthesized netlist with the layout's register names, and the ECO stage's layout.
 [files]
-synth = "build/eco1/src/build/synth/fde.v"
+synth = "build/eco1/synth/fde.v"
 odb = "build/eco1/final/fde.odb"
 gds = "build/eco1/final/fde.gds"
 

@@ -1,5 +1,6 @@
 # Release 1.3 patch netlist
-# cell NAME TYPE [clock=DOMAIN] PIN=NET ...   a spare of TYPE takes the cell
+# cell NAME TYPE clock=DOMAIN [register=RTL] PIN=NET ...
+#                                             a spare of TYPE takes the cell; a flop names its RTL register
 # move INSTANCE/PIN NET                        a base pin leaves its net for a patch net
 # @INSTANCE/PIN names the base net on that pin; other names are patch nets.
 
@@ -15,13 +16,14 @@ cell valid_high_diff nand3_1 clock=hclk A=valid_same3 B=valid_same4 C=valid_same
 cell valid_high_same inv_2 clock=hclk A=valid_high_diff Y=valid_high_same
 
 # Flag a change on a loaded word after the first since hresetn
-cell compare_valid_n or2_1 clock=hclk A=@place27634/X B=@u_status_sync.bus_first/Q X=compare_valid_n
+# The bus_first flop sets on reset, so synthesis keeps it inverted; its true value is the inverter's output.
+cell compare_valid_n or2_1 clock=hclk A=@place27634/X B=@_195250_/Y X=compare_valid_n
 cell valid_change_next a21oi_1 clock=hclk A1=valid_low_same A2=valid_high_same B1=compare_valid_n Y=valid_change_next
-cell valid_change_flag sdfrbpq_1 clock=hclk D=valid_change_next RESET_B=@u_status_sync.drop_change_event/RESET_B Q=valid_change_event
+cell valid_change_flag sdfrbpq_1 clock=hclk register=u_status_sync.valid_change_event D=valid_change_next RESET_B=@u_status_sync.drop_change_event/RESET_B Q=valid_change_event
 
 # Write IRQ_ENABLE[2]
 cell enable_valid_next mux2_1 clock=hclk A0=@input29801/X A1=irq_enable_valid S=@_249088_/Y X=enable_valid_next
-cell irq_enable_valid sdfrbpq_1 clock=hclk D=enable_valid_next RESET_B=@u_regfile.irq_enable[0]/RESET_B Q=irq_enable_valid
+cell irq_enable_valid sdfrbpq_1 clock=hclk register=u_regfile.irq_enable_valid D=enable_valid_next RESET_B=@u_regfile.irq_enable[0]/RESET_B Q=irq_enable_valid
 
 # Set and clear IRQ_STATUS[2]
 # Held Metal2 covers the output of every o21ai spare near the register file, so the clear term is an or2
@@ -31,7 +33,7 @@ cell clear_valid_n or2_1 clock=hclk A=@_193902_/Y B=hwdata2_n X=clear_valid_n
 cell status_valid_keep_n nand2_1 clock=hclk A=irq_status_valid B=clear_valid_n Y=status_valid_keep_n
 cell valid_change_n inv_2 clock=hclk A=valid_change_event Y=valid_change_n
 cell status_valid_next nand2_1 clock=hclk A=status_valid_keep_n B=valid_change_n Y=status_valid_next
-cell irq_status_valid sdfrbpq_1 clock=hclk D=status_valid_next RESET_B=@u_regfile.irq_enable[0]/RESET_B Q=irq_status_valid
+cell irq_status_valid sdfrbpq_1 clock=hclk register=u_regfile.irq_status[2] D=status_valid_next RESET_B=@u_regfile.irq_enable[0]/RESET_B Q=irq_status_valid
 
 # Add bit 2 to irq at the input of its o21ai
 cell irq_valid_n nand2_1 clock=hclk A=irq_status_valid B=irq_enable_valid Y=irq_valid_n

@@ -31,7 +31,7 @@ diff -ruN a/rtl/fde.sv b/rtl/fde.sv
    // Antenna and tap inputs
 diff -ruN a/rtl/fde_regfile.sv b/rtl/fde_regfile.sv
 --- a/rtl/fde_regfile.sv	2026-12-26 02:23:21.658870265 +0000
-+++ b/rtl/fde_regfile.sv	2026-12-26 02:23:28.702739679 +0000
++++ b/rtl/fde_regfile.sv	2026-12-26 03:19:30.471742297 +0000
 @@ -27,7 +27,8 @@
    input  logic [15:0] status_tap_errors,
    input  logic [15:0] status_blocks,
@@ -42,39 +42,22 @@ diff -ruN a/rtl/fde_regfile.sv b/rtl/fde_regfile.sv
  );
  
    localparam logic [31:0] ID_VALUE = 32'h4644_4501;
-@@ -52,10 +53,12 @@
-   logic       address_legal;
+@@ -53,9 +54,11 @@
    logic       in_reset;
    logic       write_strobe;
--  logic [1:0] irq_enable;
+   logic [1:0] irq_enable;
 -  logic [1:0] irq_status;
 -  logic [1:0] irq_event;
 -  logic [1:0] irq_clear;
-+  logic [1:0] irq_enable_counts;
 +  logic       irq_enable_valid;
-+  logic [2:0] irq_enable;
++  logic [2:0] irq_enables;
 +  logic [2:0] irq_status;
 +  logic [2:0] irq_event;
 +  logic [2:0] irq_clear;
    logic       register_clk;
  
    // Decode address phase
-@@ -105,7 +108,7 @@
-       reg_enable <= 6'd0;
-       reg_noise <= NOISE_RESET;
-       reg_align <= 7'd0;
--      irq_enable <= 2'b00;
-+      irq_enable_counts <= 2'b00;
-     end else if (write_strobe) begin
-       if (data_index == INDEX_ENABLE) begin
-         reg_enable <= hwdata[5:0];
-@@ -117,19 +120,31 @@
-         reg_align <= hwdata[6:0];
-       end
-       if (data_index == INDEX_IRQ_ENABLE) begin
--        irq_enable <= hwdata[1:0];
-+        irq_enable_counts <= hwdata[1:0];
-       end
+@@ -122,20 +125,32 @@
      end
    end
  
@@ -88,7 +71,7 @@ diff -ruN a/rtl/fde_regfile.sv b/rtl/fde_regfile.sv
 +    end
 +  end
 +
-+  assign irq_enable = {irq_enable_valid, irq_enable_counts};
++  assign irq_enables = {irq_enable_valid, irq_enable};
 +
    // Update interrupt status
 -  // A count change in the same cycle as a write-1-to-clear keeps its bit set.
@@ -105,13 +88,20 @@ diff -ruN a/rtl/fde_regfile.sv b/rtl/fde_regfile.sv
      end else begin
        irq_status <= irq_event | (irq_status & ~irq_clear);
      end
+   end
+ 
+-  assign irq = |(irq_status & irq_enable);
++  assign irq = |(irq_status & irq_enables);
+ 
+   // Select read data
+   always_comb begin
 @@ -148,8 +163,8 @@
        INDEX_DROPS:      hrdata = {16'd0, status_drops};
        INDEX_TAP_ERRORS: hrdata = {16'd0, status_tap_errors};
        INDEX_BLOCKS:     hrdata = {16'd0, status_blocks};
 -      INDEX_IRQ_ENABLE: hrdata = {30'd0, irq_enable};
 -      INDEX_IRQ_STATUS: hrdata = {30'd0, irq_status};
-+      INDEX_IRQ_ENABLE: hrdata = {29'd0, irq_enable};
++      INDEX_IRQ_ENABLE: hrdata = {29'd0, irq_enables};
 +      INDEX_IRQ_STATUS: hrdata = {29'd0, irq_status};
        default:          hrdata = 32'd0;
      endcase

@@ -81,6 +81,7 @@ if {$eco} {
             set readable 1
             foreach field [lrange $fields 3 end] {
                 if {[regexp {^clock=(\S+)$} $field -> clock]} continue
+                if {[regexp {^register=\S+$} $field]} continue
                 if {[regexp {^([A-Za-z0-9_]+)=(\S+)$} $field -> pin net] && ![dict exists $pins $pin]} {
                     dict set pins $pin $net
                 } else {

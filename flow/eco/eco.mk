@@ -26,7 +26,16 @@ build/eco1/src/build/synth/inputs.sha256: build/eco1/src/done build/tech/done FO
 build/eco1/src/build/synth/$(TOP).v: build/eco1/src/build/synth/inputs.sha256
 	cd build/eco1/src && $(YOSYS) -c flow/synth.tcl -l build/synth/synth.log > /dev/null
 	@cat build/eco1/src/build/synth/cells.rpt
-eco1-synth: build/eco1/src/build/synth/$(TOP).v
+
+# Name the new registers after their spares
+# Sign-off pairs registers by name, so the resynthesized netlist takes the layout's names for the
+# patch's flops and for the generated names of the recoded slot register.
+build/eco1/synth/$(TOP).v: build/eco1/src/build/synth/$(TOP).v $(ECO1_FINAL)/$(TOP).odb flow/eco/synth_names.py
+	@mkdir -p build/eco1/synth
+	python3 flow/eco/synth_names.py build/eco1/src/build/synth/$(TOP).v build/synth/$(TOP).v eco/eco1/fde_eco1.net \
+		$(ECO1_FINAL)/spares.map $@.new | tee build/eco1/synth/names.log
+	mv $@.new $@
+eco1-synth: build/eco1/synth/$(TOP).v
 
 # ECO stage on the base's final database
 # The base must equal release 1.2's manifest first, so the patch lands on the released masks.

@@ -76,7 +76,11 @@ while {[gets $channel line] >= 0} {
             set pins {}
             foreach word [lrange $words 3 end] {
                 if {![regexp {^([^=]+)=(.+)$} $word -> key value]} { error "ECO: line $line_number: cannot read '$word'" }
-                if {$key eq "clock"} { set clock $value } else { lappend pins $key $value }
+                if {$key eq "clock"} {
+                    set clock $value
+                } elseif {$key ne "register"} {
+                    lappend pins $key $value
+                }
             }
             if {$clock eq ""} { error "ECO: line $line_number: cell $name has no clock" }
             lappend cells [list $name $type $clock $pins]
