@@ -1,13 +1,14 @@
 FDE design review
 =================
 
-The plan has been reviewed six times. The first review was made before design work by reviewers who had
+The plan has been reviewed seven times. The first review was made before design work by reviewers who had
 no part in the plan and saw only the requirements and the plan. The second came from a reading of the plan
 and the requirements during design. The third was made after the design changes listed below, by a reviewer
 with no part in the design, against the requirements and the plan. The fourth, made the same way, covers the
-layout changes for closure, and the fifth the power-recovery plan of release 1.1. Each review worked concrete cases
-through the plan and reported only faults that it could show, and the plan was then fixed. Each table row
-gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+layout changes for closure, the fifth the power-recovery plan of release 1.1, the sixth the spare cells of
+release 1.2 and the seventh the metal-only ECO of release 1.3. Each review worked concrete cases through the
+plan and reported only faults that it could show, and the plan was then fixed. Each table row gives the
+failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 Case names refer to the testbench cases of the verification section of the specification.
 
 First review
@@ -402,6 +403,66 @@ clock tree scripts and the sign-off documentation.
      - The cost is stated as about 2 mW and taken from the tree-stage power estimate. The 76 mW goal still
        holds.
      - ``make power-cts`` on the trial tree; sign-off power in the release run
+
+Seventh review
+--------------
+
+This review covers the metal-only ECO of release 1.3: the valid-change interrupt made with spare cells on
+release 1.2's base layers, the manifest of the base, the ECO stage's routing and the checks on the ECO
+layout. It was made by a reviewer with no part in the plan, who read the requirements, the plan, the RTL of
+the register file and the status synchronizer, the interface specification, the sign-off configuration, the
+spare-cell sections, the flow's spare, ECO and reroute scripts, the floorplan check and the sign-off
+documentation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - New drivers of irq and hrdata[2] would sit in the register file's spare clusters (x 1,014 to
+       1,094 µm), while the pins are at x 1,190 and 1,213 µm across the clk trunk. The router moves
+       neighbouring wires and net trunks whatever their wire type, and lowering the top routing layer
+       on a routed database stops at the old guides. The flow's ECO reroute removes each changed net's whole
+       wire and can fall back to every signal net. Metal5 and Via4 would therefore not hold.
+     - serious
+     - The base drivers of irq and hrdata[2] stay the drivers and take the new term at an input. The
+       changed nets are routed on Metal1 to Metal4 in a scratch session from the base DEF, with every other
+       net made special, and their wiring is spliced in. A tapped base net gets a new branch. The stage
+       stops rather than route every net again.
+     - [frozen] layers in signoff/fde_eco1.toml, naming Via4, Metal5, TopVia1 and TopMetal1 (and TopVia2
+       and TopMetal2); ``nets_rerouted`` in the release run
+   * - 2
+     - The flow's ECO reroute runs repair_antennas with a diode cell, so any flagged patch net adds a
+       cell, which breaks base_layers, ``cells_added`` and the manifest.
+     - serious
+     - The ECO stage has its own reroute with no diode insertion. An antenna violation is mended by a
+       Metal4 run near the gate or by a spare buf_4, and anything else stops the stage.
+     - sign-off antenna and [frozen] base_layers in the release run; the ECO stage's own antenna check,
+       which stops the stage on a violation
+   * - 3
+     - A rebuild that places one hold buffer or filler a site away still gives run signoff-17's figures,
+       which are printed to four or five digits, so a manifest taken from it could record a base that is
+       not release 1.2's.
+     - serious
+     - The first manifest comes from release 1.2's own final database if it survives, else from two
+       rebuilds of 198159d that agree exactly, and the README says which.
+     - the manifest check in make (``make manifest-check``); tests/eco/move_filler.tcl, a filler moved by
+       one site, which the check must fail
+   * - 4
+     - On an ECO layout the floorplan check fails because used spares drive logic, and its reach check
+       skips used flops, so registers near the register file measure to farther clusters and can exceed
+       160 µm.
+     - serious
+     - On an ECO layout the check reads the patch netlist and requires exactly its spares to drive logic,
+       with their flops' clock and chain places kept. It reports the reach of the free flops without
+       failing on it.
+     - the floorplan check on the ECO layout in the release run; case outside of
+       tests/eco/drive_spare.tcl, a spare driven outside the patch, which the check must fail
 
 Changes to the plan
 -------------------

@@ -353,3 +353,57 @@ Checks
 
 Each prints PASS or FAIL lines and ends with a verdict, and ``make signoff`` fails on any FAIL line or on
 any failed command.
+
+Metal-only ECO
+--------------
+
+A functional fix to a released block is made on its base layers with the spare cells, so that only metal
+and via masks change. Release 1.3 is the first: ``make signoff`` builds release 1.2's layout from the
+committed flow, checks it against the committed manifest, patches it and signs off the result. Follow the
+same steps for the next fix.
+
+1. Write the RTL, bench and model changes as patches against rtl/, tb/ and model/ in a new folder under
+   eco/ (eco/eco1/ holds rtl.patch, tb.patch and model.patch). rtl/, tb/ and model/ stay the base's
+   sources. ``make eco1-src`` applies the patch set to a copy in build/eco1/src, and ``make eco1-synth``
+   resynthesizes it there with flow/synth.tcl. The fix's sign-off configuration names that netlist as
+   files.synth and a design file (eco/eco1/design.json) that lists the patched RTL and bench.
+2. Write the patch netlist (eco/eco1/fde_eco1.net). Each ``cell`` line names a patch cell, its spare type
+   and clock, and its pins; ``@INSTANCE/PIN`` names the base net on that pin, and any other name is a patch
+   net. A ``move`` line takes a base gate's input off its net and puts it on a patch net. Let a base gate
+   that drives a port or a long route take the new term at one of its inputs, so that its output wire
+   stays as released. The equivalence check in sign-off proves the result against the resynthesized RTL.
+3. Run the stage (``make eco1``). It needs the base's final database, which ``make manifest-check``
+   compares with eco/base/fde_base.manifest.gz first: every instance, fill and spares included, with
+   master, place and orientation. The stage then runs flow/eco/run.sh, flow/eco/splice.py and
+   flow/eco/finish.tcl into build/eco1/final:
+
+   - flow/eco/patch.tcl gives each patch cell the nearest free spare of its type in a cluster of its clock,
+     in the order of the patch, and connects it. Used inputs leave their ties; a spare flop keeps its
+     clock, scan input and scan enable, and its Q net, which already feeds the chain, gains the patch's
+     loads. No cell is added, removed, moved or resized. It writes spares.map (patch cell, spare, type
+     and distance) and nets.txt, which sorts the nets into new nets, base nets that lost a pin and base
+     nets that only gained one (tapped).
+   - flow/eco/scratch.py reads the patched DEF into a scratch design and makes every other routed net
+     special, with its wires as special wiring, so that the router cannot move it. Each tapped net gets a
+     branch net from its new pins to a pin drawn over the nearest segment of its base wire on Metal2 to
+     Metal4, so the base route stays as it is and only a branch is added.
+   - flow/eco/route.tcl routes the new nets, the nets that lost a pin and the branches on Metal1 to Metal4,
+     with no antenna repair. flow/eco/route_check.py reads the router's violations: one between a branch
+     and its own base net is the same net in the layout and is dropped, one at a spare that held wiring
+     covers sends that spare to build/eco1/final/avoid.txt for the next pass (three passes at most), and
+     any other stops the stage.
+   - flow/eco/splice.py puts the routed wiring into the patched DEF, appends each branch to its base net,
+     and stops if any routed wire lies above Metal4 or uses a via above Via3.
+   - flow/eco/finish.tcl reads the spliced DEF, stops on any antenna violation, writes the final database,
+     DEF, netlist and SDC, extracts and times them, and streams the GDS.
+
+4. Run ``make signoff``. Sign-off's ``frozen`` check compares the layout with the base's final database
+   (base layers, pins, pin order, outline and clock tree, and the held layers Via4 to TopMetal2) and
+   reports cells_added, cells_removed, cells_resized, cells_moved and nets_rerouted. The floorplan check
+   runs in its ECO mode, with the patch netlist and spares.map, and the views, pin table, insertion delay,
+   skew, layer RC and power are made again on the ECO layout.
+
+The stage has no timing repair: it reports the worst slack of the extracted layout in
+build/eco1/final/timing.rpt, and a miss must be mended in the patch netlist with more spares. An antenna
+violation must be mended the same way, by a spare buf_4 on the long run, or by a Metal4 run near the gate
+in the patch's routing. ``make signoff-base`` still signs off release 1.2 on the rebuilt base.

@@ -5,13 +5,15 @@ The block ``fde`` is one hardened level of 2,319.36 × 1,546.02 µm with nine SR
 instances, one for each sector-carrier, and supplies the two clocks, the two resets, the power on
 TopMetal2 and the scan controls. This guide gives what you need for that. The figures come from run
 signoff-17 (commit 198159d, release 1.2), the full ``make signoff`` from a clean checkout, which also built
-the views. The pin table is release 1.0's unchanged.
+the views. The pin table is release 1.0's unchanged. Release 1.3 changes the block's metal layers only (see
+Release 1.3).
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the final database into build/views/, and
-``make views-check`` reads them back against the block. None of them is committed.
+``make views-check`` reads them back against the block. None of them is committed. For release 1.3 they are
+made from the ECO layout (``make views views-check FINAL=build/eco1/final``), which ``make signoff`` does.
 
 .. list-table::
    :header-rows: 1
@@ -192,13 +194,51 @@ Clusters stand on a grid of 160 µm over the standard-cell area and at 80 µm ar
 both sides of the synchronizers, the sequencer, the tap input and the output FIFO. The flops of the
 clusters near the register file and the hclk sides of the synchronizers are clocked by hclk and all
 others by clk, from the free (ungated) tree in leaves of at most 8. A spare flop can take a register
-that loads on any cycle. Every control register lies within 160 µm of a free spare flop of its own clock.
+that loads on any cycle. On release 1.2's layout every control register lies within 160 µm of a free spare
+flop of its own clock.
 
 A fix that uses spare flops keeps the chains as they are: the spare flops stay in their chains, so a fix
 that gives one a function must leave its scan input and the next register's scan input as they are, and
 the chain order and lengths in the Scan section still hold. ``build/final/spare_sizing.rpt`` lists the
 clusters nearest the register file and the sequencer, and ``build/final/fde.def`` gives every spare's
-place.
+place. Release 1.3 uses 23 spares of the hclk clusters, three flops among them.
+
+Release 1.3
+-----------
+
+Release 1.3 adds an interrupt on the weights-valid bits. It is a metal-only ECO on release 1.2's base
+layers. Spare cells take the change, and only Metal1 to Metal4 and Via1 to Via3 change. The masks
+below Metal1 are those of release 1.2, and so are Via4, Metal5, TopVia1 and TopMetal1. For the chip nothing
+changes but the new register bits and the new interrupt source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.3
+   * - IRQ_ENABLE[2]
+     - read and write, reset to 0 by hresetn, enables the valid-change interrupt
+   * - IRQ_STATUS[2]
+     - read, write 1 to clear, reset to 0 by hresetn, set when a received status word shows STATUS[5:0]
+       changed
+   * - irq
+     - the OR over bits 0 to 2 of IRQ_STATUS AND IRQ_ENABLE, on the same pin
+   * - pins, pin order, outline, macros, supply pins and grid
+     - unchanged
+   * - clock tree, scan chains, timing targets, power goal of at most 76 mW
+     - unchanged, and the three spare flops that the change uses keep their places in chain 7
+   * - abstract, pin table, Liberty models, netlists and SPEF
+     - remade from the ECO layout, to be used in place of release 1.2's
+
+A core reset (rst_n) that clears valid weights sets IRQ_STATUS[2], unlike the drop and tap-error bits,
+whose first word after a core reset is not compared. Software that leaves IRQ_ENABLE[2] at 0 sees irq as on
+release 1.2. On release 1.2 bit 2 of both registers reads 0 and ignores writes. The interface specification
+(doc/interface.rst, AHB-Lite register file) gives the rules in full.
+
+The arcs of irq and hrdata[2] in the timing models can change, because the new term enters the base gates
+that drive them. Chain 7 keeps its length and order, but three of its flops now hold the new registers, so
+test patterns for the block must come from the netlist of release 1.3.
 
 Resets
 ------

@@ -6,6 +6,10 @@ The block has four interfaces on two clocks. Antenna chips, channel taps and equ
 document gives what you see at the ports and in the registers. The processing behind them is given in the
 specification (``doc/plan.rst``), whose control rules decide every case below.
 
+The document describes release 1.3. Release 1.3 adds an interrupt on the weights-valid bits (bit 2 of
+IRQ_ENABLE and IRQ_STATUS), and each rule that it adds or changes is marked "new in release 1.3". The ports
+are those of release 1.2.
+
 Ports
 -----
 
@@ -283,15 +287,39 @@ to read-only registers are ignored with OKAY. Unused bits read as 0.
      - IRQ_ENABLE
      - RW
      - 0
-     - [0] drop, [1] tap error
+     - [0] drop, [1] tap error, [2] valid change (new in release 1.3)
    * - 0x24
      - IRQ_STATUS
      - RW1C
      - 0
-     - [0] drop, [1] tap error
+     - [0] drop, [1] tap error, [2] valid change (new in release 1.3)
 
-``irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE. A status bit is set when a newly received status word shows a
-changed DROPS or TAP_ERRORS count. The first status word after either reset sets nothing.
+``irq`` is the OR over bits 0 to 2 of IRQ_STATUS AND IRQ_ENABLE. Both registers are reset to 0 by
+``hresetn`` only. Each IRQ_STATUS bit is set by an event of the status transfer and stays set until it is
+written with a 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Bit
+     - Set when a received status word
+     - Not compared
+   * - 0
+     - shows a DROPS count that differs from the one held
+     - the first word after ``hresetn`` and the first word after ``rst_n``
+   * - 1
+     - shows a TAP_ERRORS count that differs from the one held
+     - the first word after ``hresetn`` and the first word after ``rst_n``
+   * - 2
+     - shows valid bits that differ from STATUS[5:0] (new in release 1.3)
+     - the first word after ``hresetn`` only
+
+A bit is set one hclk cycle after the received word shows in STATUS, DROPS or TAP_ERRORS. Bit 2 is set by a
+valid bit that rises when a tap set takes over as well as by one that falls when a user is disabled. The first
+word after ``hresetn`` is not compared because STATUS has just been reset. The first word after ``rst_n`` is
+compared for bit 2 (new in release 1.3), so a core reset that clears valid weights sets it, while the counts
+returning to 0 set neither bit 0 nor bit 1.
 
 ENABLE, NOISE and ALIGN take effect in the core after the configuration transfer, a few tens of clk cycles
 after the write. ENABLE is sampled at each block start, NOISE when the weight unit starts a tap set, and
@@ -341,7 +369,8 @@ Requests that meet
    * - Chip 0 of a new block arrives while the half it needs is still held
      - The whole new block is dropped, DROPS is incremented, and the next accepted block starts every user
        with t_prev of zero. Blocks already accepted are never lost.
-   * - A new DROPS or TAP_ERRORS change arrives in the cycle IRQ_STATUS is written with a 1 for that bit
+   * - A new DROPS, TAP_ERRORS or valid-bit change arrives in the cycle IRQ_STATUS is written with a 1 for
+       that bit (the valid-bit change is new in release 1.3)
      - The set wins and the bit stays 1.
    * - IRQ_STATUS is written with 1 for a bit that is already clear, or with 0 for a set bit
      - Nothing changes.
@@ -361,7 +390,9 @@ Resets
 
 rst_n alone clears the core: blocks in process and waiting, tap sets, valid bits, output chips in flight
 and the counts. The register file keeps its values, and after the release the core receives them without a
-write. Every user is silent until a new tap set takes over for it. hresetn alone returns the register file to
-its reset values and clears IRQ_STATUS, and the core then receives the reset configuration, so every user is
-disabled from the next block start and a non-zero ALIGN is replaced by 0. The core keeps its counts. You must
-hold each reset for at least its minimum length.
+write. Every user is silent until a new tap set takes over for it. If STATUS[5:0] was not 0, the first status
+word after the release sets IRQ_STATUS[2] (new in release 1.3). hresetn alone returns the register file to
+its reset values and clears IRQ_STATUS and IRQ_ENABLE, and the core then receives the reset configuration,
+so every user is disabled from the next block start and a non-zero ALIGN is replaced by 0. The valid bits
+that fall there set IRQ_STATUS[2], which does not raise ``irq`` until IRQ_ENABLE[2] is written with a 1 (new
+in release 1.3). The core keeps its counts. You must hold each reset for at least its minimum length.

@@ -11,6 +11,9 @@ The ports, registers and protocols are given in the interface specification (``d
 bit-exact arithmetic is implemented in ``model/fde_arith.py`` and the block-level behaviour in
 ``model/fde_model.py``. Where this document and the model disagree, the model is wrong.
 
+This document describes release 1.3, which adds an interrupt on the weights-valid bits as a metal-only change
+on release 1.2's base layers (see Metal-only ECO). What release 1.3 adds is marked "new in release 1.3".
+
 Processing of one block
 -----------------------
 
@@ -477,6 +480,13 @@ crosses to hclk the same way, continuously, as a 55-bit word of the valid bits, 
 on the first word after rst_n. The register file takes no count change from a marked word, so the counts
 returning to 0 after a core reset raise no interrupt.
 
+New in release 1.3, the status synchronizer also compares the valid bits of each word that it loads with the
+ones it holds (STATUS[5:0]) and registers a difference as ``valid_change_event``, like the drop and tap-error
+changes, and IRQ_STATUS[2] takes it. Only the first word after hresetn is not compared, because STATUS has
+just been reset. The marked word after rst_n is compared, so a core reset that clears valid weights raises the
+valid-change interrupt. IRQ_STATUS[2], IRQ_ENABLE[2] and the read-back of both follow bits 0 and 1, and
+``irq`` is the OR over bits 0 to 2 of IRQ_STATUS AND IRQ_ENABLE.
+
 The modes are ``func`` and ``shift``. In ``func``, scan_en and scan_mode are held at 0. In ``shift``,
 scan_mode is held at 1, which opens the clock gates and bypasses the reset synchronizers, and scan_en is a
 timed input at 50 ns, so both shifting and the change to capture are timed. Chains 0 to 6 are on clk and
@@ -601,10 +611,11 @@ holds the user flags, the slot tables, the tap sets and the weight slots. The fo
 reset (u_sequencer.u_block_gate, u_status_sync.u_status_gate, u_config_sync.u_config_gate and
 u_regfile.u_register_gate) also open while that reset is asserted. A reset held low from power-up has no
 falling edge, so in simulation these registers take their reset values only on a clock edge. The received status word includes
-``bus_first``, and the control registers include ``irq_enable``. The duty is the share of cycles with the
-enable high at six users, and a duty of 0 means that the enable rises only after a register write, a reset
-or a tap set. The status handshake takes about 12.5 core cycles a round. The saving
-is the release 1.0 power of the bank's registers times the share of cycles with the enable low, 4.45 mW in
+``bus_first``, and the control registers include IRQ_ENABLE[1:0]. IRQ_ENABLE[2], new in release 1.3, is
+not in that bank. It sits on a spare flop of the free hclk tree, so its write enable selects its D input
+through a mux. The duty is the share of cycles with the enable high at six users, and a duty of 0 means
+that the enable rises only after a register write, a reset or a tap set. The status handshake takes about
+12.5 core cycles a round. The saving is the release 1.0 power of the bank's registers times the share of cycles with the enable low, 4.45 mW in
 all. It leaves out the leaf clock buffers behind a closed gate, which stop as well, and the gate's own power
 of about 3 to 7 µW. The whole workload run has fewer output chips than the six-user load, so the output FIFO
 saves a little more there.
@@ -988,8 +999,10 @@ Every control register of the units above must lie within 160 µm (Manhattan, be
 free spare flop of its own clock. No point of the core is more than 80 + 80 µm from the nearest point of
 the coarse grid, so the reach holds wherever that grid has a cluster, and the control grid shortens it
 around the control logic. A spare flop is free while its D input is still tied. The floorplan check
-measures the reach on the placed, stitched and final databases. On the final layout of release 1.2 (run
-signoff-16) the farthest control registers are:
+measures the reach on the placed, stitched and final databases. On an ECO layout (new in release 1.3) the
+three flops that the patch uses are no longer free, so registers near the register file measure to farther
+clusters and can exceed 160 µm. There the check reports the reach without failing on it (see Metal-only
+ECO). On the final layout of release 1.2 (run signoff-16) the farthest control registers are:
 
 ==============  =====  =========================================  ==========
 Unit            Clock  Farthest control register                  Distance
@@ -1016,10 +1029,10 @@ into the chains of their clock, and the seven clk chains stay within one registe
 Sizing case: the first ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spares are sized against the first fix that is planned for release 1.2's base, which is not built
-here. It is an interrupt on a change of the weights-valid bits: IRQ_ENABLE[2] and IRQ_STATUS[2] (write 1
-to clear), set when a newly received status word shows STATUS[5:0] changed, with read-back and the irq
-OR. That takes two hclk flops and about 15 gates, six XORs among them, near the register file. A second
+The spares were sized against the first fix on release 1.2's base, which release 1.3 makes (see
+Metal-only ECO). It is an interrupt on a change of the weights-valid bits: IRQ_ENABLE[2] and
+IRQ_STATUS[2] (write 1 to clear), set when a newly received status word shows STATUS[5:0] changed, with
+read-back and the irq OR. That takes two hclk flops and about 15 gates, six XORs among them, near the register file. A second
 change of one clk flop and about 10 gates near the sequencer must fit at the same time.
 
 ``flow/spare_sizing.tcl`` takes clusters nearest first from the centre of the register file's interrupt
@@ -1038,7 +1051,9 @@ u_spare_009  clk    814.0, 568.3        100.1 µm    2      2     17
 
 The interrupt takes three hclk clusters, because each holds one xor2_1 and one xnor2_1, and the nearest
 one alone has both flops. The sequencer change fits in u_spare_009. Both leave spares in their clusters
-and hclk clusters beside them for a later fix.
+and hclk clusters beside them for a later fix. The patch netlist of release 1.3 needs three hclk flops, one
+more than sized, because the valid-change flag is registered like the count flags. The three clusters hold
+six, so the change still fits.
 
 Cost
 ~~~~
@@ -1066,6 +1081,93 @@ more than a leaf's 60 µm reach from the nearest registers, so its two flops get
 the same at six users, since the spare flops are clocked on every cycle. The goal of at most 76 mW still
 holds: sign-off gives 72.87 mW on release 1.2 (run signoff-17), 2.38 mW over release 1.1's 70.49 mW, with
 1.36 mW more in the registers and 1.36 mW more in the clock tree, offset by 0.36 mW fewer in data buffers.
+
+Metal-only ECO
+--------------
+
+Release 1.3 adds the valid-change interrupt (see Clocks, resets and modes) on release 1.2's base layers.
+Spare cells take the change, so the masks below Metal1 stay as released, and so do Via4, Metal5, TopVia1 and
+TopMetal1. Only Metal1 to Metal4 and Via1 to Via3 change. The pins and their order, the outline, macros,
+power grid, clock tree, scan chains, timing targets and the power goal of at most 76 mW are those of release
+1.2.
+
+Sources
+~~~~~~~
+
+rtl/, tb/ and model/ stay the sources of release 1.2, because make rebuilds the base layers from them. The
+patch set in eco/eco1/ (rtl.patch, tb.patch and model.patch) is applied with ``patch -p1`` to a copy under
+build/eco1/src, which gives the RTL, testbench and model of release 1.3. A later metal-only fix adds its own
+patch set, applied after this one, and a new base folds them into rtl/.
+
+Patch netlist
+~~~~~~~~~~~~~
+
+eco/eco1/fde_eco1.net gives the change at gate level in the spare cells' types, one line a cell with its
+connections, and its header gives the format. The cells are taken in the file's order, and each takes the
+free hclk spare of its type nearest the centre of its base pins and of the patch cells already placed on its
+nets.
+
+======================  ==============================================  =====
+Function                Cells                                           Count
+======================  ==============================================  =====
+compare the valid bits  3 xor2_1, 3 xnor2_1, nor3_1, nand3_1, inv_2     9
+flag a change           or2_1, a21oi_1, sdfrbpq_1                       3
+IRQ_ENABLE[2]           mux2_1, sdfrbpq_1                               2
+IRQ_STATUS[2]           2 inv_2, o21ai_1, nand2_1, sdfrbpq_1            5
+irq                     nand2_1, and2_1                                 2
+read-back of bit 2      a22oi_1, and2_1                                 2
+======================  ==============================================  =====
+
+No cell is added, removed, moved or resized, and the spare inputs that the patch uses leave their ties. The
+three spare flops keep their clock, scan input and scan enable, so the tree and the chains are untouched and
+each flop keeps its chain place. Their reset pins go on the bus reset net. The base gates that drive irq (an
+o21ai) and hrdata[2] (a nand3) stay the drivers and take the new term at one input through an and2_1. The
+two ports are at x 1,190 and 1,213 µm, across the clk trunk from the register file's clusters (x 1,014 to
+1,094 µm), so their wires and the trunk crossing are not routed again. Sign-off's equivalence check compares the ECO
+layout's netlist with the resynthesized netlist of release 1.3, and its RTL check with the patched RTL.
+
+Base
+~~~~
+
+The Makefile builds release 1.2's layout from committed files with the same flow and thread count, and
+``make manifest-check`` compares it with a committed manifest of the base layers: every instance with its
+master, place and orientation, fill, decap, ties, diodes and spares included. Any difference fails the build,
+so the patch lands on the released masks. The first manifest comes from release 1.2's own final database
+(run signoff-17) if its build folder survives, else from two rebuilds of 198159d that agree exactly, and the
+README says which. Equal figures alone do not prove equal layouts, because a rebuild that places one hold
+buffer or filler a site away still gives run signoff-17's figures, which are printed to four or five digits.
+
+ECO stage
+~~~~~~~~~
+
+The ECO stage patches the base's final database. The changed nets are then routed on Metal1 to Metal4
+only, in a scratch session from the base DEF in which every other net is special wiring with its own
+shapes, and their wiring is spliced into the patched DEF. A tapped base net gets a new branch and keeps its
+wire. The stage stops rather than route every net again. It does not use the flow's ECO reroute
+(flow/reroute.tcl), which removes each changed net's whole wire and can fall back to every signal net. On a
+routed database the router also moves neighbouring wires of any type, and Metal5 and Via4 would then not
+hold.
+
+The stage's own reroute inserts no diode, because a metal-only change cannot add a cell. An antenna
+violation is mended by a Metal4 run near the gate or by a spare buf_4, and any other violation stops the
+stage. Timing is repaired only with spare cells.
+
+Sign-off
+~~~~~~~~
+
+signoff/fde_eco1.toml includes the same locked limits. It judges the patched RTL and testbench, their
+resynthesized netlist and the ECO's final database and GDS. Its [frozen] table starts at the base's final
+database, keeps base_layers, pins, pin_order, outline and clock_tree, and names in layers the layers that
+the ECO holds: Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. cells_added, cells_removed,
+cells_resized and cells_moved must be 0, and nets_rerouted is reported. If Metal5 cannot be held, layers
+names the layers that do hold, and the README names the changed masks and the reason.
+
+The release run is ``make signoff`` from a clean checkout, which builds the base, checks the manifest, runs
+the ECO stage and signs off fde_eco1, followed by ``signoff run signoff/fde_eco1.toml --release`` on its
+layout. The hand-off views, the pin table check and the project checks are remade on the ECO layout. There
+the floorplan check reads the patch netlist. It requires that exactly the patch's spares drive logic and that
+the patch's flops keep their clock and chain places, and it reports the reach of the spare flops that are
+still free without failing on it.
 
 Verification
 ------------

@@ -92,6 +92,10 @@ reason = "scan mode takes both resets straight from their ports, and the tester 
 registers = ["u_fft.g_stage[3].u_stage.u_delay.g_flops.line*", "u_fft.g_stage[4].u_stage.u_delay.g_flops.line*", "u_tap_input.current_slot"]
 reason = "synthesis maps the 8- and 16-word flop delay lines into wide shift vectors under other bit names, and recodes the tap input's slot register; gatesim and the bench on the final netlist pass, and equivalence with the synthesized netlist is proved"
 
+[[retimed]]
+registers = ["u_regfile.irq_enable_valid", "u_regfile.irq_status[2]", "u_status_sync.valid_change_event"]
+reason = "the ECO puts release 1.3's three new registers on spare flops, which keep their spare names (build/eco1/final/spares.map); equivalence with the resynthesized netlist, whose registers take the same names, proves their next states, and the bench's irq run checks them at gate level"
+
 # Corners
 # The flow times the cells with the kit's Liberty in $PDK_ROOT (sg13g2_stdcell 0.1.4), whose cells are
 # about 3.5% slower than those of the ORFS platform's copy, so sign-off reads the same views.

@@ -16,13 +16,21 @@ runs/signoff-17-spares.png marks the 134 spare clusters on the same layout.
 
 ## Status
 
+**Release 1.3 is not signed off yet.** It adds an interrupt on the weights-valid bits (IRQ_ENABLE[2] and
+IRQ_STATUS[2]) as the block's first metal-only ECO on release 1.2's base layers. Its RTL is `rtl/` with the
+patch set in `eco/eco1/` applied (`make eco1-src` writes it to build/eco1/src), and its bench is `tb/` with
+that patch set's irq run added. `make signoff` now rebuilds release 1.2's layout, checks it against the
+manifest in `eco/base/`, patches it with 24 spare cells (`eco/eco1/fde_eco1.net`, routed on Metal1 to
+Metal4 only) and signs off `signoff/fde_eco1.toml`. The figures below are release 1.2's until the release
+run of release 1.3 is recorded.
+
 **Release 1.2 is the signed-off release**: the layout, RTL, constraints and flow of commit 198159d,
 recorded by commit e72a20f (runs signoff-17 and signoff-18). Its closure run signoff-17,
 one `make signoff` from a clean checkout with an empty `HOME` and `build/`, ended in `SIGNOFF PASS` (29
 checks passed; frozen, rebuilt, levels and faults have nothing to judge, and record wrote
 `runs/signoff.csv`) with every project check passing and make exiting 0, in 139 minutes. `signoff run
-signoff/fde.toml --release` on that layout (run signoff-18) ended in `SIGNOFF PASS`. The commits after
-198159d change only documents and run records, so main builds the same layout.
+signoff/fde.toml --release` on that layout (run signoff-18) ended in `SIGNOFF PASS`. `make signoff-base`
+runs the same sign-off of release 1.2 on the rebuilt base.
 
 Release 1.2 adds 134 clusters of spare cells to the base layers, so that a late fix can be made in the
 metal masks alone: 19 spares and 6 ties each (two scan flops, 17 gates), 3,350 cells in all, with the
@@ -147,9 +155,12 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the unit benches, the flow through global placement, the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the bench on release 1.3's patched RTL, the unit benches, the flow through global placement, the floorplan check, and `signoff run --early` on the placed database |
 | `make` | every result from the committed files: synthesis, floorplan, placement, scan, clock tree, routing with decap, post-route repair, shift-mode hold ECO, electrical ECO, fill, GDS |
-| `make signoff` | `make`, then the whole `signoff run --record` beside the project's own checks, the views, the pin-table comparison and the routed power estimate, then the stage margins, the worst paths and the breakdown of sign-off's power table; 139 minutes on 15 cores in run signoff-17 |
+| `make signoff` | release 1.3: `make`, the manifest check of the base, the ECO stage (`make eco1`) and the resynthesis of the patched RTL (`make eco1-synth`), then `signoff run signoff/fde_eco1.toml --record` beside the project's checks on the ECO layout, the views, the pin-table comparison and the routed power estimate |
+| `make signoff-base` | release 1.2 on the rebuilt base: `make`, then `signoff run signoff/fde.toml --record` beside the project's own checks, the views, the pin-table comparison and the routed power estimate, then the stage margins, the worst paths and the breakdown of sign-off's power table; 139 minutes on 15 cores in run signoff-17 |
+| `make manifest-check` | compares build/final/fde.odb with the manifest of release 1.2's base layers |
+| `make eco1`, `make eco1-src`, `make eco1-synth` | release 1.3's ECO stage on the base's final database, its patched sources, and their resynthesis |
 | `make views`, `make views-check` | the hand-off views in `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode, pin table) and their read-back check |
 | `make unit` | the unit benches of the transform, tail, weight, engine, interfaces and feed |
 | `make power-cts`, `make power-route` | the flow's power estimate at the tree stage or on the final layout, over the whole workload run and the six-user window (`POWER_DATABASE`, `POWER_OUT` for other databases) |
@@ -167,6 +178,6 @@ SG13G2 PDK in `$PDK_ROOT`. `.ci/run` installs the Debian packages it uses and th
   floorplan, clock tree and gates, grid, stage margins, decap and power.
 - `doc/interface.rst`: ports, registers and protocols.
 - `doc/integration.rst`: what the chip needs: views, pins, clocks, supplies, scan, resets and SRAMs.
-- `doc/flow.rst`: how to take a block through the flow.
+- `doc/flow.rst`: how to take a block through the flow, and how to make a metal-only ECO.
 - `doc/design_review.rst`: the review findings and their fixes.
 - `runs/`: the table of runs and a record of each run that decided something.
