@@ -30,7 +30,7 @@ build/eco1/src/build/synth/$(TOP).v: build/eco1/src/build/synth/inputs.sha256
 # Name the new registers after their spares
 # Sign-off pairs registers by name, so the resynthesized netlist takes the layout's names for the
 # patch's flops and for the generated names of the recoded slot register.
-build/eco1/synth/$(TOP).v: build/eco1/src/build/synth/$(TOP).v $(ECO1_FINAL)/$(TOP).odb flow/eco/synth_names.py
+build/eco1/synth/$(TOP).v: build/eco1/src/build/synth/$(TOP).v build/synth/$(TOP).v $(ECO1_FINAL)/$(TOP).odb flow/eco/synth_names.py
 	@mkdir -p build/eco1/synth
 	python3 flow/eco/synth_names.py build/eco1/src/build/synth/$(TOP).v build/synth/$(TOP).v eco/eco1/fde_eco1.net \
 		$(ECO1_FINAL)/spares.map $@.new | tee build/eco1/synth/names.log
@@ -60,6 +60,7 @@ eco1-checks: eco1
 	-CHECK_DATABASE=$(ECO1_FINAL)/$(TOP).odb $(OPENROAD) flow/checks/insertion_delay.tcl 2>&1 | tee $(ECO1_FINAL)/insertion_delay.rpt
 	-CHECK_DATABASE=$(ECO1_FINAL)/$(TOP).odb CHECK_SPEF=$(ECO1_FINAL)/$(TOP).final CHECK_FOLDER=build/checks/eco1_clock_skew \
 		tclsh flow/checks/clock_skew.tcl 2>&1 | tee $(ECO1_FINAL)/clock_skew.rpt
-	-RC_DATABASE=$(ECO1_FINAL)/$(TOP).odb LAYER_RC=flow/rc/layer_rc_fitted.tcl tclsh flow/checks/rc_correlation.tcl
+	-RC_DATABASE=$(ECO1_FINAL)/$(TOP).odb RC_SPEF=$(ECO1_FINAL)/$(TOP).final.slow.spef LAYER_RC=flow/rc/layer_rc_fitted.tcl \
+		tclsh flow/checks/rc_correlation.tcl
 	-$(MAKE) views views-check pins-check FINAL=$(ECO1_FINAL)
 	-$(MAKE) power-route POWER_DATABASE=$(ECO1_FINAL)/$(TOP).odb
