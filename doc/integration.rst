@@ -201,7 +201,7 @@ A fix that uses spare flops keeps the chains as they are: the spare flops stay i
 that gives one a function must leave its scan input and the next register's scan input as they are, and
 the chain order and lengths in the Scan section still hold. ``build/final/spare_sizing.rpt`` lists the
 clusters nearest the register file and the sequencer, and ``build/final/fde.def`` gives every spare's
-place. Release 1.3 uses 23 spares of the hclk clusters, three flops among them.
+place. Release 1.3 uses 24 spares of the hclk clusters, three flops among them.
 
 Release 1.3
 -----------

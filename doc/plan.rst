@@ -1105,7 +1105,9 @@ Patch netlist
 eco/eco1/fde_eco1.net gives the change at gate level in the spare cells' types, one line a cell with its
 connections, and its header gives the format. The cells are taken in the file's order, and each takes the
 free hclk spare of its type nearest the centre of its base pins and of the patch cells already placed on its
-nets.
+nets. The base router ran Metal2 over spare outputs that had no net, so a spare whose pin the ECO router
+finds covered by held wiring is left out on the next pass. The o21ai spares near the register file are all
+covered, so the clear term of IRQ_STATUS[2] is an or2 and a nand2.
 
 ======================  ==============================================  =====
 Function                Cells                                           Count
@@ -1113,7 +1115,7 @@ Function                Cells                                           Count
 compare the valid bits  3 xor2_1, 3 xnor2_1, nor3_1, nand3_1, inv_2     9
 flag a change           or2_1, a21oi_1, sdfrbpq_1                       3
 IRQ_ENABLE[2]           mux2_1, sdfrbpq_1                               2
-IRQ_STATUS[2]           2 inv_2, o21ai_1, nand2_1, sdfrbpq_1            5
+IRQ_STATUS[2]           2 inv_2, or2_1, 2 nand2_1, sdfrbpq_1            6
 irq                     nand2_1, and2_1                                 2
 read-back of bit 2      a22oi_1, and2_1                                 2
 ======================  ==============================================  =====
