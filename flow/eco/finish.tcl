@@ -47,6 +47,22 @@ puts "ECO views written to $out"
 
 # Time the extracted layout
 extract_for_signoff $out final
+
+# Stop on nets that extraction leaves in pieces
+# A branch joins its base net on a pin, and a net whose wiring extraction cannot follow fails sign-off's
+# parasitics check.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+puts $annotation
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] ||
+    ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "ECO: cannot read the parasitic annotation report"
+}
+puts "ECO: $unannotated unannotated and $partial partially annotated drivers"
+if {$partial > 0} {
+    error "ECO: $partial nets have partial parasitics"
+}
 report_worst_slack -max > $out/timing.rpt
 report_worst_slack -min >> $out/timing.rpt
 report_tns >> $out/timing.rpt

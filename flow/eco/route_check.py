@@ -20,6 +20,18 @@ with open(os.path.join(out, "spares_box.txt")) as handle:
     for line in handle:
         name, *box = line.split()
         boxes[name] = [int(value) / 1000.0 for value in box]
+# Find the vias of each tapped net's base wiring
+base_vias = {name: set() for name in branch_of.values()}
+with open(os.path.join(out, "patched.def")) as handle:
+    current = None
+    for line in handle:
+        match = re.match(r"\s*- (\S+)", line)
+        if match:
+            current = match.group(1) if match.group(1) in base_vias else None
+        elif current:
+            via = re.search(r"(?:ROUTED|NEW) \S+ \( (-?\d+) (-?\d+) \) (Via\d)\S*", line)
+            if via:
+                base_vias[current].add((int(via.group(1)), int(via.group(2)), via.group(3)))
 routed = set(branch_of)
 with open(os.path.join(out, "nets.txt")) as handle:
     for line in handle:
@@ -28,24 +40,35 @@ with open(os.path.join(out, "nets.txt")) as handle:
             routed.add(words[1])
 
 # Sort each violation
-# A branch starts at a base pin under its own net's held via, which the router sees as a short between
-# two nets. Both are one net in the layout, so these are dropped. A violation at a spare in use that held
-# wiring covers sends that spare to the avoid list, and one on a branch sends its base pin there, so the
-# next pass takes another spare or starts the branch at another pin.
+# A branch starts at a base pin of its own net, so in the scratch design its wire can overlap that net's
+# held metal, which is one net in the layout and is dropped. A cut on a held via of its own net is a
+# copy that the splice leaves out, and is dropped too. Any other violation between a branch and its own
+# net (a cut short or a spacing) is real, and sends the branch's base pin to the avoid list. A violation
+# at a spare in use that held wiring covers sends that spare there, so the next pass takes another spare.
 text = open(os.path.join(out, "route_drc.rpt")).read()
 pattern = re.compile(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
 found = pattern.findall(text)
 if text.count("violation type:") != len(found):
     sys.exit("ECO ROUTE FAIL: a violation in route_drc.rpt could not be read")
 same_net = 0
+copies = 0
 avoid = []
 other = []
 for kind, sources, x1, y1, x2, y2, layer in found:
     nets = re.findall(r"net:(\S+)", sources)
-    if len(nets) == 2 and (branch_of.get(nets[0]) == nets[1] or branch_of.get(nets[1]) == nets[0]):
-        same_net += 1
-        continue
     centre = ((float(x1) + float(x2)) / 2, (float(y1) + float(y2)) / 2)
+    own = [net for net in nets if net in branch_of and branch_of[net] in nets]
+    if len(nets) == 2 and own:
+        point = (round(centre[0] * 1000), round(centre[1] * 1000), layer)
+        if kind == "Short":
+            same_net += 1
+            continue
+        if kind == "Cut Short" and point in base_vias[branch_of[own[0]]]:
+            copies += 1
+            continue
+        avoid.append("anchor:" + anchor_of[own[0]])
+        print(f"ECO route: {kind} between {own[0]} and its own net {branch_of[own[0]]} at ({x1} {y1}) on {layer}")
+        continue
     covered = [name for name, box in boxes.items()
                if box[0] <= centre[0] <= box[2] and box[1] <= centre[1] <= box[3]]
     branches = [net for net in nets if net in anchor_of]
@@ -55,7 +78,8 @@ for kind, sources, x1, y1, x2, y2, layer in found:
         avoid.extend("anchor:" + anchor_of[net] for net in branches)
     else:
         other.append(f"{kind} {' '.join(nets)} at ({x1} {y1}) on {layer}")
-print(f"ECO route: {len(found)} violations, {same_net} between a branch pin and its own net")
+print(f"ECO route: {len(found)} violations, {same_net} overlaps of a branch with its own net, "
+      f"{copies} copies of its own vias")
 
 # Report and decide
 for line in other:

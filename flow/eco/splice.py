@@ -114,6 +114,11 @@ for branch, name in sorted(branches.items()):
     header, kept = split_entry(patched[name])
     if not kept:
         sys.exit(f"ECO SPLICE FAIL: base net {name} has no wiring to branch from")
+    # Drop branch statements that repeat a base statement, such as the via on the anchor pin
+    # The copy adds no metal, and extraction then splits the net at the repeated via.
+    statements = [statement for statement in statements if statement not in kept]
+    if not statements:
+        sys.exit(f"ECO SPLICE FAIL: branch {branch} of {name} repeats its base wiring only")
     kept[0] = "+ ROUTED " + kept[0][len("NEW "):]
     patched[name] = header + ["      " + statement for statement in kept + statements[:-1]] + ["      " + statements[-1] + " ;"]
     report.append(f"branched {name} {len(statements)}")
