@@ -385,17 +385,21 @@ same steps for the next fix.
      nets that only gained one (tapped).
    - flow/eco/scratch.py reads the patched DEF into a scratch design and makes every other routed net
      special, with its wires as special wiring, so that the router cannot move it. Each tapped net gets a
-     branch net from its new pins to a pin drawn over the nearest segment of its base wire on Metal2 to
-     Metal4, so the base route stays as it is and only a branch is added.
+     branch net from its new pins to the base pin of that net nearest to them, so the base route stays as
+     it is and only a branch is added.
    - flow/eco/route.tcl routes the new nets, the nets that lost a pin and the branches on Metal1 to Metal4,
-     with no antenna repair. flow/eco/route_check.py reads the router's violations: one between a branch
-     and its own base net is the same net in the layout and is dropped, one at a spare that held wiring
-     covers sends that spare to build/eco1/final/avoid.txt for the next pass (three passes at most), and
-     any other stops the stage.
-   - flow/eco/splice.py puts the routed wiring into the patched DEF, appends each branch to its base net,
-     and stops if any routed wire lies above Metal4 or uses a via above Via3.
+     with no antenna repair. flow/eco/route_check.py reads the router's violations. In the scratch design
+     a branch and its base net are two nets, so a metal overlap between them is dropped, as is a cut that
+     copies one of the base net's vias, since the splice leaves those copies out. Any other violation of a
+     branch (a cut overlap or a spacing to its own net, or one to another net) sends its base pin to
+     build/eco1/final/avoid.txt, and one at a spare in use that held wiring covers sends that spare there.
+     The stage then routes again, five passes at most, and any violation that fits none of these stops it.
+   - flow/eco/splice.py puts the routed wiring into the patched DEF, appends each branch to its base net
+     without the statements that repeat base wiring, and stops if any routed wire lies above Metal4 or uses
+     a via above Via3.
    - flow/eco/finish.tcl reads the spliced DEF, stops on any antenna violation, writes the final database,
-     DEF, netlist and SDC, extracts and times them, and streams the GDS.
+     DEF, netlist and SDC, extracts them, stops on any net with partial parasitics or any timing miss, and
+     streams the GDS.
 
 4. Run ``make signoff``. Sign-off's ``frozen`` check compares the layout with the base's final database
    (base layers, pins, pin order, outline and clock tree, and the held layers Via4 to TopMetal2) and

@@ -2,13 +2,12 @@ Run eco1-1: first metal-only ECO trials on release 1.2's database
 ===================================================================
 
 The ECO stage (flow/eco/run.sh, splice.py, finish.tcl) was run on a copy of release 1.2's own build
-folder (run signoff-17 at 198159d), with the patch netlist eco/eco1/fde_eco1.net, and the logic checks
-of signoff/fde_eco1.toml were run on the result with ``--only logic``. The trials were made while the
-stage was written, between commits f16c0a0 and 641f45f; the last one used the stage and patch of
-641f45f.
+folder (run signoff-17 at 198159d), with the patch netlist eco/eco1/fde_eco1.net, and sign-off of
+signoff/fde_eco1.toml was run on the result. The trials were made while the stage was written, between
+commits f16c0a0 and 38b8a5b.
 
-Result
-------
+Result at 641f45f
+-----------------
 
 ``make eco1 eco1-synth`` at 641f45f on that copy: the manifest check passed (238,424 instances), the
 stage routed in two passes, and ``signoff run signoff/fde_eco1.toml --only logic`` then passed size,
@@ -62,5 +61,29 @@ What the trials found
    short between two nets, which route_check.py drops because both are one net in the layout. One such
    pin (_144882_/A2) was in the way of a neighbour and is avoided on the first pass.
 
-Not checked in these trials: the bench at gate level, power, IR, DRC, LVS, parasitics and the project
-checks on the ECO layout. They are in the release run.
+Whole sign-off of the 641f45f layout
+------------------------------------
+
+A full ``signoff run`` (no record) on that layout ended in SIGNOFF FAIL with 27 checks passed, among them
+gatesim (the bench with its irq run on the ECO netlist), LVS, antenna, slack, power, IR, mutants and
+frozen. Three checks failed, all at the branches:
+
+.. code-block:: text
+
+   fail rules/Cut_Short/Via1: 16 ... _033761_ at 1108.800 39.427 um, _058348_ at 1115.520 51.240 um ...
+   fail rules/Metal_Spacing/Metal2: 4 ... status_valid[2] at 941.735 61.987 um ...
+   fail slow_1p08V_125C: 2 of 90278 loaded nets have no or partial parasitics: status_valid\[0\], status_valid\[3\]
+   fail rule/M2.b: 3, rule/M2.c1: 4, rule/V1.a: 9 (DRC, at the same places)
+
+The route check had dropped every violation between a branch and its own net, taking them for the
+scratch design's view of one net as two. Only the metal overlaps are that: 7 of the 16 cut shorts were a
+branch repeating a base via at the same place, and the other 9 and the 4 spacings were real. The repeated
+vias also split two nets for extraction. In 38b8a5b the route check drops only metal overlaps and exact
+copies of base vias, sends the branch's base pin to the avoid list for any other violation, the splice
+leaves out repeated statements, and finish.tcl stops on partial parasitics. That check failed on the
+641f45f layout with 2 partially annotated drivers, the two nets that sign-off named. The output of
+status_valid[0]'s flop reaches all five pins in the SPEF once the copy is left out.
+
+With 38b8a5b the stage routed clean in four passes on the same copy (avoid list: u_spare_005_and2_0 and
+26 base pins), with 0 antenna violations, 0 partially annotated drivers and unchanged slack. The release
+run is made from 38b8a5b.
