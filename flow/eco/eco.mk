@@ -2,7 +2,7 @@
 
 ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/tb.patch eco/eco1/model.patch
 ECO1_SCRIPTS := flow/eco/run.sh flow/eco/patch.tcl flow/eco/scratch.py flow/eco/route.tcl flow/eco/route_check.py \
-	flow/eco/splice.py flow/eco/finish.tcl flow/eco/picture.py flow/picture.py flow/stream.py
+	flow/eco/splice.py flow/eco/splice_check.tcl flow/eco/splice_sort.py flow/eco/finish.tcl flow/eco/picture.py flow/picture.py flow/stream.py
 ECO1_FINAL := build/eco1/final
 
 .PHONY: eco1-src eco1-synth eco1 eco1-checks
