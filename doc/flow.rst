@@ -393,10 +393,15 @@ same steps for the next fix.
      copies one of the base net's vias, since the splice leaves those copies out. Any other violation of a
      branch (a cut overlap or a spacing to its own net, or one to another net) sends its base pin to
      build/eco1/final/avoid.txt, and one at a spare in use that held wiring covers sends that spare there.
-     The stage then routes again, five passes at most, and any violation that fits none of these stops it.
+     The stage then routes again, eight passes at most, and any violation that fits none of these stops it.
    - flow/eco/splice.py puts the routed wiring into the patched DEF, appends each branch to its base net
      without the statements that repeat base wiring, and stops if any routed wire lies above Metal4 or uses
      a via above Via3.
+   - flow/eco/splice_check.tcl runs the router's checker over the changed area of the spliced layout and
+     of the base DEF, because a branch's metal merges with its base net's there, which the scratch design
+     saw as two nets. flow/eco/splice_sort.py leaves out the base's own markers and sends the base pin of a
+     branch with a new marker to the avoid list for the next pass. A tapped net with no base pin left
+     stops the stage.
    - flow/eco/finish.tcl reads the spliced DEF, stops on any antenna violation, writes the final database,
      DEF, netlist and SDC, extracts them, stops on any net with partial parasitics or any timing miss, and
      streams the GDS.

@@ -19,10 +19,19 @@ runs/signoff-17-spares.png marks the 134 spare clusters on the same layout.
 **Release 1.3 is not signed off yet.** It adds an interrupt on the weights-valid bits (IRQ_ENABLE[2] and
 IRQ_STATUS[2]) as the block's first metal-only ECO on release 1.2's base layers. Its RTL is `rtl/` with the
 patch set in `eco/eco1/` applied (`make eco1-src` writes it to build/eco1/src), and its bench is `tb/` with
-that patch set's irq run added. `make signoff` now rebuilds release 1.2's layout, checks it against the
-manifest in `eco/base/`, patches it with 24 spare cells (`eco/eco1/fde_eco1.net`, routed on Metal1 to
-Metal4 only) and signs off `signoff/fde_eco1.toml`. The figures below are release 1.2's until the release
-run of release 1.3 is recorded.
+that patch set's irq run added. `make signoff` rebuilds release 1.2's layout, checks it against the
+manifest in `eco/base/` (taken from release 1.2's own final database), patches it with 24 spare cells
+(`eco/eco1/fde_eco1.net`), routes the changed nets on Metal1 to Metal4 only and signs off
+`signoff/fde_eco1.toml`.
+
+What stands (runs eco1-1 and manifest-1): a clean rebuild of the base equals release 1.2's final database
+byte for byte; the patch, routed on a copy of release 1.2's database, passed equivalence with the
+resynthesized RTL, the RTL check, frozen (base layers, pins, outline, clock tree and Via4 to TopMetal2 all
+unchanged), LVS, parasitics, the bench at gate level with the irq run, power, IR and slack in a whole
+sign-off. What does not: where a branch to a tapped base net joins that net's metal at a base pin, the
+merged metal breaks Metal2 spacing in three places (routing and DRC checks), and the ECO stage, which now
+checks its spliced wiring itself, runs out of base pins to branch from on one net (_058348_) and stops. So
+`make signoff` stops in the ECO stage at this commit, and signoff/pending lists the three checks.
 
 **Release 1.2 is the signed-off release**: the layout, RTL, constraints and flow of commit 198159d,
 recorded by commit e72a20f (runs signoff-17 and signoff-18). Its closure run signoff-17,
@@ -118,6 +127,21 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 
 ## Open items
 
+- Release 1.3 is not signed off. The ECO stage's branch to a tapped base net starts at a base pin of that
+  net, and the router, which sees the branch and the held base wiring as two nets, can leave metal that
+  breaks Metal2 spacing once the two merge (three places on release 1.2's database, run eco1-1). The stage
+  now finds these with the router's checker on the spliced wiring and tries another base pin, but
+  _058348_ runs out of pins and the stage stops. A branch that ends on the base wire itself, or a spare
+  choice that moves the read-back term, are the next things to try.
+- The ECO stage learns which spares and base pins are in the way by routing again, four to eight passes
+  of about six minutes. The base router ran Metal2 over spare outputs that had no net, and every o21ai
+  spare near the register file is covered that way; a later base should keep spare outputs clear.
+- Sign-off pairs registers by name. flow/eco/synth_names.py gives the resynthesized netlist the spare
+  names of the patch's flops and pairs the recoded slot register's generated names in netlist order;
+  equivalence then proves every register. The RTL check pairs the three new registers through
+  `[[retimed]]`, so they rest on its random runs there.
+- The unit benches run on release 1.2's RTL only; release 1.3's patch is covered by the whole-block bench.
+  The model patch notes valid-bit changes at block starts only, since the model has no core reset.
 - Setup closes with 0.174 ns to spare at the slow corner (signoff-17). The worst path runs from
   u_feed.capture_stage[4] into the combiner; on signoff-16, whose post-route repair ended elsewhere, the
   same path had +0.074 ns, so the margin depends on the post-route rounds more than on the tree. The
