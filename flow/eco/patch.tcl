@@ -137,7 +137,7 @@ set used [dict create]
 if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
     set channel [open $::env(ECO_AVOID) r]
     foreach name [regexp -all -inline {\S+} [read $channel]] {
-        if {![regexp {^(anchor|segment):} $name]} { dict set used $name avoided }
+        dict set used $name avoided
     }
     close $channel
     puts "ECO: [dict size $used] spares avoided"

@@ -9,12 +9,10 @@ avoid_file = os.environ["ECO_AVOID"]
 
 # Read the branches and the spares in use
 branch_of = {}
-anchor_of = {}
 with open(os.path.join(out, "branches.txt")) as handle:
     for line in handle:
         words = line.split()
         branch_of[words[0]] = words[1]
-        anchor_of[words[0]] = words[2]
 boxes = {}
 with open(os.path.join(out, "spares_box.txt")) as handle:
     for line in handle:
@@ -40,11 +38,10 @@ with open(os.path.join(out, "nets.txt")) as handle:
             routed.add(words[1])
 
 # Sort each violation
-# A branch starts at a base pin of its own net, so in the scratch design its wire can overlap that net's
-# held metal, which is one net in the layout and is dropped. A cut on a held via of its own net is a
-# copy that the splice leaves out, and is dropped too. Any other violation between a branch and its own
-# net (a cut short or a spacing) is real, and sends the branch's base pin to the avoid list. A violation
-# at a spare in use that held wiring covers sends that spare there, so the next pass takes another spare.
+# A branch's pin is its base net's wire below Metal5, so a metal overlap with the base net's held wiring
+# above it is one net in the layout and is dropped, as is a cut that copies one of its vias, which the
+# splice leaves out. A violation at a spare in use that held wiring covers sends that spare to the avoid
+# list, so the next pass takes another spare. Any other violation stops the stage.
 text = open(os.path.join(out, "route_drc.rpt")).read()
 pattern = re.compile(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
 found = pattern.findall(text)
@@ -66,16 +63,12 @@ for kind, sources, x1, y1, x2, y2, layer in found:
         if kind == "Cut Short" and point in base_vias[branch_of[own[0]]]:
             copies += 1
             continue
-        avoid.append("anchor:" + anchor_of[own[0]])
-        print(f"ECO route: {kind} between {own[0]} and its own net {branch_of[own[0]]} at ({x1} {y1}) on {layer}")
+        other.append(f"{kind} between {own[0]} and its own net {branch_of[own[0]]} at ({x1} {y1}) on {layer}")
         continue
     covered = [name for name, box in boxes.items()
                if box[0] <= centre[0] <= box[2] and box[1] <= centre[1] <= box[3]]
-    branches = [net for net in nets if net in anchor_of]
     if covered and any(net in routed for net in nets) and not all(net in routed for net in nets):
         avoid.extend(covered)
-    elif branches:
-        avoid.extend("anchor:" + anchor_of[net] for net in branches)
     else:
         other.append(f"{kind} {' '.join(nets)} at ({x1} {y1}) on {layer}")
 print(f"ECO route: {len(found)} violations, {same_net} overlaps of a branch with its own net, "

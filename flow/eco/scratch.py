@@ -1,6 +1,7 @@
 # Metal-only ECO: scratch design for the router
 
 import os
+import re
 import sys
 
 import odb
@@ -21,13 +22,13 @@ design = Design(tech)
 design.readDef(os.path.join(out, "patched.def"))
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
+layers = {layer.getName(): layer for layer in block.getDataBase().getTech().getLayers()}
 
-# Read the base pins that earlier passes found in the way
-avoided_anchors = set()
-avoid_file = os.environ.get("ECO_AVOID", "")
-if avoid_file and os.path.exists(avoid_file):
-    with open(avoid_file) as handle:
-        avoided_anchors = {line.strip()[len("anchor:"):] for line in handle if line.startswith("anchor:")}
+
+def tech_layer(name):
+    if name not in layers:
+        sys.exit(f"ECO: unknown layer {name} in the patched DEF")
+    return layers[name]
 
 # Read the nets to route
 routed = set()
@@ -43,8 +44,33 @@ with open(os.path.join(out, "nets.txt")) as handle:
             sys.exit(f"ECO: cannot read '{line.strip()}' in nets.txt")
 
 
+# Read the router's patches from the DEF
+# The wire path iterator leaves out the RECT patches that the router adds for minimum area, so they
+# are taken from the patched DEF's text.
+patches = {}
+with open(os.path.join(out, "patched.def")) as handle:
+    in_nets = False
+    current = None
+    for line in handle:
+        if line.startswith("NETS "):
+            in_nets = True
+        elif line.startswith("END NETS"):
+            break
+        elif in_nets:
+            match = re.match(r"\s*- (\S+)", line)
+            if match:
+                current = match.group(1)
+            rect = re.search(r"(?:ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", line)
+            if rect and current:
+                x, y = int(rect.group(2)), int(rect.group(3))
+                patches.setdefault(current, []).append((rect.group(1), x + int(rect.group(4)), y + int(rect.group(5)),
+                                                        x + int(rect.group(6)), y + int(rect.group(7))))
+
+
 def wire_shapes(wire):
     shapes = []
+    for layer, x1, y1, x2, y2 in patches.get(wire.getNet().getName(), []):
+        shapes.append(("rect", tech_layer(layer), x1, y1, x2, y2))
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -87,13 +113,12 @@ for net in block.getNets():
 print(f"ECO: {held} nets held as special wiring")
 
 # Give each tapped net a branch net
-# The branch joins the new pins to the base pin of the net nearest to them, and the base wiring stays
-# held, so the old route is kept and only a branch is added. The router sees that pin under the held
-# via of its own net as a short, which the route check drops.
-def centre(iterm):
-    box = iterm.getBBox()
-    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
-
+# The branch joins the new pins to the base wire itself: every Metal2 to Metal4 shape of the base wire,
+# via enclosures included, becomes a figure of one pin of the branch, so the router takes the base wire
+# for the branch's own metal and keeps same-net rules where the two meet. The base net keeps only its
+# wiring above Metal4 as special wiring. Via1 enclosures sit on the base net's cell pins, and the cuts
+# have metal of the branch's pin on both sides.
+pin_layers = {"Metal2", "Metal3", "Metal4"}
 
 with open(os.path.join(out, "branches.txt"), "w") as record:
     for index, (name, pins) in enumerate(sorted(taps.items())):
@@ -108,22 +133,35 @@ with open(os.path.join(out, "branches.txt"), "w") as record:
             if iterm is None or iterm.getNet() is None or iterm.getNet().getName() != name:
                 sys.exit(f"ECO: {reference} is not on tapped net {name}")
             iterms.append(iterm)
-        points = [centre(iterm) for iterm in iterms]
-        target = (sum(point[0] for point in points) // len(points), sum(point[1] for point in points) // len(points))
-        base_pins = [iterm for iterm in net.getITerms() if iterm not in iterms
-                     and f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" not in avoided_anchors]
-        if not base_pins:
-            sys.exit(f"ECO: tapped net {name} has no base pin")
-        anchor = min(base_pins, key=lambda iterm: abs(centre(iterm)[0] - target[0]) + abs(centre(iterm)[1] - target[1]))
-        make_special(net, wire_shapes(net.getWire()))
+        figures = []
+        above = []
+        for shape in wire_shapes(net.getWire()):
+            if shape[0] == "via":
+                for box in shape[1].getBoxes():
+                    layer = box.getTechLayer()
+                    if layer is not None and layer.getName() in pin_layers:
+                        figures.append((layer, box.xMin() + shape[2], box.yMin() + shape[3], box.xMax() + shape[2], box.yMax() + shape[3]))
+            elif shape[1].getName() in pin_layers:
+                figures.append(shape[1:])
+            elif shape[1].getName() != "Metal1":
+                above.append(shape)
+        if not figures:
+            sys.exit(f"ECO: tapped net {name} has no wire on {sorted(pin_layers)} to branch from")
+        make_special(net, above)
         branch = odb.dbNet_create(block, f"eco_branch_{index}")
         branch.setSigType("SIGNAL")
-        for iterm in iterms + [anchor]:
+        for iterm in iterms:
             iterm.disconnect()
             iterm.connect(branch)
-        anchor_name = f"{anchor.getInst().getName()}/{anchor.getMTerm().getName()}"
-        record.write(f"{branch.getName()} {name} {anchor_name}\n")
-        print(f"ECO: {name} branches from {anchor_name} to {' '.join(pins)}")
+        bterm = odb.dbBTerm_create(branch, f"eco_branch_{index}")
+        bterm.setIoType("INOUT")
+        bterm.setSigType("SIGNAL")
+        bpin = odb.dbBPin_create(bterm)
+        bpin.setPlacementStatus("FIRM")
+        for figure in figures:
+            odb.dbBox_create(bpin, *figure)
+        record.write(f"{branch.getName()} {name} wire\n")
+        print(f"ECO: {name} branches from its wire ({len(figures)} shapes) to {' '.join(pins)}")
 
 odb.write_def(block, os.path.join(out, "scratch.def"))
 print(f"ECO: scratch design written to {out}/scratch.def")

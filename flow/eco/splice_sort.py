@@ -7,12 +7,7 @@ import sys
 out = os.environ["ECO_OUT"]
 avoid_file = os.environ["ECO_AVOID"]
 
-# Read the branches, the routed nets and the spares in use
-anchor_of = {}
-with open(os.path.join(out, "branches.txt")) as handle:
-    for line in handle:
-        words = line.split()
-        anchor_of[words[1]] = words[2]
+# Read the routed nets and the spares in use
 routed = set()
 with open(os.path.join(out, "nets.txt")) as handle:
     for line in handle:
@@ -26,8 +21,8 @@ with open(os.path.join(out, "spares_box.txt")) as handle:
         boxes[name] = [int(value) / 1000.0 for value in box]
 
 # Sort each violation
-# One on a tapped net comes from its branch, whose base pin goes to the avoid list; one at a spare in use
-# on a routed net sends that spare there. Anything else stops the stage.
+# One at a spare in use on a routed net sends that spare to the avoid list. Anything else stops the
+# stage.
 pattern = re.compile(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
 
 
@@ -53,13 +48,10 @@ other = []
 for kind, sources, x1, y1, x2, y2, layer in found:
     nets = re.findall(r"net:(\S+)", sources)
     centre = ((float(x1) + float(x2)) / 2, (float(y1) + float(y2)) / 2)
-    tapped = [net for net in nets if net in anchor_of]
     covered = [name for name, box in boxes.items()
                if box[0] <= centre[0] <= box[2] and box[1] <= centre[1] <= box[3]]
     print(f"ECO splice: {kind} on {' '.join(nets)} at ({x1} {y1}) on {layer}")
-    if tapped:
-        avoid.extend("anchor:" + anchor_of[net] for net in tapped)
-    elif covered and any(net in routed for net in nets):
+    if covered and any(net in routed for net in nets):
         avoid.extend(covered)
     else:
         other.append(kind)
