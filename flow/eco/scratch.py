@@ -120,7 +120,7 @@ print(f"ECO: {held} nets held as special wiring")
 # have metal of the branch's pin on both sides.
 pin_layers = {"Metal2", "Metal3", "Metal4"}
 
-with open(os.path.join(out, "branches.txt"), "w") as record:
+with open(os.path.join(out, "branches.txt"), "w") as record, open(os.path.join(out, "branch_shapes.txt"), "w") as shapes_record:
     for index, (name, pins) in enumerate(sorted(taps.items())):
         net = block.findNet(name)
         if net is None or net.getWire() is None:
@@ -160,6 +160,7 @@ with open(os.path.join(out, "branches.txt"), "w") as record:
         bpin.setPlacementStatus("FIRM")
         for figure in figures:
             odb.dbBox_create(bpin, *figure)
+            shapes_record.write(f"{branch.getName()} {figure[0].getName()} {figure[1]} {figure[2]} {figure[3]} {figure[4]}\n")
         record.write(f"{branch.getName()} {name} wire\n")
         print(f"ECO: {name} branches from its wire ({len(figures)} shapes) to {' '.join(pins)}")
 

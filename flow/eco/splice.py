@@ -51,6 +51,115 @@ def split_entry(entry):
     return header, statements
 
 
+def parse_wire(statement):
+    # Return the layer and the two points of a two-point wire statement, or None
+    match = re.fullmatch(r"NEW (\S+) \( (-?\d+) (-?\d+)( -?\d+)? \) \( (\*|-?\d+) (\*|-?\d+)( -?\d+)? \)", statement)
+    if not match:
+        return None
+    x1, y1 = int(match.group(2)), int(match.group(3))
+    x2 = x1 if match.group(5) == "*" else int(match.group(5))
+    y2 = y1 if match.group(6) == "*" else int(match.group(6))
+    return match.group(1), (x1, y1), (x2, y2), bool(match.group(4) or match.group(7))
+
+
+def branch_points(statements):
+    # Return the points where a branch's wires and vias end, with their layers
+    points = set()
+    for statement in statements:
+        wire = parse_wire(statement)
+        if wire:
+            points.add((wire[0], wire[1]))
+            points.add((wire[0], wire[2]))
+            continue
+        via = re.fullmatch(r"NEW (\S+) \( (-?\d+) (-?\d+) \) Via(\d)\S*", statement)
+        if via:
+            level = int(via.group(4))
+            for layer in (f"Metal{level}", f"Metal{level + 1}"):
+                points.add((layer, (int(via.group(2)), int(via.group(3)))))
+    return points
+
+
+def split_at(kept, points):
+    # Split base wires where a branch ends in their middle
+    # Extraction joins wires only where their points meet, so a branch that lands halfway along a base
+    # wire needs a point there. The two halves overlap by the wire's end extension, so no metal changes.
+    result = []
+    splits = 0
+    for statement in kept:
+        wire = parse_wire(statement)
+        if wire is None or wire[3]:
+            result.append(statement)
+            continue
+        layer, (x1, y1), (x2, y2), extended = wire
+        inside = sorted(point for point_layer, point in points if point_layer == layer and (
+            (y1 == y2 == point[1] and min(x1, x2) < point[0] < max(x1, x2)) or
+            (x1 == x2 == point[0] and min(y1, y2) < point[1] < max(y1, y2))))
+        if not inside:
+            result.append(statement)
+            continue
+        corners = [(x1, y1)] + (inside if (x1, y1) <= (x2, y2) else inside[::-1]) + [(x2, y2)]
+        for start, end in zip(corners, corners[1:]):
+            result.append(f"NEW {layer} ( {start[0]} {start[1]} ) ( {end[0]} {end[1]} )")
+        splits += len(inside)
+    return result, splits
+
+
+def base_points(kept):
+    # Return the points of a base net's wires and vias, with their layers
+    points = set()
+    for statement in kept:
+        wire = parse_wire(statement)
+        if wire:
+            points.add((wire[0], wire[1]))
+            points.add((wire[0], wire[2]))
+        via = re.fullmatch(r"NEW (\S+) \( (-?\d+) (-?\d+) \) Via(\d)\S*", statement)
+        if via:
+            level = int(via.group(4))
+            for layer in (f"Metal{level}", f"Metal{level + 1}"):
+                points.add((layer, (int(via.group(2)), int(via.group(3)))))
+    return points
+
+
+def covered(layer, start, end, figures, half_width):
+    # Tell whether a wire from start to end lies inside the base metal on its layer
+    steps = max(abs(end[0] - start[0]), abs(end[1] - start[1])) // 5 + 1
+    for step in range(steps + 1):
+        x = start[0] + (end[0] - start[0]) * step // steps
+        y = start[1] + (end[1] - start[1]) * step // steps
+        if start[1] == end[1]:
+            need = (x, y - half_width, x, y + half_width)
+        else:
+            need = (x - half_width, y, x + half_width, y)
+        if not any(figure[0] == layer and figure[1] <= need[0] and figure[2] <= need[1] and
+                   figure[3] >= need[2] and figure[4] >= need[3] for figure in figures):
+            return False
+    return True
+
+
+def connectors(statements, kept, figures):
+    # Join branch ends that stop inside base metal to a point of the base wiring
+    # The router may end a branch on a via's enclosure or a patch of the base net, away from any point
+    # of its wires, and extraction then leaves the branch apart. A short wire to the nearest base point
+    # on the same layer is added where it lies wholly inside base metal, so no metal changes.
+    joins = []
+    base = base_points(kept)
+    for layer, point in sorted(branch_points(statements)):
+        if (layer, point) in base:
+            continue
+        inside = [figure for figure in figures if figure[0] == layer and
+                  figure[1] <= point[0] <= figure[3] and figure[2] <= point[1] <= figure[4]]
+        if not inside:
+            continue
+        targets = sorted((abs(target[0] - point[0]) + abs(target[1] - point[1]), target)
+                         for target_layer, target in base if target_layer == layer and
+                         (target[0] == point[0] or target[1] == point[1]))
+        for distance, target in targets:
+            if covered(layer, point, target, figures, 100):
+                joins.append(f"NEW {layer} ( {point[0]} {point[1]} ) ( {target[0]} {target[1]} )")
+                break
+    return joins
+
+
 def check_layers(name, statements):
     for statement in statements:
         words = statement.split()
@@ -85,6 +194,11 @@ with open(os.path.join(out, "branches.txt")) as handle:
     for line in handle:
         words = line.split()
         branches[words[0]] = words[1]
+figures_of = {}
+with open(os.path.join(out, "branch_shapes.txt")) as handle:
+    for line in handle:
+        words = line.split()
+        figures_of.setdefault(words[0], []).append((words[1], *map(int, words[2:6])))
 
 # Replace the wiring of new and lost nets
 # The header with the net's pins is the patched design's; the router's copy also lists no branch pin.
@@ -119,9 +233,12 @@ for branch, name in sorted(branches.items()):
     statements = [statement for statement in statements if statement not in kept]
     if not statements:
         sys.exit(f"ECO SPLICE FAIL: branch {branch} of {name} repeats its base wiring only")
+    kept, splits = split_at(kept, branch_points(statements))
+    joins = connectors(statements, kept, figures_of.get(branch, []))
+    statements += joins
     kept[0] = "+ ROUTED " + kept[0][len("NEW "):]
     patched[name] = header + ["      " + statement for statement in kept + statements[:-1]] + ["      " + statements[-1] + " ;"]
-    report.append(f"branched {name} {len(statements)}")
+    report.append(f"branched {name} {len(statements)} {splits} {len(joins)}")
 
 # Write the spliced DEF
 with open(os.path.join(out, "spliced.def"), "w") as handle:
