@@ -385,23 +385,22 @@ same steps for the next fix.
      nets that only gained one (tapped).
    - flow/eco/scratch.py reads the patched DEF into a scratch design and makes every other routed net
      special, with its wires as special wiring, so that the router cannot move it. Each tapped net gets a
-     branch net from its new pins to the base pin of that net nearest to them, so the base route stays as
-     it is and only a branch is added.
+     branch net from its new pins to one pin whose figures are the base wire's own shapes on Metal2 to
+     Metal4 (via enclosures and the router's patches included), so the router takes the base wire for the
+     branch's own metal, keeps same-net rules where the branch lands, and leaves the base route as it is.
+     The base net keeps only its wiring above Metal4, as special wiring.
    - flow/eco/route.tcl routes the new nets, the nets that lost a pin and the branches on Metal1 to Metal4,
-     with no antenna repair. flow/eco/route_check.py reads the router's violations. In the scratch design
-     a branch and its base net are two nets, so a metal overlap between them is dropped, as is a cut that
-     copies one of the base net's vias, since the splice leaves those copies out. Any other violation of a
-     branch (a cut overlap or a spacing to its own net, or one to another net) sends its base pin to
-     build/eco1/final/avoid.txt, and one at a spare in use that held wiring covers sends that spare there.
-     The stage then routes again, eight passes at most, and any violation that fits none of these stops it.
-   - flow/eco/splice.py puts the routed wiring into the patched DEF, appends each branch to its base net
-     without the statements that repeat base wiring, and stops if any routed wire lies above Metal4 or uses
-     a via above Via3.
+     with no antenna repair. flow/eco/route_check.py reads the router's violations. One at a spare in use
+     that held wiring covers sends that spare to build/eco1/final/avoid.txt for the next pass, eight passes
+     at most, and any other violation stops the stage.
+   - flow/eco/splice.py puts the routed wiring into the patched DEF and appends each branch to its base net
+     without the statements that repeat base wiring. Where a branch ends halfway along a base wire, the
+     wire is split there, and where it ends on a via enclosure or patch of the base net, a short wire that
+     lies wholly inside that metal joins it to the nearest base point, because extraction joins wires only
+     at their points. It stops if any routed wire lies above Metal4 or uses a via above Via3.
    - flow/eco/splice_check.tcl runs the router's checker over the changed area of the spliced layout and
-     of the base DEF, because a branch's metal merges with its base net's there, which the scratch design
-     saw as two nets. flow/eco/splice_sort.py leaves out the base's own markers and sends the base pin of a
-     branch with a new marker to the avoid list for the next pass. A tapped net with no base pin left
-     stops the stage.
+     of the base DEF. flow/eco/splice_sort.py leaves out the base's own markers, sends a spare in use with
+     a new marker to the avoid list, and stops the stage on any other.
    - flow/eco/finish.tcl reads the spliced DEF, stops on any antenna violation, writes the final database,
      DEF, netlist and SDC, extracts them, stops on any net with partial parasitics or any timing miss, and
      streams the GDS.
