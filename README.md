@@ -20,18 +20,20 @@ runs/signoff-17-spares.png marks the 134 spare clusters on the same layout.
 IRQ_STATUS[2]) as the block's first metal-only ECO on release 1.2's base layers. Its RTL is `rtl/` with the
 patch set in `eco/eco1/` applied (`make eco1-src` writes it to build/eco1/src), and its bench is `tb/` with
 that patch set's irq run added. `make signoff` rebuilds release 1.2's layout, checks it against the
-manifest in `eco/base/` (taken from release 1.2's own final database), patches it with 24 spare cells
-(`eco/eco1/fde_eco1.net`), routes the changed nets on Metal1 to Metal4 only and signs off
-`signoff/fde_eco1.toml`.
+manifest in `eco/base/` (taken from release 1.2's own final database, run manifest-1), patches it with
+24 spare cells (`eco/eco1/fde_eco1.net`), routes the changed nets on Metal1 to Metal4 only and signs off
+`signoff/fde_eco1.toml`. The release run of commit 1c50e56 (one `make signoff` from a clean checkout)
+had not finished when this README was written.
 
-What stands (runs eco1-1 and manifest-1): a clean rebuild of the base equals release 1.2's final database
-byte for byte; the patch, routed on a copy of release 1.2's database, passed equivalence with the
-resynthesized RTL, the RTL check, frozen (base layers, pins, outline, clock tree and Via4 to TopMetal2 all
-unchanged), LVS, parasitics, the bench at gate level with the irq run, power, IR and slack in a whole
-sign-off. What does not: where a branch to a tapped base net joins that net's metal at a base pin, the
-merged metal breaks Metal2 spacing in three places (routing and DRC checks), and the ECO stage, which now
-checks its spliced wiring itself, runs out of base pins to branch from on one net (_058348_) and stops. So
-`make signoff` stops in the ECO stage at this commit, and signoff/pending lists the three checks.
+The trial of the same ECO stage on release 1.2's own database (run eco1-2) routed clean in two passes and
+passed, in a whole sign-off, every check but the record, which the trial did not write, and a pending row
+that no longer had anything to cover: equivalence with
+the resynthesized RTL, the RTL check, frozen (base layers, pins, outline, clock tree and Via4 to
+TopMetal2 unchanged, so only the Metal1 to Metal4 and Via1 to Via3 masks change), routing, LVS,
+parasitics, the bench at gate level with the irq run, mutants, slack, power and IR. Every new path has
+at least 3.2 ns of setup and 0.23 ns of hold at the slow and fast corners, the block's worst paths are
+unchanged (+0.174 ns setup, +0.052 ns hold), and the flow's power estimate is 72.45 mW against 72.44 mW
+for release 1.2. Its DRC result had not come in when this was written.
 
 **Release 1.2 is the signed-off release**: the layout, RTL, constraints and flow of commit 198159d,
 recorded by commit e72a20f (runs signoff-17 and signoff-18). Its closure run signoff-17,
@@ -127,15 +129,14 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 
 ## Open items
 
-- Release 1.3 is not signed off. The ECO stage's branch to a tapped base net starts at a base pin of that
-  net, and the router, which sees the branch and the held base wiring as two nets, can leave metal that
-  breaks Metal2 spacing once the two merge (three places on release 1.2's database, run eco1-1). The stage
-  now finds these with the router's checker on the spliced wiring and tries another base pin, but
-  _058348_ runs out of pins and the stage stops. A branch that ends on the base wire itself, or a spare
-  choice that moves the read-back term, are the next things to try.
-- The ECO stage learns which spares and base pins are in the way by routing again, four to eight passes
-  of about six minutes. The base router ran Metal2 over spare outputs that had no net, and every o21ai
+- Release 1.3 is not signed off until the release run of 1c50e56 and `signoff run --release` on its
+  layout are recorded.
+- The ECO stage learns which spares are in the way by routing again, about six minutes a pass (two
+  passes for release 1.3). The base router ran Metal2 over spare outputs that had no net, and every o21ai
   spare near the register file is covered that way; a later base should keep spare outputs clear.
+- An ECO branch ends on its base net's wire below Metal5. Where it ends on a via enclosure or a router
+  patch, the splice adds a short wire inside the existing metal so that extraction joins it (two nets in
+  release 1.3); the router's checker and sign-off judge the result, but no separate proof covers it.
 - Sign-off pairs registers by name. flow/eco/synth_names.py gives the resynthesized netlist the spare
   names of the patch's flops and pairs the recoded slot register's generated names in netlist order;
   equivalence then proves every register. The RTL check pairs the three new registers through
