@@ -70,9 +70,19 @@ Slack in ns. The block's worst paths are unchanged (+0.174 ns setup, +0.052 ns h
 Sign-off and project checks
 ---------------------------
 
-Of the whole ``signoff run``, every check passed but two: routing, whose only item was that nothing
-failed under the pending row fde_eco1:routing any more, and record, which had no figures to compare
-with because the run did not record. Among the passes are equiv, rtl, frozen (0 changes to the base
+The whole ``signoff run`` ended in SIGNOFF FAIL with 28 checks passed. routing and drc failed only on
+their pending rows (fde_eco1:routing and fde_eco1:drc), under which nothing failed any more, and record
+was open, since the run did not record; 1c50e56 empties signoff/pending.
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed, 758 s
+           fail pending/*: nothing fails under the pending row fde_eco1:routing: remove the row
+   FAIL  drc          3 of 4 items passed, 2682 s
+           fail pending/*: nothing fails under the pending row fde_eco1:drc: remove the row
+   SIGNOFF FAIL fde_eco1 (not signed off): 28 passed; failed: routing, drc; open: record
+
+ Among the passes are equiv, rtl, frozen (0 changes to the base
 layers, pins, pin order, outline, clock tree and each of Via4 to TopMetal2), LVS, antenna, parasitics,
 gatesim with the irq run, mutants, slack, power and IR.
 
@@ -83,4 +93,5 @@ and 13 on hclk; the farthest control register from one of its clock is u_tap_inp
 145.7 um (clk) and u_regfile.data_index[3] at 126.5 um (hclk). The flow's power estimate is 72.45 mW
 over the workload and 84.52 mW over the six-user window, against 72.44 and 84.52 mW for release 1.2.
 
-The DRC result of this trial is given in the release run's record.
+DRC found nothing: the kit's deck has no marker on the ECO layout (the SRAMs are black boxes and density
+is not checked, as for release 1.2).

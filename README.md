@@ -25,15 +25,15 @@ manifest in `eco/base/` (taken from release 1.2's own final database, run manife
 `signoff/fde_eco1.toml`. The release run of commit 1c50e56 (one `make signoff` from a clean checkout)
 had not finished when this README was written.
 
-The trial of the same ECO stage on release 1.2's own database (run eco1-2) routed clean in two passes and
-passed, in a whole sign-off, every check but the record, which the trial did not write, and a pending row
-that no longer had anything to cover: equivalence with
-the resynthesized RTL, the RTL check, frozen (base layers, pins, outline, clock tree and Via4 to
-TopMetal2 unchanged, so only the Metal1 to Metal4 and Via1 to Via3 masks change), routing, LVS,
-parasitics, the bench at gate level with the irq run, mutants, slack, power and IR. Every new path has
-at least 3.2 ns of setup and 0.23 ns of hold at the slow and fast corners, the block's worst paths are
-unchanged (+0.174 ns setup, +0.052 ns hold), and the flow's power estimate is 72.45 mW against 72.44 mW
-for release 1.2. Its DRC result had not come in when this was written.
+The trial of the same ECO stage on release 1.2's own database (run eco1-2) routed clean in two passes. In
+a whole sign-off of its layout (without record) 28 checks passed, among them LVS, parasitics,
+equivalence with the resynthesized RTL, the RTL check, the bench at gate level with the irq run, mutants,
+slack, power, IR and frozen (base layers, pins, outline, clock tree and Via4 to TopMetal2 unchanged, so
+only the Metal1 to Metal4 and Via1 to Via3 masks change). DRC and routing found nothing, but failed on
+their pending rows, which no longer covered a failure and which 1c50e56 removes. Every new path
+has at least 3.2 ns of setup and 0.23 ns of hold at the slow and fast corners, the block's worst paths
+are unchanged (+0.174 ns setup, +0.052 ns hold), and the flow's power estimate is 72.45 mW against
+72.44 mW for release 1.2.
 
 **Release 1.2 is the signed-off release**: the layout, RTL, constraints and flow of commit 198159d,
 recorded by commit e72a20f (runs signoff-17 and signoff-18). Its closure run signoff-17,
