@@ -86,6 +86,24 @@ was open, since the run did not record; 1c50e56 empties signoff/pending.
 layers, pins, pin order, outline, clock tree and each of Via4 to TopMetal2), LVS, antenna, parasitics,
 gatesim with the irq run, mutants, slack, power and IR.
 
+Sign-off's figures for the ECO layout, against release 1.2's run signoff-17:
+
+==============================  ==============  ==============
+Figure                          eco1-2          signoff-17
+==============================  ==============  ==============
+cells added, removed, resized   0, 0, 0         ..
+cells moved                     0               ..
+nets rerouted                   69              ..
+setup slack, func slow          +0.1742 ns      +0.1742 ns
+hold slack, fast                +0.0518 ns      +0.0518 ns
+power at the workload           72.87 mW        72.87 mW
+clock power                     13.76 mW        13.76 mW
+IR drop                         0.130% (1.56 mV)  0.130% (1.56 mV)
+cell area                       1,285,976 um2   1,285,976 um2
+==============================  ==============  ==============
+
+The 69 rerouted nets are the 21 new nets, the 24 that lost a pin and the 24 tapped nets with a branch.
+
 ``make eco1-checks`` passed the floorplan check in its ECO mode (exactly the 24 spares drive logic, the
 three flops keep clock, scan input, scan enable and successor), insertion delay, the layer RC
 correlation, the views read-back, the pin table and the power estimate. Free spare flops are 252 on clk
@@ -95,3 +113,18 @@ over the workload and 84.52 mW over the six-user window, against 72.44 and 84.52
 
 DRC found nothing: the kit's deck has no marker on the ECO layout (the SRAMs are black boxes and density
 is not checked, as for release 1.2).
+
+Checks of the checks
+--------------------
+
+Each check that the ECO work added was seen to fail once on a bad input:
+
+- The floorplan check in ECO mode failed on a trial database from tests/eco/drive_spare.tcl (case
+  outside) in which u_spare_004_buf_0 drives a base gate that the patch does not name ("1 spares drive
+  logic outside the patch: u_spare_004_buf_0"), and on a spare flop taken off its chain (case chain).
+- The manifest check failed on a moved filler (run manifest-1).
+- finish.tcl's parasitic check failed on the 641f45f layout with the two partially annotated nets that
+  sign-off also named (run eco1-1).
+- The route check stopped the stage on violations it could not place (run eco1-1), and the splice check
+  sent the three spacings of the 38b8a5b layout to the avoid list.
+- flow/eco/new_paths.tcl failed on a missing spare map.
