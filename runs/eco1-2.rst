@@ -88,19 +88,19 @@ gatesim with the irq run, mutants, slack, power and IR.
 
 Sign-off's figures for the ECO layout, against release 1.2's run signoff-17:
 
-==============================  ==============  ==============
-Figure                          eco1-2          signoff-17
-==============================  ==============  ==============
-cells added, removed, resized   0, 0, 0         ..
-cells moved                     0               ..
-nets rerouted                   69              ..
-setup slack, func slow          +0.1742 ns      +0.1742 ns
-hold slack, fast                +0.0518 ns      +0.0518 ns
-power at the workload           72.87 mW        72.87 mW
-clock power                     13.76 mW        13.76 mW
-IR drop                         0.130% (1.56 mV)  0.130% (1.56 mV)
-cell area                       1,285,976 um2   1,285,976 um2
-==============================  ==============  ==============
+==============================  ==================  ==================
+Figure                          eco1-2              signoff-17
+==============================  ==================  ==================
+cells added, removed, resized   0, 0, 0             ..
+cells moved                     0                   ..
+nets rerouted                   69                  ..
+setup slack, func slow          +0.1742 ns          +0.1742 ns
+hold slack, fast                +0.0518 ns          +0.0518 ns
+power at the workload           72.87 mW            72.87 mW
+clock power                     13.76 mW            13.76 mW
+IR drop                         0.130% (1.56 mV)    0.130% (1.56 mV)
+cell area                       1,285,976 um2       1,285,976 um2
+==============================  ==================  ==================
 
 The 69 rerouted nets are the 21 new nets, the 24 that lost a pin and the 24 tapped nets with a branch.
 
