@@ -55,15 +55,15 @@ New paths
 
 ``flow/eco/new_paths.tcl`` at each corner, one corner a session, on the stage's extraction:
 
-==================  =========  =========  =========  =========
-Endpoint            setup slow hold slow  setup fast hold fast
-==================  =========  =========  =========  =========
-valid-change flag   6.530      1.158      7.912      0.394
-IRQ_ENABLE[2]       5.125      0.693      5.821      0.229
-IRQ_STATUS[2]       4.422      0.787      5.589      0.272
-irq port            4.811      0.766      5.727      0.261
-hrdata[2] port      3.196      0.906      5.133      0.309
-==================  =========  =========  =========  =========
+==================  ==========  =========  ==========  =========
+Endpoint            setup slow  hold slow  setup fast  hold fast
+==================  ==========  =========  ==========  =========
+valid-change flag   6.530       1.158      7.912       0.394
+IRQ_ENABLE[2]       5.125       0.693      5.821       0.229
+IRQ_STATUS[2]       4.422       0.787      5.589       0.272
+irq port            4.811       0.766      5.727       0.261
+hrdata[2] port      3.196       0.906      5.133       0.309
+==================  ==========  =========  ==========  =========
 
 Slack in ns. The block's worst paths are unchanged (+0.174 ns setup, +0.052 ns hold).
 
