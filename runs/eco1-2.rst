@@ -46,8 +46,8 @@ valid_change_next    u_spare_002_a21oi_0  26.1    irq_term             u_spare_0
 read_valid_n         u_spare_004_a22oi_0  36.7    read_term            u_spare_002_and2_0   126.6
 ===================  ===================  ======  ===================  ===================  ======
 
-runs/eco1-2.png marks the spares in use (magenta) and the routed nets and branches (cyan) on the whole
-block, and runs/eco1-2-zoom.png shows the register file's corner. All four clusters are on hclk (u_spare_000, 001, 002 and 004). The plan's sizing case had named 002, 004
+The release run's pictures, runs/signoff-19-eco.png and runs/signoff-19-eco-zoom.png, are byte for byte
+the same as this trial's: the spares in use in magenta and the routed nets and branches in cyan. All four clusters are on hclk (u_spare_000, 001, 002 and 004). The plan's sizing case had named 002, 004
 and 005; u_spare_005's and2 is covered by base Metal2.
 
 New paths

@@ -9,39 +9,44 @@ Tcl flow from RTL to GDS.
 
 ![routed layout of run signoff-17, without fill](runs/signoff-17.png)
 
-The picture is the routed layout of run signoff-17 (release 1.2) without fill: the nine SRAMs along the outline with
-their pin edges facing the core, the Metal5 straps (blue, horizontal) and the TopMetal1 straps (grey,
-vertical) of the grid, and the standard cells and decap cells (green). The die is 2,319.36 x 1,546.02 um.
-runs/signoff-17-spares.png marks the 134 spare clusters on the same layout.
+The picture is the routed layout of run signoff-17 (release 1.2) without fill, and release 1.3 keeps its
+base layers: the nine SRAMs along the outline with their pin edges facing the core, the Metal5 straps
+(blue, horizontal) and the TopMetal1 straps (grey, vertical) of the grid, and the standard cells and decap
+cells (green). The die is 2,319.36 x 1,546.02 um. runs/signoff-17-spares.png marks the 134 spare clusters,
+and runs/signoff-19-eco.png marks release 1.3's 24 spares in use (magenta) and its routed wires (cyan).
+
+![release 1.3's spares in use and routed wires](runs/signoff-19-eco.png)
 
 ## Status
 
-**Release 1.3 is not signed off yet.** It adds an interrupt on the weights-valid bits (IRQ_ENABLE[2] and
-IRQ_STATUS[2]) as the block's first metal-only ECO on release 1.2's base layers. Its RTL is `rtl/` with the
-patch set in `eco/eco1/` applied (`make eco1-src` writes it to build/eco1/src), and its bench is `tb/` with
-that patch set's irq run added. `make signoff` rebuilds release 1.2's layout, checks it against the
-manifest in `eco/base/` (taken from release 1.2's own final database, run manifest-1), patches it with
-24 spare cells (`eco/eco1/fde_eco1.net`), routes the changed nets on Metal1 to Metal4 only and signs off
-`signoff/fde_eco1.toml`. The release run of commit 1c50e56 (one `make signoff` from a clean checkout)
-had not finished when this README was written.
+**Release 1.3 is the signed-off release**: commit 1c50e56, recorded by the commit that adds runs
+signoff-19 and signoff-20. Its closure run signoff-19, one `make signoff` from a clean checkout with an
+empty `HOME` and `build/`, rebuilt release 1.2's layout, found it equal to the manifest of release 1.2's
+own final database in all 238,424 instances, ran the ECO stage and ended in `SIGNOFF PASS` (30 checks
+passed; rebuilt, levels and faults have nothing to judge, and record wrote `runs/signoff.csv`) with every
+project check passing and make exiting 0, in 151 minutes. `signoff run signoff/fde_eco1.toml --release`
+on that layout (run signoff-20) ended in `SIGNOFF PASS` with the record at 16 of 16. The commits after
+1c50e56 change only documents and run records.
 
-The trial of the same ECO stage on release 1.2's own database (run eco1-2) routed clean in two passes. In
-a whole sign-off of its layout (without record) 28 checks passed, among them LVS, parasitics,
-equivalence with the resynthesized RTL, the RTL check, the bench at gate level with the irq run, mutants,
-slack, power, IR and frozen (base layers, pins, outline, clock tree and Via4 to TopMetal2 unchanged, so
-only the Metal1 to Metal4 and Via1 to Via3 masks change). DRC and routing found nothing, but failed on
-their pending rows, which no longer covered a failure and which 1c50e56 removes. Every new path
-has at least 3.2 ns of setup and 0.23 ns of hold at the slow and fast corners, the block's worst paths
-are unchanged (+0.174 ns setup, +0.052 ns hold), and the flow's power estimate is 72.45 mW against
-72.44 mW for release 1.2.
+Release 1.3 adds an interrupt on the weights-valid bits (IRQ_ENABLE[2] and IRQ_STATUS[2]) as the block's
+first metal-only ECO on release 1.2's base layers. Its RTL is `rtl/` with the patch set in `eco/eco1/`
+applied (`make eco1-src` writes it to build/eco1/src), and its bench is `tb/` with that patch set's irq
+run added; `rtl/`, `tb/` and `model/` stay release 1.2's, the sources of the base layers. The patch is 24
+spare cells (`eco/eco1/fde_eco1.net`) in four hclk clusters near the register file. No cell was added,
+removed, resized or moved, and sign-off's frozen check found the base layers, pins, pin order, outline,
+clock tree and Via4 to TopMetal2 unchanged, so only the Metal1 to Metal4 and Via1 to Via3 masks change;
+69 nets were routed again or gained a branch. Every new path has at least 3.2 ns of setup and 0.23 ns of
+hold, the block's worst paths are release 1.2's, and the block still draws 72.87 mW at the workload.
+The base drivers of irq and hrdata[2] stay the drivers and take the new term at an input.
 
-**Release 1.2 is the signed-off release**: the layout, RTL, constraints and flow of commit 198159d,
-recorded by commit e72a20f (runs signoff-17 and signoff-18). Its closure run signoff-17,
-one `make signoff` from a clean checkout with an empty `HOME` and `build/`, ended in `SIGNOFF PASS` (29
-checks passed; frozen, rebuilt, levels and faults have nothing to judge, and record wrote
-`runs/signoff.csv`) with every project check passing and make exiting 0, in 139 minutes. `signoff run
-signoff/fde.toml --release` on that layout (run signoff-18) ended in `SIGNOFF PASS`. `make signoff-base`
-runs the same sign-off of release 1.2 on the rebuilt base.
+On the way, trials on release 1.2's own database (runs eco1-1 and eco1-2) found a patch tap on an
+inverted register, which equivalence caught, spare outputs covered by base Metal2, and branches that
+broke Metal2 spacing and split nets for extraction where they met their base nets; the stage now routes
+each branch to a pin made of its base wire and checks the spliced wiring with the router's checker. A
+clean rebuild of the base equals release 1.2's database byte for byte (run manifest-1).
+
+**Release 1.2** is commit 198159d, recorded by commit e72a20f (runs signoff-17 and signoff-18). `make
+signoff-base` runs its sign-off on the rebuilt base.
 
 Release 1.2 adds 134 clusters of spare cells to the base layers, so that a late fix can be made in the
 metal masks alone: 19 spares and 6 ties each (two scan flops, 17 gates), 3,350 cells in all, with the
@@ -63,43 +68,49 @@ their own ties.
 
 **Release 1.1** is commit 2c00ac6, recorded by commit 41ec6c6 (runs signoff-14 and signoff-15), and
 **release 1.0** is commit 85ee042, recorded by commit d6168d8 (runs signoff-10 and signoff-11). Their
-figures stand beside release 1.2's in the table.
+figures stand beside those of releases 1.3 and 1.2 in the table.
 
-| target | limit | release 1.2 (signoff-17) | release 1.1 (signoff-14) | release 1.0 (signoff-10) |
-|---|---|---|---|---|
-| bench block cycles (six users, tap updates) | at most 3,840 | 3,736 | 3,736 | 3,736 |
-| bench, coverage, mutants, gate simulation | pass | pass (ten runs with freeze; lines 99.9%, branches 99.7%, mutants 90%, control mutants 100%) | pass | pass |
-| equivalence, RTL match, structure, crossings | pass | pass, with the spares in and no new allowance | pass | pass |
-| setup slack, func, slow corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.174 ns | +0.073 ns | +0.073 ns |
-| setup slack, typical and fast corners, and shift mode | at least 0 | +2.08, +2.79, +15.9 ns | +1.96, +2.71, +32.7 ns | +2.06, +2.77, +12.7 ns |
-| hold slack, func and shift, every corner | at least 0 | +0.052 ns (fast) | +0.050 ns (fast) | +0.048 ns (fast) |
-| slew, capacitance, fanout | Liberty and SDC limits | met | met | met |
-| clock insertion delay, every sink of clk, routed | at most 2.7 ns | 0.969 to 2.429 ns slow, 0.421 to 1.066 ns fast | 1.013 to 2.443 ns slow, 0.441 to 1.098 ns fast | 1.013 to 2.174 ns slow, 0.438 to 0.986 ns fast |
-| clock skew, registers of clk | reported | 0.690 ns (sign-off); spread 0.728 ns slow, 0.322 ns fast | 0.682 ns; spread 0.719 ns slow, 0.337 ns fast | 0.322 ns; spread 0.332 ns slow, 0.176 ns fast |
-| port skew, clk, func, slow corner | at most 0.5 ns | 0.127 ns | 0.223 ns | .. |
-| clock-pin slew at typical, tree stage | at most 150 ps | 0.149 ns (`flow/checks/clock_slew.tcl`); 93 ps routed (sign-off) | 0.148 ns; 88 ps routed | 0.149 ns; 122 ps routed |
-| tree-stage clock estimate against extraction | within 5% | slow: median 2.9%, latest sink +1.3%; fast: median 1.3% | slow: median 1.7%, latest sink +0.6%; fast: median 1.6% | slow: median 1.0%, latest sink +1.8%; fast: median 1.5% |
-| static IR drop | at most 3% a rail | 0.130% (1.56 mV) | 0.078% (0.94 mV) | 0.149% (1.79 mV) |
-| grid on Metal5 and TopMetal1, every rail tied | grid check | pass | pass | pass |
-| die area | at most 3,600,000 um² | 3,585,777 um² (3:2 within a site) | 3,585,777 um² | 3,585,777 um² |
-| router, antenna, macros, LVS, parasitics | clean | clean | clean | clean |
-| DRC (kit deck, no waiver) | clean | clean | clean | clean |
-| power, workload | at most 76 mW | 72.87 mW (clock 13.76 mW) | 70.49 mW (clock 12.39 mW) | 91.27 mW (clock 28.64 mW) |
-| power, six-user window, flow estimate | reported | 84.52 mW (`make power-route`) | 82.18 mW | 102.97 mW at the tree stage |
-| layer RC against extraction, worst 1,000 paths | median within 3%, 95% within 8% | 2.17%, 96.4% within 8% | 2.12%, worst 7.85% | 2.51%, 100% |
-| stage margins | cover the loss to sign-off, at most 0.868 ns | losses 0.33, 0.37, 0.31, 0.10 ns against 0.75, 0.70, 0.65, 0.30 ns | losses 0.31, 0.40, 0.41, 0.15 ns | losses 0.33, 0.30, 0.34, 0.13 ns |
-| flow's final setup against sign-off | within 0.03 ns | 0.000 ns | 0.000 ns | 0.000 ns |
-| hand-off views read back | within 10 ps of flat timing | 1,082 items pass | 1,082 items pass | 1,082 items pass, within 0.5 ps |
-| pin table | equal to release 1.0's | equal (`make pins-check`) | equal | .. |
-| scan chains (shift simulation) | all eight shift | 7 x 1,066 or 1,067 on clk, 187 on hclk, all pass | 7 x 1,030 or 1,031, 171 on hclk | the same |
-| spare clusters | plan: about 110 to 130 on 160 and 80 um grids | 134 (3,350 cells, 268 spare flops: 252 clk, 16 hclk), all complete and fixed | none | none |
-| spare reach, control register to a free spare flop of its clock | at most 160 um | 145.7 um (u_tap_input.queue[3][5]) | .. | .. |
-| first planned ECO (interrupt near the register file, change near the sequencer) | fits | u_spare_004, 002, 005 (hclk, 33.5 to 116.7 um); u_spare_009 (clk, 100.1 um) | .. | .. |
-| four-state check after each reset | no X on control outputs | pass | pass | pass |
-| unit benches | pass | pass | pass | pass |
-| logic cells (buffers and ties aside) | planned about 32,000, ceiling 96,000 | 67,361 (spares are added after synthesis) | 67,361 | 67,812 |
+| target | limit | release 1.3 (signoff-19) | release 1.2 (signoff-17) | release 1.1 (signoff-14) | release 1.0 (signoff-10) |
+|---|---|---|---|---|---|
+| bench block cycles (six users, tap updates) | at most 3,840 | 3,736 | 3,736 | 3,736 | 3,736 |
+| bench, coverage, mutants, gate simulation | pass | pass (eleven runs with irq, also at gate level; lines 99.9%, branches 99.7%, mutants 90%, control mutants 100%) | pass (ten runs with freeze; lines 99.9%, branches 99.7%, mutants 90%, control mutants 100%) | pass | pass |
+| equivalence, RTL match, structure, crossings | pass | pass, against the resynthesized release 1.3 netlist and the patched RTL | pass, with the spares in and no new allowance | pass | pass |
+| setup slack, func, slow corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.174 ns | +0.174 ns | +0.073 ns | +0.073 ns |
+| setup slack, typical and fast corners, and shift mode | at least 0 | +2.08, +2.79, +15.9 ns | +2.08, +2.79, +15.9 ns | +1.96, +2.71, +32.7 ns | +2.06, +2.77, +12.7 ns |
+| hold slack, func and shift, every corner | at least 0 | +0.052 ns (fast) | +0.052 ns (fast) | +0.050 ns (fast) | +0.048 ns (fast) |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met | met | met |
+| clock insertion delay, every sink of clk, routed | at most 2.7 ns | 0.969 to 2.429 ns slow, 0.421 to 1.066 ns fast | 0.969 to 2.429 ns slow, 0.421 to 1.066 ns fast | 1.013 to 2.443 ns slow, 0.441 to 1.098 ns fast | 1.013 to 2.174 ns slow, 0.438 to 0.986 ns fast |
+| clock skew, registers of clk | reported | 0.690 ns (sign-off); spread 0.728 ns slow, 0.322 ns fast | 0.690 ns (sign-off); spread 0.728 ns slow, 0.322 ns fast | 0.682 ns; spread 0.719 ns slow, 0.337 ns fast | 0.322 ns; spread 0.332 ns slow, 0.176 ns fast |
+| port skew, clk, func, slow corner | at most 0.5 ns | 0.127 ns | 0.127 ns | 0.223 ns | .. |
+| clock-pin slew at typical, tree stage | at most 150 ps | tree unchanged; 93 ps routed (sign-off) | 0.149 ns (`flow/checks/clock_slew.tcl`); 93 ps routed (sign-off) | 0.148 ns; 88 ps routed | 0.149 ns; 122 ps routed |
+| tree-stage clock estimate against extraction | within 5% | tree unchanged; not run on the ECO layout | slow: median 2.9%, latest sink +1.3%; fast: median 1.3% | slow: median 1.7%, latest sink +0.6%; fast: median 1.6% | slow: median 1.0%, latest sink +1.8%; fast: median 1.5% |
+| static IR drop | at most 3% a rail | 0.130% (1.56 mV) | 0.130% (1.56 mV) | 0.078% (0.94 mV) | 0.149% (1.79 mV) |
+| grid on Metal5 and TopMetal1, every rail tied | grid check | pass | pass | pass | pass |
+| die area | at most 3,600,000 um² | 3,585,777 um² | 3,585,777 um² (3:2 within a site) | 3,585,777 um² | 3,585,777 um² |
+| router, antenna, macros, LVS, parasitics | clean | clean | clean | clean | clean |
+| DRC (kit deck, no waiver) | clean | clean | clean | clean | clean |
+| power, workload | at most 76 mW | 72.87 mW (clock 13.76 mW) | 72.87 mW (clock 13.76 mW) | 70.49 mW (clock 12.39 mW) | 91.27 mW (clock 28.64 mW) |
+| power, six-user window, flow estimate | reported | 84.52 mW | 84.52 mW (`make power-route`) | 82.18 mW | 102.97 mW at the tree stage |
+| layer RC against extraction, worst 1,000 paths | median within 3%, 95% within 8% | 2.17%, 96.4% within 8% | 2.17%, 96.4% within 8% | 2.12%, worst 7.85% | 2.51%, 100% |
+| stage margins | cover the loss to sign-off, at most 0.868 ns | base unchanged; not run on the ECO layout | losses 0.33, 0.37, 0.31, 0.10 ns against 0.75, 0.70, 0.65, 0.30 ns | losses 0.31, 0.40, 0.41, 0.15 ns | losses 0.33, 0.30, 0.34, 0.13 ns |
+| flow's final setup against sign-off | within 0.03 ns | 0.000 ns | 0.000 ns | 0.000 ns | 0.000 ns |
+| hand-off views read back | within 10 ps of flat timing | 1,082 items pass | 1,082 items pass | 1,082 items pass | 1,082 items pass, within 0.5 ps |
+| pin table | equal to release 1.0's | equal | equal (`make pins-check`) | equal | .. |
+| scan chains (shift simulation) | all eight shift | the base's chains, unchanged (7 x 1,066 or 1,067 on clk, 187 on hclk), all pass | 7 x 1,066 or 1,067 on clk, 187 on hclk, all pass | 7 x 1,030 or 1,031, 171 on hclk | the same |
+| spare clusters | plan: about 110 to 130 on 160 and 80 um grids | 134; 24 spares in use (u_spare_000, 001, 002, 004), three of them flops | 134 (3,350 cells, 268 spare flops: 252 clk, 16 hclk), all complete and fixed | none | none |
+| spare reach, control register to a free spare flop of its clock | at most 160 um | free flops only, reported: 145.7 um on clk, 126.5 um on hclk | 145.7 um (u_tap_input.queue[3][5]) | .. | .. |
+| first planned ECO (interrupt near the register file, change near the sequencer) | fits | made: the interrupt in 24 spares, 2.2 to 126.6 um from their connections | u_spare_004, 002, 005 (hclk, 33.5 to 116.7 um); u_spare_009 (clk, 100.1 um) | .. | .. |
+| four-state check after each reset | no X on control outputs | pass | pass | pass | pass |
+| unit benches | pass | pass (release 1.2's RTL) | pass | pass | pass |
+| logic cells (buffers and ties aside) | planned about 32,000, ceiling 96,000 | 67,546 in the resynthesized netlist; the layout keeps release 1.2's cells | 67,361 (spares are added after synthesis) | 67,361 | 67,812 |
+| base layers against release 1.2's manifest | equal | equal, 238,424 instances | .. | .. | .. |
+| masks changed by the ECO | metal and via only | Metal1 to Metal4, Via1 to Via3 (frozen: Via4 to TopMetal2 unchanged) | .. | .. | .. |
+| cells added, removed, resized, moved; nets rerouted | 0 cells | 0, 0, 0, 0; 69 nets | .. | .. | .. |
+| new paths (flag, IRQ_ENABLE[2], IRQ_STATUS[2], irq, hrdata[2]) | at least 0 | setup at least +3.196 ns slow, hold at least +0.229 ns fast (`flow/eco/new_paths.tcl`) | .. | .. | .. |
 
-Figures of release 1.2 come from run signoff-17 at commit 198159d (sign-off's report and the project
+Figures of release 1.3 come from run signoff-19 at commit 1c50e56 (sign-off's report, the project
+checks in `make signoff` and `flow/eco/new_paths.tcl` on its database); the rows that the ECO cannot
+change (the tree stage, the stage margins) are release 1.2's. Figures of release 1.2 come from run signoff-17 at commit 198159d (sign-off's report and the project
 checks in `make signoff`), those of release 1.1 from run signoff-14 at commit 2c00ac6, and those of release
 1.0 from run signoff-10 at commit 85ee042. Power by kind and unit before and after is in
 runs/signoff-17.rst and `doc/plan.rst`; the spare figures are in runs/signoff-17.rst and `doc/plan.rst`.
@@ -129,8 +140,6 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 
 ## Open items
 
-- Release 1.3 is not signed off until the release run of 1c50e56 and `signoff run --release` on its
-  layout are recorded.
 - The ECO stage learns which spares are in the way by routing again, about six minutes a pass (two
   passes for release 1.3). The base router ran Metal2 over spare outputs that had no net, and every o21ai
   spare near the register file is covered that way; a later base should keep spare outputs clear.
