@@ -19,8 +19,8 @@ and runs/signoff-19-eco.png marks release 1.3's 24 spares in use (magenta) and i
 
 ## Status
 
-**Release 1.3 is the signed-off release**: commit 1c50e56, recorded by the commit that adds runs
-signoff-19 and signoff-20. Its closure run signoff-19, one `make signoff` from a clean checkout with an
+**Release 1.3 is the signed-off release**: commit 1c50e56, recorded by commit 559a0c0 (runs
+signoff-19 and signoff-20). Its closure run signoff-19, one `make signoff` from a clean checkout with an
 empty `HOME` and `build/`, rebuilt release 1.2's layout, found it equal to the manifest of release 1.2's
 own final database in all 238,424 instances, ran the ECO stage and ended in `SIGNOFF PASS` (30 checks
 passed; rebuilt, levels and faults have nothing to judge, and record wrote `runs/signoff.csv`) with every
