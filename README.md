@@ -159,8 +159,10 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 - The spares cost 2.8 mW at the tree stage (run spares-1) and 2.4 mW at sign-off, more than the 2 mW
   estimated, because the flops of a cluster on the coarse grid get a leaf buffer of their own.
 - Chain 3 holds no spare flop, since its band of the core has no coarse grid row; the chains stay
-  balanced by length. The spares have not been used by an ECO yet; the sizing case counts cells and
-  distances only.
+  balanced by length. Release 1.3 used 24 spares of four hclk clusters; the sequencer change of the
+  plan's sizing case has not been made, and its cluster (u_spare_009) is still free.
+- `make signoff-base`, release 1.2's own sign-off of the rebuilt base, was not run for release 1.3; its
+  final database equals signoff-17's in every instance (runs manifest-1 and signoff-19).
 - The global-route stage reads -1.28 ns on the weight unit's divider, from two nets whose global-route
   guides loop over the same gcells. Extraction of the routed layout does not confirm it (+0.074 ns), but
   the stage's repair works against it and the stage margin check counts it.
