@@ -170,7 +170,8 @@ Antenna chips
 -------------
 
 A cycle with ``ant_valid`` = 1 carries one chip of both antennas. Beats must be at least 20 clk cycles apart,
-and the chip rate is one beat every 30 cycles on average. There is no ready signal. Beats are counted from the
+and the chip rate is one beat every 30 cycles on average, and any 128 consecutive beats must span at least
+3,683 clk cycles. There is no ready signal. Beats are counted from the
 first beat after the core leaves reset, and beats during the core reset are ignored and not counted. With
 ALIGN = a, a block is the 128 beats whose count mod 128 runs from a to a + 127. Beats before the first block
 start are discarded.
@@ -221,8 +222,8 @@ within one block, with d the delay from the beat of its chip 127 to the write in
 Sustained back-pressure must keep the freeze below 256 cycles a block for no block to be dropped, and below
 about 85 cycles a block for tap sets to be taken at the full rate of about two in three blocks. The second
 limit needs ``out_ready`` high in at least about 85% of the cycles of the I2 output bursts. For example, with
-six users and ``out_ready`` low in 3 of every 8 cycles the freeze is about 384 cycles a block and about every
-third block is dropped. At 2 of every 8 cycles each block with T jobs leaves about 222 cycles of lateness,
+six users and ``out_ready`` low in 3 of every 8 cycles the freeze is about 384 cycles a block and about one
+block in five is dropped. At 2 of every 8 cycles each block with T jobs leaves about 222 cycles of lateness,
 which falls by only 34 cycles a block, so tap sets wait several blocks for their T jobs.
 
 AHB-Lite register file
@@ -314,6 +315,8 @@ written with a 1.
    * - 2
      - shows valid bits that differ from STATUS[5:0] (new in release 1.3)
      - the first word after ``hresetn`` only
+
+A change that the core makes while ``hresetn`` is low may or may not set its bit after the release.
 
 A bit is set one hclk cycle after the received word shows in STATUS, DROPS or TAP_ERRORS. Bit 2 is set by a
 valid bit that rises when a tap set takes over as well as by one that falls when a user is disabled. The first

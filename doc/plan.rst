@@ -454,7 +454,8 @@ accepts a transfer while the logic behind it is in reset.
      - Clears the core: stream index, halves, pending blocks, tap slots and pending sets, valid bits,
        output FIFO, and the counts. Chips in flight are lost. ``tap_ready`` is 0 and ``ant_valid`` is
        ignored. After the release the core requests the configuration and loads the register file's current
-       ENABLE, NOISE and ALIGN, so no register write is needed. Users produce output again once new tap
+       ENABLE, NOISE and ALIGN, so no register write is needed. Until that load the core holds ENABLE 0,
+       NOISE 0x0002_8F5C and ALIGN 0. Users produce output again once new tap
        sets take over.
    * - hresetn
      - 4 hclk cycles
