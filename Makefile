@@ -84,12 +84,16 @@ check: build/floorplan/$(TOP).odb build/place/$(TOP).odb build/scan/$(TOP).odb
 	CHECK_DATABASE=build/scan/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
 
 # Landing checks
-# CI takes the flow through global placement only, to stay near 20 minutes. The bench runs on release
-# 1.2's RTL and on release 1.3's patched RTL.
-ci: build/global/$(TOP).odb unit build/eco1/src/done
+# CI takes the flow through legalized placement only, to stay near 25 minutes, and holds the floorplan and
+# that placement to the floorplan targets. The check does not read global placement, whose cells still
+# overlap the macros' edges until legalization. The bench runs on release 1.2's RTL and on release 1.4's
+# patched RTL.
+ci: build/place/$(TOP).odb unit build/eco2/src/done
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
-	signoff run signoff/fde_eco1.toml --only bench --out build/signoff/ci-eco1 -j 8
+	signoff run signoff/fde_eco2.toml --only bench --out build/signoff/ci-eco2 -j 8
+	$(MAKE) powerup
 	CHECK_DATABASE=build/floorplan/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
+	CHECK_DATABASE=build/place/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
 	signoff run signoff/fde.toml --early build/global/$(TOP).odb
 
 # Four-state reset check on the synthesized netlist
@@ -153,20 +157,20 @@ signoff-base: final
 	grep -q "^SIGNOFF PASS" build/signoff/fde.log
 	! grep -E -q "^(CHECK|SCAN|FOURSTATE|VIEWS|PINS|PATHS|POWER|BREAKDOWN|SPARES) FAIL|^FAIL:|^UNIT .* FAIL|unit tests: .*fail|Error [0-9]+ \(ignored\)|^make.*Error" build/signoff/scripts.log
 
-# Full sign-off of release 1.3 from a clean checkout
+# Full sign-off of release 1.4 from a clean checkout
 # The base is built and checked against its manifest, the ECO stage patches it, and signoff judges the
 # ECO layout while the project checks run on it.
-signoff: eco1 eco1-synth
+signoff: eco2 eco2-synth
 	@mkdir -p build/signoff
-	signoff run signoff/fde_eco1.toml --record --out build/signoff/fde_eco1 -j 10 > build/signoff/fde_eco1.log 2>&1 & \
-	$(MAKE) eco1-checks 2>&1 | tee build/signoff/scripts.log; \
+	signoff run signoff/fde_eco2.toml --record --out build/signoff/fde_eco2 -j 10 > build/signoff/fde_eco2.log 2>&1 & \
+	$(MAKE) eco2-checks powerup 2>&1 | tee build/signoff/scripts.log; \
 	wait $$!; true
-	-python3 flow/worst_paths.py build/signoff/fde_eco1 > build/signoff/paths.rst 2>&1 | tee -a build/signoff/scripts.log
-	-$(MAKE) power-breakdown POWER_TABLE=build/signoff/fde_eco1/power/instances.tsv POWER_BREAKDOWN_DATABASE=build/eco1/final/$(TOP).odb \
+	-python3 flow/worst_paths.py build/signoff/fde_eco2 > build/signoff/paths.rst 2>&1 | tee -a build/signoff/scripts.log
+	-$(MAKE) power-breakdown POWER_TABLE=build/signoff/fde_eco2/power/instances.tsv POWER_BREAKDOWN_DATABASE=build/eco2/final/$(TOP).odb \
 		2>&1 | tee build/signoff/power.rst | tee -a build/signoff/scripts.log
-	tail -n 3 build/signoff/fde_eco1.log
-	grep -q "^SIGNOFF PASS" build/signoff/fde_eco1.log
-	! grep -E -q "^(CHECK|SCAN|FOURSTATE|VIEWS|PINS|PATHS|POWER|BREAKDOWN|MANIFEST) FAIL|^FAIL:|^UNIT .* FAIL|unit tests: .*fail|Error [0-9]+ \(ignored\)|^make.*Error" build/signoff/scripts.log
+	tail -n 3 build/signoff/fde_eco2.log
+	grep -q "^SIGNOFF PASS" build/signoff/fde_eco2.log
+	! grep -E -q "^(CHECK|SCAN|FOURSTATE|VIEWS|PINS|PATHS|POWER|POWERUP|BREAKDOWN|MANIFEST) FAIL|^FAIL:|^UNIT .* FAIL|unit tests: .*fail|Error [0-9]+ \(ignored\)|^make.*Error" build/signoff/scripts.log
 
 .DELETE_ON_ERROR:
 FORCE:

@@ -72,9 +72,12 @@ Stages
      - Makefile
      - the sign-off command beside the project checks, then the stage-margin check
 
-``make ci`` runs the checks that a landing needs in about 20 minutes (bench, coverage, mutants, unit
-benches, the floorplan check and the early sign-off on global placement). ``make signoff`` runs the whole
-flow and every check, which took 139 minutes on 15 cores in run signoff-17 (152 in signoff-14).
+``make ci`` runs the checks that a landing needs in about 25 minutes (bench, coverage, mutants, unit
+benches, the power-up reset run, the floorplan check on the floorplan database and on the legalized placement
+database build/place/fde.odb, and the early sign-off on global placement). The floorplan check does not read the
+global placement database, because its cells still overlap the macros' edges until legalization.
+``make signoff`` runs the whole flow and every check, which took 139 minutes on 15 cores in run signoff-17
+(152 in signoff-14).
 
 Spare cells
 -----------
