@@ -79,6 +79,10 @@ $(1)-checks: $(1)
 		tclsh flow/checks/clock_skew.tcl 2>&1 | tee build/$(1)/final/clock_skew.rpt
 	-RC_DATABASE=build/$(1)/final/$$(TOP).odb RC_SPEF=build/$(1)/final/$$(TOP).final.slow.spef LAYER_RC=flow/rc/layer_rc_fitted.tcl \
 		tclsh flow/checks/rc_correlation.tcl
+	-for corner in slow fast; do \
+		CHECK_DATABASE=build/$(1)/final/$$(TOP).odb CHECK_SPEF=build/$(1)/final/$$(TOP).final.$$$$corner.spef \
+		CHECK_PATCH=build/$(1)/patch.net CHECK_PATCH_MAP=build/$(1)/final/spares.map CHECK_CORNER=$$$$corner \
+		$$(OPENROAD) flow/eco/new_paths.tcl 2>&1 | tee build/$(1)/final/new_paths_$$$$corner.rpt; done
 	-$$(MAKE) views views-check pins-check FINAL=build/$(1)/final
 	-$$(MAKE) power-route POWER_DATABASE=build/$(1)/final/$$(TOP).odb
 endef

@@ -60,4 +60,21 @@ foreach {cell spare} $flops {
 }
 endpoint_slack "irq port" [get_ports irq]
 endpoint_slack "hrdata\[2\] port" [get_ports {hrdata[2]}]
+
+# Report the clock gate enables that the patch moves
+# CHECK_PATCH names the patch netlist; a moved GATE pin ends a clock-gating check.
+if {[info exists ::env(CHECK_PATCH)]} {
+    set channel [open $::env(CHECK_PATCH) r]
+    foreach line [split [read $channel] \n] {
+        if {[lindex $line 0] eq "move" && [string match */GATE [lindex $line 1]]} {
+            set pin [get_pins -quiet [lindex $line 1]]
+            if {[llength $pin] != 1} {
+                puts "FAIL: no pin [lindex $line 1]"
+                exit 1
+            }
+            endpoint_slack [lindex $line 2] $pin
+        }
+    }
+    close $channel
+}
 puts "PATHS PASS: new paths timed at the $corner corner"
