@@ -361,24 +361,27 @@ Metal-only ECO
 --------------
 
 A functional fix to a released block is made on its base layers with the spare cells, so that only metal
-and via masks change. Release 1.3 is the first: ``make signoff`` builds release 1.2's layout from the
-committed flow, checks it against the committed manifest, patches it and signs off the result. Follow the
-same steps for the next fix.
+and via masks change. Release 1.3 is the first (eco1) and release 1.4 the second (eco2): ``make signoff``
+builds release 1.2's layout from the committed flow, checks it against the committed manifest, patches it
+with both patch sets and signs off the result. Follow the same steps for the next fix.
 
 1. Write the RTL, bench and model changes as patches against rtl/, tb/ and model/ in a new folder under
-   eco/ (eco/eco1/ holds rtl.patch, tb.patch and model.patch). rtl/, tb/ and model/ stay the base's
-   sources. ``make eco1-src`` applies the patch set to a copy in build/eco1/src, and ``make eco1-synth``
-   resynthesizes it there with flow/synth.tcl. The fix's sign-off configuration names that netlist as
-   files.synth and a design file (eco/eco1/design.json) that lists the patched RTL and bench.
-2. Write the patch netlist (eco/eco1/fde_eco1.net). Each ``cell`` line names a patch cell, its spare type
+   eco/ (eco/eco1/ holds rtl.patch, tb.patch and model.patch, and eco/eco2/ rtl.patch and tb.patch).
+   rtl/, tb/ and model/ stay the base's sources. A later fix applies the earlier patch sets first, in
+   order. The ``eco_rules`` template in flow/eco/eco.mk gives each fix its targets: ``make eco2-src``
+   applies the patch sets to a copy in build/eco2/src, and ``make eco2-synth`` resynthesizes it there with
+   flow/synth.tcl. The fix's sign-off configuration names that netlist as files.synth and a design file
+   (eco/eco2/design.json) that lists the patched RTL and bench.
+2. Write the patch netlist (eco/eco2/fde_eco2.net). The stage reads the patch netlists of every fix in
+   order as one file (build/eco2/patch.net), so earlier fixes keep their spares. Each ``cell`` line names a patch cell, its spare type
    and clock, and its pins; ``@INSTANCE/PIN`` names the base net on that pin, and any other name is a patch
    net. A ``move`` line takes a base gate's input off its net and puts it on a patch net. Let a base gate
    that drives a port or a long route take the new term at one of its inputs, so that its output wire
    stays as released. The equivalence check in sign-off proves the result against the resynthesized RTL.
-3. Run the stage (``make eco1``). It needs the base's final database, which ``make manifest-check``
+3. Run the stage (``make eco2``). It needs the base's final database, which ``make manifest-check``
    compares with eco/base/fde_base.manifest.gz first: every instance, fill and spares included, with
    master, place and orientation. The stage then runs flow/eco/run.sh, flow/eco/splice.py and
-   flow/eco/finish.tcl into build/eco1/final:
+   flow/eco/finish.tcl into build/eco2/final:
 
    - flow/eco/patch.tcl gives each patch cell the nearest free spare of its type in a cluster of its clock,
      in the order of the patch, and connects it. Used inputs leave their ties; a spare flop keeps its
@@ -394,7 +397,7 @@ same steps for the next fix.
      The base net keeps only its wiring above Metal4, as special wiring.
    - flow/eco/route.tcl routes the new nets, the nets that lost a pin and the branches on Metal1 to Metal4,
      with no antenna repair. flow/eco/route_check.py reads the router's violations. One at a spare in use
-     that held wiring covers sends that spare to build/eco1/final/avoid.txt for the next pass, eight passes
+     that held wiring covers sends that spare to build/eco2/final/avoid.txt for the next pass, eight passes
      at most, and any other violation stops the stage.
    - flow/eco/splice.py puts the routed wiring into the patched DEF and appends each branch to its base net
      without the statements that repeat base wiring. Where a branch ends halfway along a base wire, the
@@ -415,6 +418,6 @@ same steps for the next fix.
    skew, layer RC and power are made again on the ECO layout.
 
 The stage has no timing repair: it reports the worst slack of the extracted layout in
-build/eco1/final/timing.rpt, and a miss must be mended in the patch netlist with more spares. An antenna
+build/eco2/final/timing.rpt, and a miss must be mended in the patch netlist with more spares. An antenna
 violation must be mended the same way, by a spare buf_4 on the long run, or by a Metal4 run near the gate
 in the patch's routing. ``make signoff-base`` still signs off release 1.2 on the rebuilt base.

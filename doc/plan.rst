@@ -608,10 +608,7 @@ u_writeback.u_queue_gate      queue_clk     clk   ``job_push``      descriptor q
 
 The gates carry 1,203 registers, and 1,033 registers stay on clk and hclk. ``block_update`` is
 ``advance && (start || take_taps)`` in the sequencer, whose ``advance`` is ``issue_advance``, and its bank
-holds the user flags, the slot tables, the tap sets and the weight slots. The four gates whose banks have a
-reset (u_sequencer.u_block_gate, u_status_sync.u_status_gate, u_config_sync.u_config_gate and
-u_regfile.u_register_gate) also open while that reset is asserted. A reset held low from power-up has no
-falling edge, so in simulation these registers take their reset values only on a clock edge. The received status word includes
+holds the user flags, the slot tables, the tap sets and the weight slots. The received status word includes
 ``bus_first``, and the control registers include IRQ_ENABLE[1:0]. IRQ_ENABLE[2], new in release 1.3, is
 not in that bank. It sits on a spare flop of the free hclk tree, so its write enable selects its D input
 through a mux. The duty is the share of cycles with the enable high at six users, and a duty of 0 means
@@ -620,6 +617,13 @@ that the enable rises only after a register write, a reset or a tap set. The sta
 all. It leaves out the leaf clock buffers behind a closed gate, which stop as well, and the gate's own power
 of about 3 to 7 µW. The whole workload run has fewer output chips than the six-user load, so the output FIFO
 saves a little more there.
+
+Every gate whose registers have an asynchronous reset also opens while that reset is asserted. These are
+four bank gates (u_sequencer.u_block_gate, u_status_sync.u_status_gate, u_config_sync.u_config_gate and
+u_regfile.u_register_gate) and the three unit gates that stop the transform, the tail unit and the weight
+unit while they are idle (u_fft.u_clock_gate, u_tail.u_clock_gate and u_weight.u_clock_gate, new in release
+1.4). A reset held low from power-up has no falling edge, so in simulation these registers take their reset
+values only on a clock edge. The other seven bank gates serve registers without a reset.
 
 Registers that load in every cycle of ``advance`` or ``issue_advance`` stay on clk, because their gate would
 be open in nearly every cycle. Every register of u_feed loads on ``advance`` or ``issue_advance``, and its
@@ -1087,7 +1091,8 @@ Metal-only ECO
 --------------
 
 Release 1.3 adds the valid-change interrupt (see Clocks, resets and modes) on release 1.2's base layers.
-Spare cells take the change, so the masks below Metal1 stay as released, and so do Via4, Metal5, TopVia1 and
+Release 1.4 keeps that change and opens the transform, tail and weight clock gates in reset (see Clock
+gates), on the same base layers. Spare cells take each change, so the masks below Metal1 stay as released, and so do Via4, Metal5, TopVia1 and
 TopMetal1. Only Metal1 to Metal4 and Via1 to Via3 change. The pins and their order, the outline, macros,
 power grid, clock tree, scan chains, timing targets and the power goal of at most 76 mW are those of release
 1.2.
@@ -1097,8 +1102,8 @@ Sources
 
 rtl/, tb/ and model/ stay the sources of release 1.2, because make rebuilds the base layers from them. The
 patch set in eco/eco1/ (rtl.patch, tb.patch and model.patch) is applied with ``patch -p1`` to a copy under
-build/eco1/src, which gives the RTL, testbench and model of release 1.3. A later metal-only fix adds its own
-patch set, applied after this one, and a new base folds them into rtl/.
+build/eco1/src, which gives the RTL, testbench and model of release 1.3. Release 1.4's patch set in eco/eco2/
+(rtl.patch and tb.patch) is applied after it, in build/eco2/src. A new base would fold them into rtl/.
 
 Patch netlist
 ~~~~~~~~~~~~~
@@ -1129,6 +1134,19 @@ two ports are at x 1,190 and 1,213 µm, across the clk trunk from the register f
 1,094 µm), so their wires and the trunk crossing are not routed again. Sign-off's equivalence check compares the ECO
 layout's netlist with the resynthesized netlist of release 1.3, and its RTL check with the patched RTL.
 
+Release 1.4's patch netlist, eco/eco2/fde_eco2.net, is read after release 1.3's, and the ECO stage places
+both on the base, so release 1.3's cells take the same spares as before. Each of the three unit gates gets
+an inv_2 on the reset of a register beside it and an or2_1 that joins the inverted reset to the gate's
+enable. The gate's GATE pin moves to the or2, and the enable's net is routed again without that pin.
+
+=================  ==================================================  =====
+Function           Cells                                               Count
+=================  ==================================================  =====
+transform gate     inv_2 on u_fft.input_data[21]'s reset, or2_1        2
+tail gate          inv_2 on u_tail.pending_count[1]'s reset, or2_1     2
+weight gate        inv_2 on u_weight.pre_step[0]'s reset, or2_1        2
+=================  ==================================================  =====
+
 Base
 ~~~~
 
@@ -1158,7 +1176,8 @@ stage. Timing is repaired only with spare cells.
 Sign-off
 ~~~~~~~~
 
-signoff/fde_eco1.toml includes the same locked limits. It judges the patched RTL and testbench, their
+signoff/fde_eco1.toml (release 1.3) and signoff/fde_eco2.toml (release 1.4) include the same locked limits.
+Each judges its patched RTL and testbench, their
 resynthesized netlist and the ECO's final database and GDS. Its [frozen] table starts at the base's final
 database, keeps base_layers, pins, pin_order, outline and clock_tree, and names in layers the layers that
 the ECO holds: Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. cells_added, cells_removed,
@@ -1166,8 +1185,8 @@ cells_resized and cells_moved must be 0, and nets_rerouted is reported. If Metal
 names the layers that do hold, and the README names the changed masks and the reason.
 
 The release run is ``make signoff`` from a clean checkout, which builds the base, checks the manifest, runs
-the ECO stage and signs off fde_eco1, followed by ``signoff run signoff/fde_eco1.toml --release`` on its
-layout. The hand-off views, the pin table check and the project checks are remade on the ECO layout. There
+the ECO stage and signs off fde_eco2, followed by ``signoff run signoff/fde_eco2.toml --release`` on its
+layout. ``make eco1`` still builds release 1.3's layout from the same base. The hand-off views, the pin table check and the project checks are remade on the ECO layout. There
 the floorplan check reads the patch netlist. It requires that exactly the patch's spares drive logic and that
 the patch's flops keep their clock and chain places, and it reports the reach of the spare flops that are
 still free without failing on it.

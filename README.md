@@ -172,8 +172,11 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
   (EST-0027). SRAM inputs over their slew limit and slow loads on paths below the setup margin are
   buffered by name instead. The electrical ECO's setup branch has mended a planted miss by sizing (run
   eco-7); buffering for setup on the routed layout has not been seen to work there.
-- Four gates open in reset as well as on their load enable, because a reset held low from power-up has
-  no falling edge in simulation and their registers would otherwise take reset values only on a clock edge.
+- Seven gates open in reset as well as on their enable, because a reset held low from power-up has no
+  falling edge in simulation and their registers would otherwise take reset values only on a clock edge:
+  u_sequencer.u_block_gate, u_status_sync.u_status_gate, u_config_sync.u_config_gate,
+  u_regfile.u_register_gate, and, from release 1.4, u_fft.u_clock_gate, u_tail.u_clock_gate and
+  u_weight.u_clock_gate. The other seven gates serve registers without a reset.
 - Three mutants survive in the sign-off draw (a long block counter, a busy flag that only holds a clock
   gate open, and a repeated capture write). `tb/README.rst` gives the reasons.
 - The transform's delay line keeps both ports enabled on every `advance` cycle; the saving of about
@@ -191,7 +194,7 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the bench on release 1.3's patched RTL, the unit benches, the flow through global placement, the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the bench and the power-up reset run on release 1.4's patched RTL, the unit benches, the flow through legalized placement, the floorplan check on the floorplan and on that placement (build/place/fde.odb), and `signoff run --early` on the global placement |
 | `make` | every result from the committed files: synthesis, floorplan, placement, scan, clock tree, routing with decap, post-route repair, shift-mode hold ECO, electrical ECO, fill, GDS |
 | `make signoff` | release 1.3: `make`, the manifest check of the base, the ECO stage (`make eco1`) and the resynthesis of the patched RTL (`make eco1-synth`), then `signoff run signoff/fde_eco1.toml --record` beside the project's checks on the ECO layout, the views, the pin-table comparison and the routed power estimate |
 | `make signoff-base` | release 1.2 on the rebuilt base: `make`, then `signoff run signoff/fde.toml --record` beside the project's own checks, the views, the pin-table comparison and the routed power estimate, then the stage margins, the worst paths and the breakdown of sign-off's power table; 139 minutes on 15 cores in run signoff-17 |
