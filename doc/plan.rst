@@ -1135,17 +1135,23 @@ two ports are at x 1,190 and 1,213 µm, across the clk trunk from the register f
 layout's netlist with the resynthesized netlist of release 1.3, and its RTL check with the patched RTL.
 
 Release 1.4's patch netlist, eco/eco2/fde_eco2.net, is read after release 1.3's, and the ECO stage places
-both on the base, so release 1.3's cells take the same spares as before. Each of the three unit gates gets
-an inv_2 on the reset of a register beside it and an or2_1 that joins the inverted reset to the gate's
-enable. The gate's GATE pin moves to the or2, and the enable's net is routed again without that pin.
+both on the base. The enables of the tail and weight gates run on Metal5 from their nand3 and nand3b
+drivers, so the reset enters each driver at one input through an and2_1, and the enable wire stays as
+released. The transform gate's enable comes from a repeater, and both the repeater's input and its output
+run on Metal5. No metal below Metal5 reaches that enable, so its wire is removed and routed again on
+Metal1 to Metal4 to an or2_1 beside the gate, which joins it to the inverted reset. Release 1.4 therefore
+changes Metal5 and Via4 as well, and holds TopVia1 to TopMetal2.
 
-=================  ==================================================  =====
-Function           Cells                                               Count
-=================  ==================================================  =====
-transform gate     inv_2 on u_fft.input_data[21]'s reset, or2_1        2
-tail gate          inv_2 on u_tail.pending_count[1]'s reset, or2_1     2
-weight gate        inv_2 on u_weight.pre_step[0]'s reset, or2_1        2
-=================  ==================================================  =====
+==============  ===============================================  =====
+Function        Cells                                            Count
+==============  ===============================================  =====
+tail gate       and2_1 at the enable's nand3 (reset of           1
+                u_tail.occupied[0])
+weight gate     and2_1 at the enable's nand3b (reset of          1
+                u_weight.busy)
+transform gate  inv_2 on the reset of a stage-4 multiplier       2
+                register, or2_1 at the gate
+==============  ===============================================  =====
 
 Base
 ~~~~

@@ -13,8 +13,8 @@ gds = "build/eco2/final/fde.gds"
 [frozen]
 start = "build/final/fde.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change on release 1.2's masks: spare cells take the patch, and only Metal1 to Metal4 and Via1 to Via3 are routed again"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change on release 1.2's masks: spare cells take the patch, and only Metal1 to Metal5 and Via1 to Via4 change, because the transform gate's enable ran on Metal5 and is routed again on Metal1 to Metal4"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

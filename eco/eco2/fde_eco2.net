@@ -4,18 +4,19 @@
 # move INSTANCE/PIN NET                        a base pin leaves its net for a patch net
 # @INSTANCE/PIN names the base net on that pin; other names are patch nets.
 
-# Open the transform's clock gate in reset
-# The reset is taken from the nearest transform register on the core reset tree.
-cell fft_in_reset inv_2 clock=clk A=@u_fft.input_data[21]/RESET_B Y=fft_in_reset
-cell fft_gate_enable or2_1 clock=clk A=@u_fft.u_clock_gate.u_gate/GATE B=fft_in_reset X=fft_gate_enable
-move u_fft.u_clock_gate.u_gate/GATE fft_gate_enable
-
 # Open the tail unit's clock gate in reset
-cell tail_in_reset inv_2 clock=clk A=@u_tail.pending_count[1]/RESET_B Y=tail_in_reset
-cell tail_gate_enable or2_1 clock=clk A=@u_tail.u_clock_gate.u_gate/GATE B=tail_in_reset X=tail_gate_enable
-move u_tail.u_clock_gate.u_gate/GATE tail_gate_enable
+# The gate's enable runs on Metal5 from its nand3 driver, so the reset enters at the nand3's B input.
+cell tail_enable_term and2_1 clock=clk A=@_195238_/B B=@u_tail.occupied[0]/RESET_B X=tail_enable_term
+move _195238_/B tail_enable_term
 
 # Open the weight unit's clock gate in reset
-cell weight_in_reset inv_2 clock=clk A=@u_weight.pre_step[0]/RESET_B Y=weight_in_reset
-cell weight_gate_enable or2_1 clock=clk A=@u_weight.u_clock_gate.u_gate/GATE B=weight_in_reset X=weight_gate_enable
-move u_weight.u_clock_gate.u_gate/GATE weight_gate_enable
+# The same holds for its nand3b driver.
+cell weight_enable_term and2_1 clock=clk A=@_194993_/B B=@u_weight.busy/RESET_B X=weight_enable_term
+move _194993_/B weight_enable_term
+
+# Open the transform's clock gate in reset
+# Its enable and the repeater input before it both run on Metal5, so the gate's enable wire is routed
+# again on Metal1 to Metal4 to an or2 beside the gate.
+cell fft_in_reset inv_2 clock=clk A=@u_fft.g_stage[4].g_twiddle.u_multiplier.out_scale[5]/RESET_B Y=fft_in_reset
+cell fft_gate_enable or2_1 clock=clk A=@u_fft.u_clock_gate.u_gate/GATE B=fft_in_reset X=fft_gate_enable
+move u_fft.u_clock_gate.u_gate/GATE fft_gate_enable

@@ -11,7 +11,8 @@ ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2/rtl.patch eco/eco2/tb.patch
 ECO2_NETS := $(ECO1_NETS) eco/eco2/fde_eco2.net
 
 # Rules of one ECO
-# $(1) is the ECO's name, $(2) its patches in the order they apply, $(3) its patch netlists.
+# $(1) is the ECO's name, $(2) its patches in the order they apply, $(3) its patch netlists, and $(4) the
+# layers that it keeps as released.
 define eco_rules
 .PHONY: $(1)-src $(1)-synth $(1) $(1)-checks
 
@@ -56,11 +57,11 @@ $(1)-synth: build/$(1)/synth/$$(TOP).v
 # The base must equal release 1.2's manifest first, so the patch lands on the released masks.
 build/$(1)/final/inputs.sha256: build/final/$$(TOP).odb build/$(1)/patch.net FORCE
 	$$(call record_inputs,build/final/$$(TOP).odb eco/base/fde_base.manifest.gz build/$(1)/patch.net $$(ECO_SCRIPTS) \
-		constraints/fde_func.sdc $$(SETTINGS))
+		flow/eco/eco.mk constraints/fde_func.sdc $$(SETTINGS))
 build/$(1)/final/$$(TOP).odb: build/$(1)/final/inputs.sha256
 	$$(MAKE) manifest-check
-	ECO_BASE=build/final/$$(TOP).odb ECO_PATCH=build/$(1)/patch.net ECO_OUT=build/$(1)/final flow/eco/run.sh 2>&1 \
-		| tee build/$(1)/final/eco.log
+	ECO_BASE=build/final/$$(TOP).odb ECO_PATCH=build/$(1)/patch.net ECO_OUT=build/$(1)/final ECO_HELD_LAYERS="$(4)" \
+		flow/eco/run.sh 2>&1 | tee build/$(1)/final/eco.log
 	ECO_OUT=build/$(1)/final python3 flow/eco/splice.py 2>&1 | tee -a build/$(1)/final/eco.log
 	ECO_OUT=build/$(1)/final $$(OPENROAD) flow/eco/finish.tcl 2>&1 | tee build/$(1)/final/finish.log
 	PICTURE_DEF=build/$(1)/final/$$(TOP).def PICTURE_FILE=build/$(1)/final/$$(TOP).png klayout -zz -r flow/picture.py
@@ -87,8 +88,10 @@ $(1)-checks: $(1)
 	-$$(MAKE) power-route POWER_DATABASE=build/$(1)/final/$$(TOP).odb
 endef
 
-$(eval $(call eco_rules,eco1,$(ECO1_PATCHES),$(ECO1_NETS)))
-$(eval $(call eco_rules,eco2,$(ECO2_PATCHES),$(ECO2_NETS)))
+# Release 1.4 routes one net again that ran on Metal5, the transform gate's enable, so it holds only the
+# top layers.
+$(eval $(call eco_rules,eco1,$(ECO1_PATCHES),$(ECO1_NETS),Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2))
+$(eval $(call eco_rules,eco2,$(ECO2_PATCHES),$(ECO2_NETS),TopVia1 TopMetal1 TopVia2 TopMetal2))
 
 # Power-up reset run
 # The bench starts from random register values with the core reset synchronizer at 0, on release 1.4's

@@ -61,20 +61,40 @@ foreach {cell spare} $flops {
 endpoint_slack "irq port" [get_ports irq]
 endpoint_slack "hrdata\[2\] port" [get_ports {hrdata[2]}]
 
-# Report the clock gate enables that the patch moves
-# CHECK_PATCH names the patch netlist; a moved GATE pin ends a clock-gating check.
+# Report the paths through each pin that release 1.4's patch moves
+# CHECK_PATCH names the patch netlist. A moved GATE pin ends a clock-gating check, and any other moved pin
+# is timed through; release 1.3's moves are covered by the port paths above.
+proc through_slack {label pin} {
+    foreach {check delay} {setup max hold min} {
+        set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1]
+        if {[llength $paths] == 0} {
+            puts "FAIL: no $check path through [get_full_name $pin]"
+            exit 1
+        }
+        set path [lindex $paths 0]
+        puts [format "%-6s %-22s %-28s %-5s %8.3f ns  from %s to %s" $::corner $label [get_full_name $pin] $check \
+            [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+}
 if {[info exists ::env(CHECK_PATCH)]} {
     set channel [open $::env(CHECK_PATCH) r]
+    set release ""
     foreach line [split [read $channel] \n] {
-        if {[lindex $line 0] eq "move" && [string match */GATE [lindex $line 1]]} {
-            set pin [get_pins -quiet [lindex $line 1]]
-            if {[llength $pin] != 1} {
-                puts "FAIL: no pin [lindex $line 1]"
-                exit 1
-            }
+        if {[string match "# Release 1.4 *" $line]} { set release 1.4 }
+        if {[lindex $line 0] ne "move" || $release eq ""} continue
+        set pin [get_pins -quiet [lindex $line 1]]
+        if {[llength $pin] != 1} {
+            puts "FAIL: no pin [lindex $line 1]"
+            exit 1
+        }
+        if {[string match */GATE [lindex $line 1]]} {
             endpoint_slack [lindex $line 2] $pin
+        } else {
+            through_slack [lindex $line 2] $pin
         }
     }
     close $channel
+    if {$release eq ""} { puts "note: $::env(CHECK_PATCH) has no release 1.4 part, so only release 1.3's paths are timed" }
 }
 puts "PATHS PASS: new paths timed at the $corner corner"

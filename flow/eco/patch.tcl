@@ -263,8 +263,11 @@ foreach move $moves {
 }
 
 # Drop the wires of nets that lost a pin
-# Such a net is routed again whole, so none may reach a held layer.
+# Such a net is routed again whole on Metal1 to Metal4, so none may reach a held layer. ECO_HELD_LAYERS
+# names the layers that the ECO keeps as released.
 set held_layers {Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
+if {[info exists ::env(ECO_HELD_LAYERS)]} { set held_layers $::env(ECO_HELD_LAYERS) }
+puts "ECO: held layers $held_layers"
 foreach name [dict keys $lost] {
     set net [$block findNet $name]
     set wire [$net getWire]
