@@ -694,11 +694,12 @@ if {$stage eq "placed"} {
                 } elseif {[string index $net 0] ne "@"} {
                     dict lappend patch_nets $net $iterm
                 } else {
-                    set reference [find_pin $block [string range $net 1 end]]
+                    # Read the reference in the base, since a moved pin has left that net in the layout
+                    set reference [find_pin $base_block [string range $net 1 end]]
                     if {$reference eq "NULL" || [$reference getNet] eq "NULL"} {
-                        fail "$cell pin $pin: $net is no connected pin of the layout"
+                        fail "$cell pin $pin: $net is no connected pin of the base"
                         incr off_base
-                    } elseif {[$reference getNet] ne [$iterm getNet]} {
+                    } elseif {[net_name $reference] ne [net_name $iterm]} {
                         fail "$cell pin $pin ([$inst getName]) is on [net_name $iterm], not on [net_name $reference] ($net)"
                         incr off_base
                     } else {
