@@ -9,13 +9,14 @@ Tcl flow from RTL to GDS.
 
 ![routed layout of run signoff-17, without fill](runs/signoff-17.png)
 
-The picture is the routed layout of run signoff-17 (release 1.2) without fill, and release 1.3 keeps its
-base layers: the nine SRAMs along the outline with their pin edges facing the core, the Metal5 straps
-(blue, horizontal) and the TopMetal1 straps (grey, vertical) of the grid, and the standard cells and decap
-cells (green). The die is 2,319.36 x 1,546.02 um. runs/signoff-17-spares.png marks the 134 spare clusters,
-and runs/signoff-19-eco.png marks release 1.3's 24 spares in use (magenta) and its routed wires (cyan).
+The picture is the routed layout of run signoff-17 (release 1.2) without fill, and releases 1.3 and 1.4
+keep its base layers: the nine SRAMs along the outline with their pin edges facing the core, the Metal5
+straps (blue, horizontal) and the TopMetal1 straps (grey, vertical) of the grid, and the standard cells
+and decap cells (green). The die is 2,319.36 x 1,546.02 um. runs/signoff-17-spares.png marks the 134
+spare clusters, and runs/eco2-1-eco.png marks release 1.4's 28 spares in use (magenta) and its routed
+wires (cyan).
 
-![release 1.3's spares in use and routed wires](runs/signoff-19-eco.png)
+![release 1.4's spares in use and routed wires](runs/eco2-1-eco.png)
 
 ## Status
 
@@ -23,27 +24,49 @@ and runs/signoff-19-eco.png marks release 1.3's 24 spares in use (magenta) and i
 signoff-19 and signoff-20). Its closure run signoff-19, one `make signoff` from a clean checkout with an
 empty `HOME` and `build/`, rebuilt release 1.2's layout, found it equal to the manifest of release 1.2's
 own final database in all 238,424 instances, ran the ECO stage and ended in `SIGNOFF PASS` (30 checks
-passed; rebuilt, levels and faults have nothing to judge, and record wrote `runs/signoff.csv`) with every
-project check passing and make exiting 0, in 151 minutes. `signoff run signoff/fde_eco1.toml --release`
-on that layout (run signoff-20) ended in `SIGNOFF PASS` with the record at 16 of 16. The commits after
-1c50e56 change only documents and run records.
+passed) with every project check passing, in 151 minutes. `signoff run signoff/fde_eco1.toml --release`
+on that layout (run signoff-20) ended in `SIGNOFF PASS` with the record at 16 of 16. `make eco1` still
+builds its layout.
 
-Release 1.3 adds an interrupt on the weights-valid bits (IRQ_ENABLE[2] and IRQ_STATUS[2]) as the block's
-first metal-only ECO on release 1.2's base layers. Its RTL is `rtl/` with the patch set in `eco/eco1/`
-applied (`make eco1-src` writes it to build/eco1/src), and its bench is `tb/` with that patch set's irq
-run added; `rtl/`, `tb/` and `model/` stay release 1.2's, the sources of the base layers. The patch is 24
-spare cells (`eco/eco1/fde_eco1.net`) in four hclk clusters near the register file. No cell was added,
-removed, resized or moved, and sign-off's frozen check found the base layers, pins, pin order, outline,
-clock tree and Via4 to TopMetal2 unchanged, so only the Metal1 to Metal4 and Via1 to Via3 masks change;
-69 nets were routed again or gained a branch. Every new path has at least 3.2 ns of setup and 0.23 ns of
-hold, the block's worst paths are release 1.2's, and the block still draws 72.87 mW at the workload.
-The base drivers of irq and hrdata[2] stay the drivers and take the new term at an input.
+**Release 1.4 is built by `make signoff` from commit 24f82b7, and its clean sign-off run had not ended at
+this commit.** The trial run eco2-1 built the same layout on a clean rebuild of the base and passed every
+check of `signoff run signoff/fde_eco2.toml` on it but record, which fails in a run without `--record`,
+as well as the floorplan
+check in ECO mode, insertion delay, skew, the layer RC correlation and the new-path timing. The figures
+below for release 1.4 come from run eco2-1.
 
-On the way, trials on release 1.2's own database (runs eco1-1 and eco1-2) found a patch tap on an
-inverted register, which equivalence caught, spare outputs covered by base Metal2, and branches that
-broke Metal2 spacing and split nets for extraction where they met their base nets; the stage now routes
-each branch to a pin made of its base wire and checks the spliced wiring with the router's checker. A
-clean rebuild of the base equals release 1.2's database byte for byte (run manifest-1).
+Release 1.4 opens the transform, tail and weight clock gates while the core reset is asserted, as the
+four bank gates with a reset already did. A simulation that starts from random register values with the
+core reset synchronizer at 0 sees no falling edge of the reset, and the registers behind those gates kept
+their start values through the first reset. `tests/powerup/run.sh` shows it: with release 1.4's bench it
+fails 7 of 40 seeds on release 1.3's RTL (`make powerup-1.3`) and passes all 40 on release 1.4's (`make
+powerup`). Silicon is not affected, since the flops' reset acts on its level.
+
+Release 1.4 is a second metal-only ECO on release 1.2's base layers. Its patch set in `eco/eco2/` applies
+after release 1.3's (`make eco2-src` writes both to build/eco2/src), and its patch netlist
+(`eco/eco2/fde_eco2.net`) adds 4 spare cells to release 1.3's 24, which keep their spares. The three gates'
+enables all run on Metal5. The tail and weight gates take the reset at an input of their enable's driver
+through an and2, so their enable wires stay as released. No wire below Metal5 reaches the transform
+gate's enable, so that wire is removed and routed again on Metal1 to Metal4 to an or2 beside the gate.
+Release 1.4 therefore changes the Metal1 to Metal5 and Via1 to Via4 masks, and sign-off's frozen check
+holds the base layers, pins, pin order, outline, clock tree and TopVia1 to TopMetal2. No cell was added,
+removed, resized or moved. The new paths have at least 2.95 ns of setup and 0.65 ns of hold, and the
+block's worst paths are release 1.2's.
+
+CI (`make ci`) now also builds the legalized placement and holds it to the floorplan targets:
+utilization after placement, no cell on a macro or blockage, the spare clusters and their reach. The
+global placement database is not read there, because 1,566 of its cells still overlap macro edges (by
+0.13 um at the median) before legalization.
+
+Release 1.3 added an interrupt on the weights-valid bits (IRQ_ENABLE[2] and IRQ_STATUS[2]) as the block's
+first metal-only ECO: 24 spare cells in four hclk clusters near the register file, on the Metal1 to
+Metal4 and Via1 to Via3 masks. `rtl/`, `tb/` and `model/` stay release 1.2's, the sources of the base
+layers. Trials on release 1.2's own database (runs eco1-1 and eco1-2) found a patch tap on an inverted
+register, which equivalence caught, spare outputs covered by base Metal2, and branches that broke Metal2
+spacing and split nets for extraction where they met their base nets; the stage now routes each branch
+to a pin made of its base wire and checks the spliced wiring with the router's checker. A clean rebuild
+of the base equals release 1.2's database byte for byte (run manifest-1), and the rebuild of run eco2-1
+matched the manifest in all 238,424 instances.
 
 **Release 1.2** is commit 198159d, recorded by commit e72a20f (runs signoff-17 and signoff-18). `make
 signoff-base` runs its sign-off on the rebuilt base.
@@ -70,45 +93,49 @@ their own ties.
 **release 1.0** is commit 85ee042, recorded by commit d6168d8 (runs signoff-10 and signoff-11). Their
 figures stand beside those of releases 1.3 and 1.2 in the table.
 
-| target | limit | release 1.3 (signoff-19) | release 1.2 (signoff-17) | release 1.1 (signoff-14) | release 1.0 (signoff-10) |
-|---|---|---|---|---|---|
-| bench block cycles (six users, tap updates) | at most 3,840 | 3,736 | 3,736 | 3,736 | 3,736 |
-| bench, coverage, mutants, gate simulation | pass | pass (eleven runs with irq, also at gate level; lines 99.9%, branches 99.7%, mutants 90%, control mutants 100%) | pass (ten runs with freeze; lines 99.9%, branches 99.7%, mutants 90%, control mutants 100%) | pass | pass |
-| equivalence, RTL match, structure, crossings | pass | pass, against the resynthesized release 1.3 netlist and the patched RTL | pass, with the spares in and no new allowance | pass | pass |
-| setup slack, func, slow corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.174 ns | +0.174 ns | +0.073 ns | +0.073 ns |
-| setup slack, typical and fast corners, and shift mode | at least 0 | +2.08, +2.79, +15.9 ns | +2.08, +2.79, +15.9 ns | +1.96, +2.71, +32.7 ns | +2.06, +2.77, +12.7 ns |
-| hold slack, func and shift, every corner | at least 0 | +0.052 ns (fast) | +0.052 ns (fast) | +0.050 ns (fast) | +0.048 ns (fast) |
-| slew, capacitance, fanout | Liberty and SDC limits | met | met | met | met |
-| clock insertion delay, every sink of clk, routed | at most 2.7 ns | 0.969 to 2.429 ns slow, 0.421 to 1.066 ns fast | 0.969 to 2.429 ns slow, 0.421 to 1.066 ns fast | 1.013 to 2.443 ns slow, 0.441 to 1.098 ns fast | 1.013 to 2.174 ns slow, 0.438 to 0.986 ns fast |
-| clock skew, registers of clk | reported | 0.690 ns (sign-off); spread 0.728 ns slow, 0.322 ns fast | 0.690 ns (sign-off); spread 0.728 ns slow, 0.322 ns fast | 0.682 ns; spread 0.719 ns slow, 0.337 ns fast | 0.322 ns; spread 0.332 ns slow, 0.176 ns fast |
-| port skew, clk, func, slow corner | at most 0.5 ns | 0.127 ns | 0.127 ns | 0.223 ns | .. |
-| clock-pin slew at typical, tree stage | at most 150 ps | tree unchanged; 93 ps routed (sign-off) | 0.149 ns (`flow/checks/clock_slew.tcl`); 93 ps routed (sign-off) | 0.148 ns; 88 ps routed | 0.149 ns; 122 ps routed |
-| tree-stage clock estimate against extraction | within 5% | tree unchanged; not run on the ECO layout | slow: median 2.9%, latest sink +1.3%; fast: median 1.3% | slow: median 1.7%, latest sink +0.6%; fast: median 1.6% | slow: median 1.0%, latest sink +1.8%; fast: median 1.5% |
-| static IR drop | at most 3% a rail | 0.130% (1.56 mV) | 0.130% (1.56 mV) | 0.078% (0.94 mV) | 0.149% (1.79 mV) |
-| grid on Metal5 and TopMetal1, every rail tied | grid check | pass | pass | pass | pass |
-| die area | at most 3,600,000 um² | 3,585,777 um² | 3,585,777 um² (3:2 within a site) | 3,585,777 um² | 3,585,777 um² |
-| router, antenna, macros, LVS, parasitics | clean | clean | clean | clean | clean |
-| DRC (kit deck, no waiver) | clean | clean | clean | clean | clean |
-| power, workload | at most 76 mW | 72.87 mW (clock 13.76 mW) | 72.87 mW (clock 13.76 mW) | 70.49 mW (clock 12.39 mW) | 91.27 mW (clock 28.64 mW) |
-| power, six-user window, flow estimate | reported | 84.52 mW | 84.52 mW (`make power-route`) | 82.18 mW | 102.97 mW at the tree stage |
-| layer RC against extraction, worst 1,000 paths | median within 3%, 95% within 8% | 2.17%, 96.4% within 8% | 2.17%, 96.4% within 8% | 2.12%, worst 7.85% | 2.51%, 100% |
-| stage margins | cover the loss to sign-off, at most 0.868 ns | base unchanged; not run on the ECO layout | losses 0.33, 0.37, 0.31, 0.10 ns against 0.75, 0.70, 0.65, 0.30 ns | losses 0.31, 0.40, 0.41, 0.15 ns | losses 0.33, 0.30, 0.34, 0.13 ns |
-| flow's final setup against sign-off | within 0.03 ns | 0.000 ns | 0.000 ns | 0.000 ns | 0.000 ns |
-| hand-off views read back | within 10 ps of flat timing | 1,082 items pass | 1,082 items pass | 1,082 items pass | 1,082 items pass, within 0.5 ps |
-| pin table | equal to release 1.0's | equal | equal (`make pins-check`) | equal | .. |
-| scan chains (shift simulation) | all eight shift | the base's chains, unchanged (7 x 1,066 or 1,067 on clk, 187 on hclk), all pass | 7 x 1,066 or 1,067 on clk, 187 on hclk, all pass | 7 x 1,030 or 1,031, 171 on hclk | the same |
-| spare clusters | plan: about 110 to 130 on 160 and 80 um grids | 134; 24 spares in use (u_spare_000, 001, 002, 004), three of them flops | 134 (3,350 cells, 268 spare flops: 252 clk, 16 hclk), all complete and fixed | none | none |
-| spare reach, control register to a free spare flop of its clock | at most 160 um | free flops only, reported: 145.7 um on clk, 126.5 um on hclk | 145.7 um (u_tap_input.queue[3][5]) | .. | .. |
-| first planned ECO (interrupt near the register file, change near the sequencer) | fits | made: the interrupt in 24 spares, 2.2 to 126.6 um from their connections | u_spare_004, 002, 005 (hclk, 33.5 to 116.7 um); u_spare_009 (clk, 100.1 um) | .. | .. |
-| four-state check after each reset | no X on control outputs | pass | pass | pass | pass |
-| unit benches | pass | pass (release 1.2's RTL) | pass | pass | pass |
-| logic cells (buffers and ties aside) | planned about 32,000, ceiling 96,000 | 67,546 in the resynthesized netlist; the layout keeps release 1.2's cells | 67,361 (spares are added after synthesis) | 67,361 | 67,812 |
-| base layers against release 1.2's manifest | equal | equal, 238,424 instances | .. | .. | .. |
-| masks changed by the ECO | metal and via only | Metal1 to Metal4, Via1 to Via3 (frozen: Via4 to TopMetal2 unchanged) | .. | .. | .. |
-| cells added, removed, resized, moved; nets rerouted | 0 cells | 0, 0, 0, 0; 69 nets | .. | .. | .. |
-| new paths (flag, IRQ_ENABLE[2], IRQ_STATUS[2], irq, hrdata[2]) | at least 0 | setup at least +3.196 ns slow, hold at least +0.229 ns fast (`flow/eco/new_paths.tcl`) | .. | .. | .. |
+| target | limit | release 1.4 (eco2-1) | release 1.3 (signoff-19) | release 1.2 (signoff-17) | release 1.1 (signoff-14) | release 1.0 (signoff-10) |
+|---|---|---|---|---|---|---|
+| bench block cycles (six users, tap updates) | at most 3,840 | 3,736 | 3,736 | 3,736 | 3,736 | 3,736 |
+| bench, coverage, mutants, gate simulation | pass | pass (twelve runs with powerup, also at gate level; lines 99.9%, branches 99.7%, mutants 90%, control mutants 95%) | pass (eleven runs with irq, also at gate level; lines 99.9%, branches 99.7%, mutants 90%, control mutants 100%) | pass (ten runs with freeze; lines 99.9%, branches 99.7%, mutants 90%, control mutants 100%) | pass | pass |
+| equivalence, RTL match, structure, crossings | pass | pass, against the resynthesized release 1.4 netlist and the patched RTL | pass, against the resynthesized release 1.3 netlist and the patched RTL | pass, with the spares in and no new allowance | pass | pass |
+| setup slack, func, slow corner, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.174 ns | +0.174 ns | +0.174 ns | +0.073 ns | +0.073 ns |
+| setup slack, typical and fast corners, and shift mode | at least 0 | +2.08, +2.79, +15.9 ns | +2.08, +2.79, +15.9 ns | +2.08, +2.79, +15.9 ns | +1.96, +2.71, +32.7 ns | +2.06, +2.77, +12.7 ns |
+| hold slack, func and shift, every corner | at least 0 | +0.052 ns (fast) | +0.052 ns (fast) | +0.052 ns (fast) | +0.050 ns (fast) | +0.048 ns (fast) |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met | met | met | met |
+| clock insertion delay, every sink of clk, routed | at most 2.7 ns | 0.969 to 2.429 ns slow, 0.421 to 1.066 ns fast | 0.969 to 2.429 ns slow, 0.421 to 1.066 ns fast | 0.969 to 2.429 ns slow, 0.421 to 1.066 ns fast | 1.013 to 2.443 ns slow, 0.441 to 1.098 ns fast | 1.013 to 2.174 ns slow, 0.438 to 0.986 ns fast |
+| clock skew, registers of clk | reported | 0.690 ns (sign-off); spread 0.728 ns slow, 0.322 ns fast | 0.690 ns (sign-off); spread 0.728 ns slow, 0.322 ns fast | 0.690 ns (sign-off); spread 0.728 ns slow, 0.322 ns fast | 0.682 ns; spread 0.719 ns slow, 0.337 ns fast | 0.322 ns; spread 0.332 ns slow, 0.176 ns fast |
+| port skew, clk, func, slow corner | at most 0.5 ns | 0.127 ns | 0.127 ns | 0.127 ns | 0.223 ns | .. |
+| clock-pin slew at typical, tree stage | at most 150 ps | tree unchanged; 93 ps routed (sign-off) | tree unchanged; 93 ps routed (sign-off) | 0.149 ns (`flow/checks/clock_slew.tcl`); 93 ps routed (sign-off) | 0.148 ns; 88 ps routed | 0.149 ns; 122 ps routed |
+| tree-stage clock estimate against extraction | within 5% | tree unchanged; not run on the ECO layout | tree unchanged; not run on the ECO layout | slow: median 2.9%, latest sink +1.3%; fast: median 1.3% | slow: median 1.7%, latest sink +0.6%; fast: median 1.6% | slow: median 1.0%, latest sink +1.8%; fast: median 1.5% |
+| static IR drop | at most 3% a rail | 0.130% (1.56 mV) | 0.130% (1.56 mV) | 0.130% (1.56 mV) | 0.078% (0.94 mV) | 0.149% (1.79 mV) |
+| grid on Metal5 and TopMetal1, every rail tied | grid check | pass | pass | pass | pass | pass |
+| die area | at most 3,600,000 um² | 3,585,777 um² | 3,585,777 um² | 3,585,777 um² (3:2 within a site) | 3,585,777 um² | 3,585,777 um² |
+| router, antenna, macros, LVS, parasitics | clean | clean | clean | clean | clean | clean |
+| DRC (kit deck, no waiver) | clean | clean | clean | clean | clean | clean |
+| power, workload | at most 76 mW | 72.88 mW (clock 13.76 mW) | 72.87 mW (clock 13.76 mW) | 72.87 mW (clock 13.76 mW) | 70.49 mW (clock 12.39 mW) | 91.27 mW (clock 28.64 mW) |
+| power, six-user window, flow estimate | reported | not run in eco2-1 | 84.52 mW | 84.52 mW (`make power-route`) | 82.18 mW | 102.97 mW at the tree stage |
+| layer RC against extraction, worst 1,000 paths | median within 3%, 95% within 8% | 2.16%, 96.4% within 8% | 2.17%, 96.4% within 8% | 2.17%, 96.4% within 8% | 2.12%, worst 7.85% | 2.51%, 100% |
+| stage margins | cover the loss to sign-off, at most 0.868 ns | base unchanged; not run on the ECO layout | base unchanged; not run on the ECO layout | losses 0.33, 0.37, 0.31, 0.10 ns against 0.75, 0.70, 0.65, 0.30 ns | losses 0.31, 0.40, 0.41, 0.15 ns | losses 0.33, 0.30, 0.34, 0.13 ns |
+| flow's final setup against sign-off | within 0.03 ns | 0.000 ns | 0.000 ns | 0.000 ns | 0.000 ns | 0.000 ns |
+| hand-off views read back | within 10 ps of flat timing | not run in eco2-1 | 1,082 items pass | 1,082 items pass | 1,082 items pass | 1,082 items pass, within 0.5 ps |
+| pin table | equal to release 1.0's | not run in eco2-1 | equal | equal (`make pins-check`) | equal | .. |
+| scan chains (shift simulation) | all eight shift | not run in eco2-1 | the base's chains, unchanged (7 x 1,066 or 1,067 on clk, 187 on hclk), all pass | 7 x 1,066 or 1,067 on clk, 187 on hclk, all pass | 7 x 1,030 or 1,031, 171 on hclk | the same |
+| spare clusters | plan: about 110 to 130 on 160 and 80 um grids | 134; 28 spares in use (u_spare_000, 001, 002, 004, 014, 080, 095), three of them flops | 134; 24 spares in use (u_spare_000, 001, 002, 004), three of them flops | 134 (3,350 cells, 268 spare flops: 252 clk, 16 hclk), all complete and fixed | none | none |
+| spare reach, control register to a free spare flop of its clock | at most 160 um | free flops only, reported: 145.7 um on clk, 126.5 um on hclk | free flops only, reported: 145.7 um on clk, 126.5 um on hclk | 145.7 um (u_tap_input.queue[3][5]) | .. | .. |
+| first planned ECO (interrupt near the register file, change near the sequencer) | fits | made in release 1.3 | made: the interrupt in 24 spares, 2.2 to 126.6 um from their connections | u_spare_004, 002, 005 (hclk, 33.5 to 116.7 um); u_spare_009 (clk, 100.1 um) | .. | .. |
+| four-state check after each reset | no X on control outputs | not run in eco2-1 | pass | pass | pass | pass |
+| unit benches | pass | pass (release 1.2's RTL) | pass (release 1.2's RTL) | pass | pass | pass |
+| logic cells (buffers and ties aside) | planned about 32,000, ceiling 96,000 | 67,194 in the resynthesized netlist; the layout keeps release 1.2's cells | 67,546 in the resynthesized netlist; the layout keeps release 1.2's cells | 67,361 (spares are added after synthesis) | 67,361 | 67,812 |
+| base layers against release 1.2's manifest | equal | equal, 238,424 instances | equal, 238,424 instances | .. | .. | .. |
+| masks changed by the ECO | metal and via only | Metal1 to Metal5, Via1 to Via4 (frozen: TopVia1 to TopMetal2 unchanged) | Metal1 to Metal4, Via1 to Via3 (frozen: Via4 to TopMetal2 unchanged) | .. | .. | .. |
+| cells added, removed, resized, moved; nets rerouted | 0 cells | 0, 0, 0, 0; 86 nets | 0, 0, 0, 0; 69 nets | .. | .. | .. |
+| new paths (1.3: flag, IRQ_ENABLE[2], IRQ_STATUS[2], irq, hrdata[2]; 1.4: the three gate enables) | at least 0 | gate enables: setup at least +2.954 ns slow, hold at least +0.650 ns fast; release 1.3's unchanged (`flow/eco/new_paths.tcl`) | setup at least +3.196 ns slow, hold at least +0.229 ns fast (`flow/eco/new_paths.tcl`) | .. | .. | .. |
 
-Figures of release 1.3 come from run signoff-19 at commit 1c50e56 (sign-off's report, the project
+Figures of release 1.4 come from run eco2-1, the layout of `make eco2` at 388b98a on a clean rebuild of
+the base (sign-off's report of `signoff run signoff/fde_eco2.toml` without `--record`, the floorplan
+check in ECO mode, `flow/checks/insertion_delay.tcl`, `flow/checks/clock_skew.tcl`, the layer RC
+correlation and `flow/eco/new_paths.tcl` on its database); rows marked as not run there were not run on
+it. Figures of release 1.3 come from run signoff-19 at commit 1c50e56 (sign-off's report, the project
 checks in `make signoff` and `flow/eco/new_paths.tcl` on its database); the rows that the ECO cannot
 change (the tree stage, the stage margins) are release 1.2's. Figures of release 1.2 come from run signoff-17 at commit 198159d (sign-off's report and the project
 checks in `make signoff`), those of release 1.1 from run signoff-14 at commit 2c00ac6, and those of release
@@ -124,7 +151,7 @@ test. The clock gates of commits bf6d4a3 and 2476fe8 have the power report of re
 logic cells. The first synthesis fixed the outline:
 
 | figure | value |
-|---|---|
+|---|---|---|
 | logic cells (buffers and ties aside), LANES = 2 | 67,757 |
 | standard-cell area at synthesis | 1,040,171 um² |
 | macro area (nine SRAMs) | 786,959 um² |
@@ -141,7 +168,7 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 ## Open items
 
 - The ECO stage learns which spares are in the way by routing again, about six minutes a pass (two
-  passes for release 1.3). The base router ran Metal2 over spare outputs that had no net, and every o21ai
+  passes for releases 1.3 and 1.4). The base router ran Metal2 over spare outputs that had no net, and every o21ai
   spare near the register file is covered that way; a later base should keep spare outputs clear.
 - An ECO branch ends on its base net's wire below Metal5. Where it ends on a via enclosure or a router
   patch, the splice adds a short wire inside the existing metal so that extraction joins it (two nets in
@@ -150,7 +177,8 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
   names of the patch's flops and pairs the recoded slot register's generated names in netlist order;
   equivalence then proves every register. The RTL check pairs the three new registers through
   `[[retimed]]`, so they rest on its random runs there.
-- The unit benches run on release 1.2's RTL only; release 1.3's patch is covered by the whole-block bench.
+- The unit benches run on release 1.2's RTL only; the patches of releases 1.3 and 1.4 are covered by the
+  whole-block bench.
   The model patch notes valid-bit changes at block starts only, since the model has no core reset.
 - Setup closes with 0.174 ns to spare at the slow corner (signoff-17). The worst path runs from
   u_feed.capture_stage[4] into the combiner; on signoff-16, whose post-route repair ended elsewhere, the
@@ -179,6 +207,19 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
   u_weight.u_clock_gate. The other seven gates serve registers without a reset.
 - Three mutants survive in the sign-off draw (a long block counter, a busy flag that only holds a clock
   gate open, and a repeated capture write). `tb/README.rst` gives the reasons.
+- Release 1.4's RTL moves the draw in the weight unit, and a fourth mutant survives there: the lost reset
+  of u_weight.fetch (control mutants 19 of 20, against a bar of 70%; run eco2-1). With the weight gate now
+  open in reset, the flop is clocked through the reset, so only a reset asserted while fetch is high could
+  show it. No run does that yet, and no better test has been written for it.
+- Release 1.4 changes Metal5 and Via4 as well as Metal1 to Metal4. The flow places each unit clock gate
+  near its register tree, 200 to 420 um from the logic that drives its enable, so all three enables run on
+  Metal5, and the transform's can be reached only by routing its wire again. A later base should keep
+  spare-reachable wiring below Metal5 at gate enables too.
+- The power-up fault shows only from random start values with the core reset synchronizer at 0:
+  sign-off's bench starts every register at 0, where `powerup` passes on release 1.3's RTL as well, and
+  its gate simulation does not set the synchronizer. `tests/powerup/run.sh` covers it at LANES = 2 only,
+  since the bench passes no parameter to the design. The powerup run makes the workload case's own
+  register writes (NOISE and IRQ_ENABLE) before its traffic, because the case's reference depends on them.
 - The transform's delay line keeps both ports enabled on every `advance` cycle; the saving of about
   0.5 mW at six users was not taken, because the read port must cover the drain cycles before idle slots.
 - The static IR figure feeds every TopMetal1 strap along its length. It holds only if the chip's
@@ -193,13 +234,15 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 ## Using the repository
 
 | command | what it does |
-|---|---|
+|---|---|---|
 | `make ci` | the test command: `signoff` on lock, design, bench, coverage and mutants, the bench and the power-up reset run on release 1.4's patched RTL, the unit benches, the flow through legalized placement, the floorplan check on the floorplan and on that placement (build/place/fde.odb), and `signoff run --early` on the global placement |
 | `make` | every result from the committed files: synthesis, floorplan, placement, scan, clock tree, routing with decap, post-route repair, shift-mode hold ECO, electrical ECO, fill, GDS |
-| `make signoff` | release 1.3: `make`, the manifest check of the base, the ECO stage (`make eco1`) and the resynthesis of the patched RTL (`make eco1-synth`), then `signoff run signoff/fde_eco1.toml --record` beside the project's checks on the ECO layout, the views, the pin-table comparison and the routed power estimate |
+| `make signoff` | release 1.4: `make`, the manifest check of the base, the ECO stage (`make eco2`) and the resynthesis of the patched RTL (`make eco2-synth`), then `signoff run signoff/fde_eco2.toml --record` beside the project's checks on the ECO layout, the new-path timing, the views, the pin-table comparison, the routed power estimate and the power-up run |
 | `make signoff-base` | release 1.2 on the rebuilt base: `make`, then `signoff run signoff/fde.toml --record` beside the project's own checks, the views, the pin-table comparison and the routed power estimate, then the stage margins, the worst paths and the breakdown of sign-off's power table; 139 minutes on 15 cores in run signoff-17 |
 | `make manifest-check` | compares build/final/fde.odb with the manifest of release 1.2's base layers |
-| `make eco1`, `make eco1-src`, `make eco1-synth` | release 1.3's ECO stage on the base's final database, its patched sources, and their resynthesis |
+| `make eco2`, `make eco2-src`, `make eco2-synth` | release 1.4's ECO stage on the base's final database (release 1.3's and 1.4's patch netlists), its patched sources, and their resynthesis |
+| `make eco1`, `make eco1-src`, `make eco1-synth` | the same for release 1.3, which `signoff run signoff/fde_eco1.toml` judges |
+| `make powerup`, `make powerup-1.3` | the power-up run from random start values on release 1.4's sources, and on release 1.3's RTL with release 1.4's bench, where it fails |
 | `make views`, `make views-check` | the hand-off views in `build/views/` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode, pin table) and their read-back check |
 | `make unit` | the unit benches of the transform, tail, weight, engine, interfaces and feed |
 | `make power-cts`, `make power-route` | the flow's power estimate at the tree stage or on the final layout, over the whole workload run and the six-user window (`POWER_DATABASE`, `POWER_OUT` for other databases) |
