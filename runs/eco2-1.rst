@@ -143,9 +143,10 @@ mutants, control mutants        90%, 95%            90%, 100%
 ==============================  ==================  ==================
 
 The mutant draw moved in the weight unit, whose RTL changed, and one new control mutant survives: the
-lost reset of u_weight.fetch. The weight gate now opens in reset, so that flop is clocked through the
-reset, and only a reset asserted while fetch is high could show the mutant; no run does that, and no
-better test was written in this run. The other three survivors are release 1.3's.
+lost reset of u_weight.fetch. The reset_core run already resets the core in every cycle of a weight
+word. By reading the RTL, a fetch left high through a reset starts a spurious pre-stage at the next tap
+set's start, and the set's first fetch restarts it, so the mutant can show only if that fetch is granted
+7 or more cycles after the start. No run was written to reach that case. The other three survivors are release 1.3's.
 
 The floorplan check in ECO mode passed (exactly the 28 spares of the patch drive logic, 31 spare pins on
 the base nets that the patch names). Insertion delay (0.969 to 2.429 ns slow, 0.421 to 1.066 ns fast),
