@@ -143,10 +143,14 @@ mutants, control mutants        90%, 95%            90%, 100%
 ==============================  ==================  ==================
 
 The mutant draw moved in the weight unit, whose RTL changed, and one new control mutant survives: the
-lost reset of u_weight.fetch. The reset_core run already resets the core in every cycle of a weight
-word. By reading the RTL, a fetch left high through a reset starts a spurious pre-stage at the next tap
-set's start, and the set's first fetch restarts it, so the mutant can show only if that fetch is granted
-7 or more cycles after the start. No run was written to reach that case. The other three survivors are release 1.3's.
+lost reset of u_weight.fetch. The weight gate now opens in reset, so at the first clock edge of a core
+reset the mutated flop loads ``read_grant``, which the reset holds at 0. A reset of the minimum 8 cycles
+always has that edge. The mutant was run against the unmutated design in lockstep through all 12 runs
+with probes in a scratch copy of the bench: no port differed, and of the 35 weight resets of reset_core,
+2 fell while fetch was 1 and both released with fetch at 0. With the weight gate's enable taken back to
+release 1.3's, reset_core fails on the mutant (12 output mismatches from the first block). The first read
+grant came 1 cycle after every weight start in all runs. No legal input was found that shows the
+mutant, and sign-off's proof of equivalence did not finish in its time, so it stays a survivor. The other three survivors are release 1.3's.
 
 The floorplan check in ECO mode passed (exactly the 28 spares of the patch drive logic, 31 spare pins on
 the base nets that the patch names). Insertion delay (0.969 to 2.429 ns slow, 0.421 to 1.066 ns fast),

@@ -208,11 +208,11 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 - Three mutants survive in the sign-off draw (a long block counter, a busy flag that only holds a clock
   gate open, and a repeated capture write). `tb/README.rst` gives the reasons.
 - Release 1.4's RTL moves the draw in the weight unit, and a fourth mutant survives there: the lost reset
-  of u_weight.fetch (control mutants 19 of 20, against a bar of 70%; run eco2-1). The reset run already
-  resets the core in every cycle of a weight word. By reading the RTL, a fetch left high through a reset
-  starts a spurious pre-stage at the next tap set's start, which the set's first fetch restarts, so the
-  mutant can show only if that fetch is granted 7 or more cycles after the start. No run was written to
-  reach that case.
+  of u_weight.fetch (control mutants 19 of 20, against a bar of 70%; run eco2-1). The weight gate now opens
+  in reset, so the flop loads `read_grant`, which the reset holds at 0, on the first clock edge of every
+  core reset, and a reset of the minimum 8 cycles always has that edge. In simulation no port differed from
+  the unmutated design in any of the 12 runs, and with the old gate the reset_core run catches the mutant.
+  No legal input was found that shows it; sign-off's proof of equivalence did not finish in its time.
 - Release 1.4 changes Metal5 and Via4 as well as Metal1 to Metal4. The flow places each unit clock gate
   near its register tree, 200 to 420 um from the logic that drives its enable, so all three enables run on
   Metal5, and the transform's can be reached only by routing its wire again. A later base should keep
