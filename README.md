@@ -29,7 +29,8 @@ on that layout (run signoff-20) ended in `SIGNOFF PASS` with the record at 16 of
 builds its layout.
 
 **Release 1.4 is built by `make signoff` from commit 24f82b7, and its clean sign-off run had not ended at
-this commit.** The trial run eco2-1 built the same layout on a clean rebuild of the base and passed every
+this commit.** Its first attempt in a clean clone stopped at the post-route stage, because the run's
+environment lacked `FLOW_HOME`, and `make signoff` was started again in the same clone with it set. The trial run eco2-1 built the same layout on a clean rebuild of the base and passed every
 check of `signoff run signoff/fde_eco2.toml` on it but record, which fails in a run without `--record`,
 as well as the floorplan
 check in ECO mode, insertion delay, skew, the layer RC correlation and the new-path timing. The figures
@@ -253,8 +254,11 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 | `python3 model/cases.py` | regenerates the test vectors in `tests/cases/` from the reference model |
 
 Tools the project needs, as installed on the machine: `signoff` (the sign-off command), Yosys with
-`read_slang`, OpenROAD with `sta`, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, and the IHP
-SG13G2 PDK in `$PDK_ROOT`. `.ci/run` installs the Debian packages it uses and then runs `make ci`.
+`read_slang`, OpenROAD with `sta`, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with NumPy, the IHP
+SG13G2 PDK in `$PDK_ROOT`, and OpenROAD-flow-scripts in `$FLOW_HOME`, whose IHP platform gives the
+extraction rules that the routed stages read (`flow/extract.tcl`). `make` stops at the post-route stage if
+`FLOW_HOME` is not set. `.ci/run` installs the Debian packages it uses and then runs `make ci`, which
+stops before routing and needs no `FLOW_HOME`.
 
 ## Documents
 
