@@ -27,3 +27,17 @@ fde_eco1,setup_slack_ns,0.174244
 fde_eco1,synth_cells,139520
 fde_eco1,timed_endpoints,40577
 fde_eco1,wire_length_um,3.56421e+06
+fde_eco2,bench_block_cycles,3736
+fde_eco2,cell_area_um2,1.28598e+06
+fde_eco2,core_area_um2,3.51544e+06
+fde_eco2,die_area_um2,3.58578e+06
+fde_eco2,excepted_endpoints,17354
+fde_eco2,exceptions,23
+fde_eco2,hold_slack_ns,0.051819
+fde_eco2,max_delays_ns,71.7
+fde_eco2,period_ns,8.68
+fde_eco2,power_mw,72.876
+fde_eco2,setup_slack_ns,0.174242
+fde_eco2,synth_cells,138817
+fde_eco2,timed_endpoints,40577
+fde_eco2,wire_length_um,3.56474e+06
