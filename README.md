@@ -14,27 +14,25 @@ keep its base layers: the nine SRAMs along the outline with their pin edges faci
 straps (blue, horizontal) and the TopMetal1 straps (grey, vertical) of the grid, and the standard cells
 and decap cells (green). The die is 2,319.36 x 1,546.02 um. runs/signoff-17-spares.png marks the 134
 spare clusters, and runs/eco2-1-eco.png marks release 1.4's 28 spares in use (magenta) and its routed
-wires (cyan).
+wires (cyan), on the layout of runs eco2-1 and signoff-21, whose DEFs are equal.
 
 ![release 1.4's spares in use and routed wires](runs/eco2-1-eco.png)
 
 ## Status
 
-**Release 1.3 is the signed-off release**: commit 1c50e56, recorded by commit 559a0c0 (runs
-signoff-19 and signoff-20). Its closure run signoff-19, one `make signoff` from a clean checkout with an
-empty `HOME` and `build/`, rebuilt release 1.2's layout, found it equal to the manifest of release 1.2's
-own final database in all 238,424 instances, ran the ECO stage and ended in `SIGNOFF PASS` (30 checks
-passed) with every project check passing, in 151 minutes. `signoff run signoff/fde_eco1.toml --release`
-on that layout (run signoff-20) ended in `SIGNOFF PASS` with the record at 16 of 16. `make eco1` still
-builds its layout.
+**Release 1.4 is signed off by run signoff-21**: commit 24f82b7, recorded by commit b6bc864. Its
+`--release` run, signoff-22, had not ended at this commit, so release 1.3 stays the last full release
+until it does. Its closure run signoff-21 was one clean checkout with an empty `HOME` and `build/`, but two
+`make signoff` invocations: the first stopped at the post-route stage after 102 minutes because the run's
+environment lacked `FLOW_HOME`, and the second, started in the same clone with it set, took the stages
+already built and ran the rest in 100 minutes. It rebuilt release 1.2's layout, found it equal to the
+manifest of release 1.2's own final database in all 238,424 instances, ran the ECO stage and ended in
+`SIGNOFF PASS` (30 checks passed; rebuilt, levels and faults have nothing to judge, and record wrote
+`runs/signoff.csv`) with every project check passing and make exiting 0. The commits after
+24f82b7 change only documents and run records.
 
-**Release 1.4 is built by `make signoff` from commit 24f82b7, and its clean sign-off run had not ended at
-this commit.** Its first attempt in a clean clone stopped at the post-route stage, because the run's
-environment lacked `FLOW_HOME`, and `make signoff` was started again in the same clone with it set. The trial run eco2-1 built the same layout on a clean rebuild of the base and passed every
-check of `signoff run signoff/fde_eco2.toml` on it but record, which fails in a run without `--record`,
-as well as the floorplan
-check in ECO mode, insertion delay, skew, the layer RC correlation and the new-path timing. The figures
-below for release 1.4 come from run eco2-1.
+**Release 1.3** is commit 1c50e56, recorded by commit 559a0c0 (runs signoff-19 and signoff-20), the last
+release with both runs. `make eco1` still builds its layout, and `signoff run signoff/fde_eco1.toml` judges it.
 
 Release 1.4 opens the transform, tail and weight clock gates while the core reset is asserted, as the
 four bank gates with a reset already did. A simulation that starts from random register values with the
@@ -94,7 +92,7 @@ their own ties.
 **release 1.0** is commit 85ee042, recorded by commit d6168d8 (runs signoff-10 and signoff-11). Their
 figures stand beside those of releases 1.3 and 1.2 in the table.
 
-| target | limit | release 1.4 (eco2-1) | release 1.3 (signoff-19) | release 1.2 (signoff-17) | release 1.1 (signoff-14) | release 1.0 (signoff-10) |
+| target | limit | release 1.4 (signoff-21) | release 1.3 (signoff-19) | release 1.2 (signoff-17) | release 1.1 (signoff-14) | release 1.0 (signoff-10) |
 |---|---|---|---|---|---|---|
 | bench block cycles (six users, tap updates) | at most 3,840 | 3,736 | 3,736 | 3,736 | 3,736 | 3,736 |
 | bench, coverage, mutants, gate simulation | pass | pass (twelve runs with powerup, also at gate level; lines 99.9%, branches 99.7%, mutants 90%, control mutants 95%) | pass (eleven runs with irq, also at gate level; lines 99.9%, branches 99.7%, mutants 90%, control mutants 100%) | pass (ten runs with freeze; lines 99.9%, branches 99.7%, mutants 90%, control mutants 100%) | pass | pass |
@@ -114,17 +112,17 @@ figures stand beside those of releases 1.3 and 1.2 in the table.
 | router, antenna, macros, LVS, parasitics | clean | clean | clean | clean | clean | clean |
 | DRC (kit deck, no waiver) | clean | clean | clean | clean | clean | clean |
 | power, workload | at most 76 mW | 72.88 mW (clock 13.76 mW) | 72.87 mW (clock 13.76 mW) | 72.87 mW (clock 13.76 mW) | 70.49 mW (clock 12.39 mW) | 91.27 mW (clock 28.64 mW) |
-| power, six-user window, flow estimate | reported | not run in eco2-1 | 84.52 mW | 84.52 mW (`make power-route`) | 82.18 mW | 102.97 mW at the tree stage |
+| power, six-user window, flow estimate | reported | 84.53 mW | 84.52 mW | 84.52 mW (`make power-route`) | 82.18 mW | 102.97 mW at the tree stage |
 | layer RC against extraction, worst 1,000 paths | median within 3%, 95% within 8% | 2.16%, 96.4% within 8% | 2.17%, 96.4% within 8% | 2.17%, 96.4% within 8% | 2.12%, worst 7.85% | 2.51%, 100% |
 | stage margins | cover the loss to sign-off, at most 0.868 ns | base unchanged; not run on the ECO layout | base unchanged; not run on the ECO layout | losses 0.33, 0.37, 0.31, 0.10 ns against 0.75, 0.70, 0.65, 0.30 ns | losses 0.31, 0.40, 0.41, 0.15 ns | losses 0.33, 0.30, 0.34, 0.13 ns |
 | flow's final setup against sign-off | within 0.03 ns | 0.000 ns | 0.000 ns | 0.000 ns | 0.000 ns | 0.000 ns |
-| hand-off views read back | within 10 ps of flat timing | not run in eco2-1 | 1,082 items pass | 1,082 items pass | 1,082 items pass | 1,082 items pass, within 0.5 ps |
-| pin table | equal to release 1.0's | not run in eco2-1 | equal | equal (`make pins-check`) | equal | .. |
-| scan chains (shift simulation) | all eight shift | not run in eco2-1 | the base's chains, unchanged (7 x 1,066 or 1,067 on clk, 187 on hclk), all pass | 7 x 1,066 or 1,067 on clk, 187 on hclk, all pass | 7 x 1,030 or 1,031, 171 on hclk | the same |
+| hand-off views read back | within 10 ps of flat timing | 1,082 items pass | 1,082 items pass | 1,082 items pass | 1,082 items pass | 1,082 items pass, within 0.5 ps |
+| pin table | equal to release 1.0's | equal | equal | equal (`make pins-check`) | equal | .. |
+| scan chains (shift simulation) | all eight shift | the base's chains, unchanged (7 x 1,066 or 1,067 on clk, 187 on hclk), all pass | the base's chains, unchanged (7 x 1,066 or 1,067 on clk, 187 on hclk), all pass | 7 x 1,066 or 1,067 on clk, 187 on hclk, all pass | 7 x 1,030 or 1,031, 171 on hclk | the same |
 | spare clusters | plan: about 110 to 130 on 160 and 80 um grids | 134; 28 spares in use (u_spare_000, 001, 002, 004, 014, 080, 095), three of them flops | 134; 24 spares in use (u_spare_000, 001, 002, 004), three of them flops | 134 (3,350 cells, 268 spare flops: 252 clk, 16 hclk), all complete and fixed | none | none |
 | spare reach, control register to a free spare flop of its clock | at most 160 um | free flops only, reported: 145.7 um on clk, 126.5 um on hclk | free flops only, reported: 145.7 um on clk, 126.5 um on hclk | 145.7 um (u_tap_input.queue[3][5]) | .. | .. |
 | first planned ECO (interrupt near the register file, change near the sequencer) | fits | made in release 1.3 | made: the interrupt in 24 spares, 2.2 to 126.6 um from their connections | u_spare_004, 002, 005 (hclk, 33.5 to 116.7 um); u_spare_009 (clk, 100.1 um) | .. | .. |
-| four-state check after each reset | no X on control outputs | not run in eco2-1 | pass | pass | pass | pass |
+| four-state check after each reset | no X on control outputs | pass | pass | pass | pass | pass |
 | unit benches | pass | pass (release 1.2's RTL) | pass (release 1.2's RTL) | pass | pass | pass |
 | logic cells (buffers and ties aside) | planned about 32,000, ceiling 96,000 | 67,194 in the resynthesized netlist; the layout keeps release 1.2's cells | 67,546 in the resynthesized netlist; the layout keeps release 1.2's cells | 67,361 (spares are added after synthesis) | 67,361 | 67,812 |
 | base layers against release 1.2's manifest | equal | equal, 238,424 instances | equal, 238,424 instances | .. | .. | .. |
@@ -132,11 +130,9 @@ figures stand beside those of releases 1.3 and 1.2 in the table.
 | cells added, removed, resized, moved; nets rerouted | 0 cells | 0, 0, 0, 0; 86 nets | 0, 0, 0, 0; 69 nets | .. | .. | .. |
 | new paths (1.3: flag, IRQ_ENABLE[2], IRQ_STATUS[2], irq, hrdata[2]; 1.4: the three gate enables) | at least 0 | gate enables: setup at least +2.954 ns slow, hold at least +0.650 ns fast; release 1.3's unchanged (`flow/eco/new_paths.tcl`) | setup at least +3.196 ns slow, hold at least +0.229 ns fast (`flow/eco/new_paths.tcl`) | .. | .. | .. |
 
-Figures of release 1.4 come from run eco2-1, the layout of `make eco2` at 388b98a on a clean rebuild of
-the base (sign-off's report of `signoff run signoff/fde_eco2.toml` without `--record`, the floorplan
-check in ECO mode, `flow/checks/insertion_delay.tcl`, `flow/checks/clock_skew.tcl`, the layer RC
-correlation and `flow/eco/new_paths.tcl` on its database); rows marked as not run there were not run on
-it. Figures of release 1.3 come from run signoff-19 at commit 1c50e56 (sign-off's report, the project
+Figures of release 1.4 come from run signoff-21 at commit 24f82b7 (sign-off's report and the project
+checks in `make signoff`, with `flow/eco/new_paths.tcl`); sign-off's figures equal those of the trial run
+eco2-1, whose layout DEF is the same byte for byte. Figures of release 1.3 come from run signoff-19 at commit 1c50e56 (sign-off's report, the project
 checks in `make signoff` and `flow/eco/new_paths.tcl` on its database); the rows that the ECO cannot
 change (the tree stage, the stage margins) are release 1.2's. Figures of release 1.2 come from run signoff-17 at commit 198159d (sign-off's report and the project
 checks in `make signoff`), those of release 1.1 from run signoff-14 at commit 2c00ac6, and those of release
