@@ -86,3 +86,4 @@ signoff-19,"make signoff at 1c50e56 from a clean checkout (release 1.3): base re
 signoff-20,"signoff run --release on signoff-19's layout at 1c50e56: SIGNOFF PASS, record 16 of 16",signoff,0.1742,0.00,0.0518,0,0,1285976,92249
 eco2-1,"make eco2 at 388b98a on a clean base rebuild (manifest equal), two passes; signoff run of fde_eco2 without record: 30 checks pass, record fails as unrecorded",eco,0.1742,0.00,0.0518,0,0,1285976,92249
 signoff-21,"make signoff at 24f82b7 from a clean checkout (release 1.4), restarted once in the same clone after the post-route stage stopped for want of FLOW_HOME: base equal to the manifest, ECO stage in two passes, SIGNOFF PASS with every project check passing",signoff,0.1742,0.00,0.0518,0,0,1285976,92249
+signoff-22,"signoff run --release on signoff-21's layout at 24f82b7: SIGNOFF PASS, record 16 of 16",signoff,0.1742,0.00,0.0518,0,0,1285976,92249
