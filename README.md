@@ -20,19 +20,19 @@ wires (cyan), on the layout of runs eco2-1 and signoff-21, whose DEFs are equal.
 
 ## Status
 
-**Release 1.4 is signed off by run signoff-21**: commit 24f82b7, recorded by commit b6bc864. Its
-`--release` run, signoff-22, had not ended at this commit, so release 1.3 stays the last full release
-until it does. Its closure run signoff-21 was one clean checkout with an empty `HOME` and `build/`, but two
+**Release 1.4 is the signed-off release**: commit 24f82b7, recorded by commits b6bc864 and 8c1a34a (runs
+signoff-21 and signoff-22). Its closure run signoff-21 was one clean checkout with an empty `HOME` and `build/`, but two
 `make signoff` invocations: the first stopped at the post-route stage after 102 minutes because the run's
 environment lacked `FLOW_HOME`, and the second, started in the same clone with it set, took the stages
 already built and ran the rest in 100 minutes. It rebuilt release 1.2's layout, found it equal to the
 manifest of release 1.2's own final database in all 238,424 instances, ran the ECO stage and ended in
 `SIGNOFF PASS` (30 checks passed; rebuilt, levels and faults have nothing to judge, and record wrote
-`runs/signoff.csv`) with every project check passing and make exiting 0. The commits after
-24f82b7 change only documents and run records.
+`runs/signoff.csv`) with every project check passing and make exiting 0. `signoff run
+signoff/fde_eco2.toml --release` on that layout (run signoff-22) ended in `SIGNOFF PASS` with the record
+at 16 of 16, in 23 minutes. The commits after 24f82b7 change only documents and run records.
 
-**Release 1.3** is commit 1c50e56, recorded by commit 559a0c0 (runs signoff-19 and signoff-20), the last
-release with both runs. `make eco1` still builds its layout, and `signoff run signoff/fde_eco1.toml` judges it.
+**Release 1.3** is commit 1c50e56, recorded by commit 559a0c0 (runs signoff-19 and signoff-20). `make
+eco1` still builds its layout, and `signoff run signoff/fde_eco1.toml` judges it.
 
 Release 1.4 opens the transform, tail and weight clock gates while the core reset is asserted, as the
 four bank gates with a reset already did. A simulation that starts from random register values with the
