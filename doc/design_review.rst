@@ -224,7 +224,7 @@ the tails memory, and the core grid without Metal5 straps over the standard cell
      - run reset_min
    * - 7
      - No sustained back-pressure limit was stated. With six users and out_ready low in 3 of every 8 cycles,
-       the freeze is about 384 cycles a block and about every third block is dropped. At 2 of 8, each block
+       the freeze is about 384 cycles a block and about one block in five is dropped. At 2 of 8, each block
        with T jobs leaves about 222 cycles of lateness, which falls by only 34 cycles a block.
      - minor
      - The interface states the sustained limits. No drops needs a freeze below 256 cycles a block, and the

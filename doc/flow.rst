@@ -412,7 +412,7 @@ with both patch sets and signs off the result. Follow the same steps for the nex
      streams the GDS.
 
 4. Run ``make signoff``. Sign-off's ``frozen`` check compares the layout with the base's final database
-   (base layers, pins, pin order, outline and clock tree, and the held layers Via4 to TopMetal2) and
+   (base layers, pins, pin order, outline and clock tree, and the held layers TopVia1 to TopMetal2) and
    reports cells_added, cells_removed, cells_resized, cells_moved and nets_rerouted. The floorplan check
    runs in its ECO mode, with the patch netlist and spares.map, and the views, pin table, insertion delay,
    skew, layer RC and power are made again on the ECO layout.

@@ -5,15 +5,15 @@ The block ``fde`` is one hardened level of 2,319.36 × 1,546.02 µm with nine SR
 instances, one for each sector-carrier, and supplies the two clocks, the two resets, the power on
 TopMetal2 and the scan controls. This guide gives what you need for that. The figures come from run
 signoff-17 (commit 198159d, release 1.2), the full ``make signoff`` from a clean checkout, which also built
-the views. The pin table is release 1.0's unchanged. Release 1.3 changes the block's metal layers only (see
-Release 1.3).
+the views. The pin table is release 1.0's unchanged. Releases 1.3 and 1.4 change the block's metal layers only (see
+Releases 1.3 and 1.4).
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the final database into build/views/, and
-``make views-check`` reads them back against the block. None of them is committed. For release 1.3 they are
-made from the ECO layout (``make views views-check FINAL=build/eco1/final``), which ``make signoff`` does.
+``make views-check`` reads them back against the block. None of them is committed. For release 1.4 they are
+made from its ECO layout (``make views views-check FINAL=build/eco2/final``), which ``make signoff`` does.
 
 .. list-table::
    :header-rows: 1
@@ -201,22 +201,28 @@ A fix that uses spare flops keeps the chains as they are: the spare flops stay i
 that gives one a function must leave its scan input and the next register's scan input as they are, and
 the chain order and lengths in the Scan section still hold. ``build/final/spare_sizing.rpt`` lists the
 clusters nearest the register file and the sequencer, and ``build/final/fde.def`` gives every spare's
-place. Release 1.3 uses 24 spares of the hclk clusters, three flops among them.
+place. Release 1.3 uses 24 spares of the hclk clusters, three flops among them, and release 1.4 four more
+gates, of the clk clusters u_spare_014, u_spare_080 and u_spare_095.
 
-Release 1.3
------------
+Releases 1.3 and 1.4
+--------------------
 
-Release 1.3 adds an interrupt on the weights-valid bits. It is a metal-only ECO on release 1.2's base
-layers. Spare cells take the change, and only Metal1 to Metal4 and Via1 to Via3 change. The masks
-below Metal1 are those of release 1.2, and so are Via4, Metal5, TopVia1 and TopMetal1. For the chip nothing
-changes but the new register bits and the new interrupt source.
+Release 1.3 adds an interrupt on the weights-valid bits and changes Metal1 to Metal4 and Via1 to Via3.
+Release 1.4 keeps it and opens the transform, tail and weight units' clock gates while the core reset is
+asserted, so that their registers take their reset values on the first clock edge of a reset held from
+power-up. Its ports, registers and timing targets are those of release 1.3. It changes Metal1 to Metal5
+and Via1 to Via4, and uses 28 spares, whose flops are release 1.3's three. Each is a metal-only ECO on
+release 1.2's base layers: spare cells take the change, and the masks below Metal1 are release 1.2's, and
+so are those above the ones that the release changes (Via4 and up in release 1.3, TopVia1 and up in
+release 1.4). For the chip nothing changes but the new register bits and the new interrupt source of
+release 1.3.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Release 1.3
+     - Release 1.3 and release 1.4
    * - IRQ_ENABLE[2]
      - read and write, reset to 0 by hresetn, enables the valid-change interrupt
    * - IRQ_STATUS[2]
@@ -227,9 +233,9 @@ changes but the new register bits and the new interrupt source.
    * - pins, pin order, outline, macros, supply pins and grid
      - unchanged
    * - clock tree, scan chains, timing targets, power goal of at most 76 mW
-     - unchanged, and the three spare flops that the change uses keep their places in chain 7
+     - unchanged, and the three spare flops that release 1.3 uses keep their places in chain 7
    * - abstract, pin table, Liberty models, netlists and SPEF
-     - remade from the ECO layout, to be used in place of release 1.2's
+     - remade from the ECO layout of the release, to be used in place of the earlier release's
 
 A core reset (rst_n) that clears valid weights sets IRQ_STATUS[2], unlike the drop and tap-error bits,
 whose first word after a core reset is not compared. Software that leaves IRQ_ENABLE[2] at 0 sees irq as on
@@ -237,8 +243,9 @@ release 1.2. On release 1.2 bit 2 of both registers reads 0 and ignores writes. 
 (doc/interface.rst, AHB-Lite register file) gives the rules in full.
 
 The arcs of irq and hrdata[2] in the timing models can change, because the new term enters the base gates
-that drive them. Chain 7 keeps its length and order, but three of its flops now hold the new registers, so
-test patterns for the block must come from the netlist of release 1.3.
+that drive them. Chain 7 keeps its length and order, but three of its flops now hold the new registers, and
+release 1.4's patch changes the logic of the three unit gates' enables, so test patterns for the block must
+come from the netlist of release 1.4.
 
 Resets
 ------

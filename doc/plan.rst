@@ -11,8 +11,9 @@ The ports, registers and protocols are given in the interface specification (``d
 bit-exact arithmetic is implemented in ``model/fde_arith.py`` and the block-level behaviour in
 ``model/fde_model.py``. Where this document and the model disagree, the model is wrong.
 
-This document describes release 1.3, which adds an interrupt on the weights-valid bits as a metal-only change
-on release 1.2's base layers (see Metal-only ECO). What release 1.3 adds is marked "new in release 1.3".
+This document describes release 1.4. Release 1.3 adds an interrupt on the weights-valid bits and release 1.4
+opens the unit clock gates in reset, each as a metal-only change on release 1.2's base layers (see Metal-only
+ECO). What each adds is marked "new in release 1.3" or "new in release 1.4".
 
 Processing of one block
 -----------------------
@@ -1092,8 +1093,9 @@ Metal-only ECO
 
 Release 1.3 adds the valid-change interrupt (see Clocks, resets and modes) on release 1.2's base layers.
 Release 1.4 keeps that change and opens the transform, tail and weight clock gates in reset (see Clock
-gates), on the same base layers. Spare cells take each change, so the masks below Metal1 stay as released, and so do Via4, Metal5, TopVia1 and
-TopMetal1. Only Metal1 to Metal4 and Via1 to Via3 change. The pins and their order, the outline, macros,
+gates), on the same base layers. Spare cells take each change, so the masks below Metal1 stay as released.
+Release 1.3 changes Metal1 to Metal4 and Via1 to Via3, and release 1.4 changes Metal1 to Metal5 and Via1 to
+Via4 (see Patch netlist). The layers above those that each changes stay as released. The pins and their order, the outline, macros,
 power grid, clock tree, scan chains, timing targets and the power goal of at most 76 mW are those of release
 1.2.
 
@@ -1186,9 +1188,9 @@ signoff/fde_eco1.toml (release 1.3) and signoff/fde_eco2.toml (release 1.4) incl
 Each judges its patched RTL and testbench, their
 resynthesized netlist and the ECO's final database and GDS. Its [frozen] table starts at the base's final
 database, keeps base_layers, pins, pin_order, outline and clock_tree, and names in layers the layers that
-the ECO holds: Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. cells_added, cells_removed,
-cells_resized and cells_moved must be 0, and nets_rerouted is reported. If Metal5 cannot be held, layers
-names the layers that do hold, and the README names the changed masks and the reason.
+the ECO holds: Via4 to TopMetal2 for release 1.3, and TopVia1 to TopMetal2 for release 1.4, whose Metal5
+and Via4 change. cells_added, cells_removed, cells_resized and cells_moved must be 0, and nets_rerouted is
+reported.
 
 The release run is ``make signoff`` from a clean checkout, which builds the base, checks the manifest, runs
 the ECO stage and signs off fde_eco2, followed by ``signoff run signoff/fde_eco2.toml --release`` on its
