@@ -64,11 +64,18 @@ global: build/global/$(TOP).odb
 
 # Placement
 build/place/inputs.sha256: build/global/$(TOP).odb FORCE
-	$(call record_inputs,build/global/$(TOP).odb flow/place.tcl flow/repair.tcl flow/picture.py constraints/fde_func.sdc $(SETTINGS))
+	$(call record_inputs,build/global/$(TOP).odb flow/place.tcl flow/repair.tcl constraints/fde_func.sdc $(SETTINGS))
 build/place/$(TOP).odb: build/place/inputs.sha256
 	$(OPENROAD_WIDE) flow/place.tcl 2>&1 | tee build/place/place.log
+
+# Placement reports and picture
+# They are made from the saved database, so that the stages and checks that read it need not wait for them.
+build/place/report.sha256: build/place/$(TOP).odb FORCE
+	$(call record_inputs,build/place/$(TOP).odb flow/place_report.tcl flow/picture.py constraints/fde_func.sdc $(SETTINGS))
+build/place/timing.rpt: build/place/report.sha256
+	$(OPENROAD_WIDE) flow/place_report.tcl 2>&1 | tee build/place/report.log
 	PICTURE_DEF=build/place/$(TOP).def PICTURE_FILE=build/place/$(TOP).png klayout -zz -r flow/picture.py
-place: build/place/$(TOP).odb
+place: build/place/$(TOP).odb build/place/timing.rpt
 
 # Scan stitching
 build/scan/inputs.sha256: build/place/$(TOP).odb FORCE
@@ -84,17 +91,32 @@ check: build/floorplan/$(TOP).odb build/place/$(TOP).odb build/scan/$(TOP).odb
 	CHECK_DATABASE=build/scan/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
 
 # Landing checks
-# CI takes the flow through legalized placement only, to stay near 25 minutes, and holds the floorplan and
-# that placement to the floorplan targets. The check does not read global placement, whose cells still
-# overlap the macros' edges until legalization. The bench runs on release 1.2's RTL and on release 1.4's
-# patched RTL.
-ci: build/place/$(TOP).odb unit build/eco2/src/done
-	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
-	signoff run signoff/fde_eco2.toml --only bench --out build/signoff/ci-eco2 -j 8
-	$(MAKE) powerup
+# CI takes the flow through legalized placement only and holds the floorplan and that placement to the
+# floorplan targets. The check does not read global placement, whose cells still overlap the macros' edges
+# until legalization. The bench runs on release 1.2's RTL and on release 1.4's patched RTL.
+# The jobs run side by side. The chain from synthesis to build/place/fde.odb takes about 20 minutes on its
+# own and sets CI's time, so the jobs that read only the sources run beside it at a lower priority and
+# take the cores that the chain leaves idle. Each job's output is printed whole when it ends.
+CI_JOBS ?= 8
+CI_NICE := nice -n 10
+CI_PARTS := ci-floorplan-check ci-place-check ci-early ci-function ci-eco2-bench ci-powerup ci-unit
+.PHONY: $(CI_PARTS)
+ci:
+	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target $(CI_PARTS)
+ci-floorplan-check: build/floorplan/$(TOP).odb
 	CHECK_DATABASE=build/floorplan/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
+ci-place-check: build/place/$(TOP).odb
 	CHECK_DATABASE=build/place/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
+ci-early: build/global/$(TOP).odb
 	signoff run signoff/fde.toml --early build/global/$(TOP).odb
+ci-function:
+	$(CI_NICE) signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+ci-eco2-bench: build/eco2/src/done
+	$(CI_NICE) signoff run signoff/fde_eco2.toml --only bench --out build/signoff/ci-eco2 -j 8
+ci-powerup: build/eco2/src/done
+	$(CI_NICE) $(MAKE) powerup
+ci-unit:
+	$(CI_NICE) $(MAKE) unit
 
 # Four-state reset check on the synthesized netlist
 fourstate: build/synth/$(TOP).v

@@ -69,4 +69,4 @@ build/final/$(TOP).odb: build/final/inputs.sha256
 		klayout -zz -r flow/picture.py
 	PICTURE_DEF=build/final/$(TOP).def PICTURE_FILE=build/final/$(TOP)_spares.png PICTURE_SKIP='^sg13g2_fill_' \
 		PICTURE_MARK='^u_spare_' klayout -zz -r flow/picture.py
-final: build/final/$(TOP).odb
+final: build/final/$(TOP).odb build/place/timing.rpt

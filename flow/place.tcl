@@ -53,16 +53,3 @@ global_connect
 write_db $out/$top.odb
 write_def $out/$top.def
 puts "placement written to $out/$top.odb"
-
-# Report timing
-estimate_parasitics -placement
-report_worst_slack -max > $out/timing.rpt
-report_tns >> $out/timing.rpt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $out/timing.rpt
-report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -format end > $out/endpoints.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
-report_design_area
-puts [exec head -4 $out/timing.rpt]
-
-# Estimate congestion
-global_route -allow_congestion -verbose
