@@ -94,29 +94,29 @@ check: build/floorplan/$(TOP).odb build/place/$(TOP).odb build/scan/$(TOP).odb
 # CI takes the flow through legalized placement only and holds the floorplan and that placement to the
 # floorplan targets. The check does not read global placement, whose cells still overlap the macros' edges
 # until legalization. The bench runs on release 1.2's RTL and on release 1.4's patched RTL.
-# The jobs run side by side. The chain from synthesis to build/place/fde.odb takes about 20 minutes on its
-# own and sets CI's time, so the jobs that read only the sources run beside it at a lower priority and
-# take the cores that the chain leaves idle. Each job's output is printed whole when it ends.
+# The jobs run side by side. The chain from synthesis to build/place/fde.odb sets CI's time, so every other
+# job runs in the idle scheduling class (chrt --idle), which takes only the cores that the chain leaves free
+# and gives way at once when the chain's threads wake. Each job's output is printed whole when it ends.
 CI_JOBS ?= 8
-CI_NICE := nice -n 10
+CI_IDLE := chrt --idle 0
 CI_PARTS := ci-floorplan-check ci-place-check ci-early ci-function ci-eco2-bench ci-powerup ci-unit
 .PHONY: $(CI_PARTS)
 ci:
 	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target $(CI_PARTS)
 ci-floorplan-check: build/floorplan/$(TOP).odb
-	CHECK_DATABASE=build/floorplan/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
+	CHECK_DATABASE=build/floorplan/$(TOP).odb $(CI_IDLE) $(OPENROAD) flow/checks/check_floorplan.tcl
 ci-place-check: build/place/$(TOP).odb
 	CHECK_DATABASE=build/place/$(TOP).odb $(OPENROAD) flow/checks/check_floorplan.tcl
 ci-early: build/global/$(TOP).odb
-	signoff run signoff/fde.toml --early build/global/$(TOP).odb
+	$(CI_IDLE) signoff run signoff/fde.toml --early build/global/$(TOP).odb
 ci-function:
-	$(CI_NICE) signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+	$(CI_IDLE) signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 ci-eco2-bench: build/eco2/src/done
-	$(CI_NICE) signoff run signoff/fde_eco2.toml --only bench --out build/signoff/ci-eco2 -j 8
+	$(CI_IDLE) signoff run signoff/fde_eco2.toml --only bench --out build/signoff/ci-eco2 -j 8
 ci-powerup: build/eco2/src/done
-	$(CI_NICE) $(MAKE) powerup
+	$(CI_IDLE) $(MAKE) powerup
 ci-unit:
-	$(CI_NICE) $(MAKE) unit
+	$(CI_IDLE) $(MAKE) unit
 
 # Four-state reset check on the synthesized netlist
 fourstate: build/synth/$(TOP).v

@@ -34,8 +34,9 @@ Stages
      - a first placement to find the control logic, the fixed spare clusters, global placement with timing
        and routability, and the spare ties
    * - ``place``
-     - flow/place.tcl
-     - repair to the place margin and detailed placement
+     - flow/place.tcl, flow/place_report.tcl
+     - repair to the place margin and detailed placement; then, from the saved database, the timing,
+       electrical and congestion reports and the picture
    * - ``scan``
      - flow/scan.tcl
      - scan stitching by location into eight chains, and repair to the scan margin
