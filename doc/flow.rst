@@ -73,10 +73,14 @@ Stages
      - Makefile
      - the sign-off command beside the project checks, then the stage-margin check
 
-``make ci`` runs the checks that a landing needs in about 25 minutes (bench, coverage, mutants, unit
-benches, the power-up reset run, the floorplan check on the floorplan database and on the legalized placement
-database build/place/fde.odb, and the early sign-off on global placement). The floorplan check does not read the
-global placement database, because its cells still overlap the macros' edges until legalization.
+``make ci`` runs the checks that a landing needs (bench, coverage, mutants, unit benches, the power-up reset
+run, the floorplan check on the floorplan database and on the legalized placement database
+build/place/fde.odb, and the early sign-off on global placement). The floorplan check does not read the
+global placement database, because its cells still overlap the macros' edges until legalization. The checks
+run side by side, those that do not wait for the flow in the idle scheduling class, so that the chain from
+synthesis to the placed database keeps its cores. CI takes 21 minutes on eight cores and 20.3 on fifteen
+(run ci-1), which misses the requirements' aim of 20 minutes: that chain takes 18.5 to 20 minutes by
+itself.
 ``make signoff`` runs the whole flow and every check, which took 139 minutes on 15 cores in run signoff-17
 (152 in signoff-14).
 

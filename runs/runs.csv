@@ -87,3 +87,7 @@ signoff-20,"signoff run --release on signoff-19's layout at 1c50e56: SIGNOFF PAS
 eco2-1,"make eco2 at 388b98a on a clean base rebuild (manifest equal), two passes; signoff run of fde_eco2 without record: 30 checks pass, record fails as unrecorded",eco,0.1742,0.00,0.0518,0,0,1285976,92249
 signoff-21,"make signoff at 24f82b7 from a clean checkout (release 1.4), restarted once in the same clone after the post-route stage stopped for want of FLOW_HOME: base equal to the manifest, ECO stage in two passes, SIGNOFF PASS with every project check passing",signoff,0.1742,0.00,0.0518,0,0,1285976,92249
 signoff-22,"signoff run --release on signoff-21's layout at 24f82b7: SIGNOFF PASS, record 16 of 16",signoff,0.1742,0.00,0.0518,0,0,1285976,92249
+ci-1a,".ci/run at 7bc8734 in a clean clone on eight cores, parts one after another: 2,330 s, pass",place,0.09 (placement estimate),0.00,n/a,0,not run,2007910,not reported
+ci-1b,".ci/run at 4af3a37 in a clean clone on eight cores, parts side by side, side jobs under nice -n 10: 1,384 s, pass; placed database equal to ci-1a's",place,0.09 (placement estimate),0.00,n/a,0,not run,2007910,not reported
+ci-1c,".ci/run at a5bfcd0 in a clean clone on eight cores, side jobs in the idle scheduling class: 1,259 s, pass; placed database equal to ci-1a's",place,0.09 (placement estimate),0.00,n/a,0,not run,2007910,not reported
+ci-1d,".ci/run at a5bfcd0 in a clean clone on fifteen cores: 1,219 s, pass; placed database equal to ci-1a's",place,0.09 (placement estimate),0.00,n/a,0,not run,2007910,not reported

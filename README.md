@@ -29,7 +29,9 @@ manifest of release 1.2's own final database in all 238,424 instances, ran the E
 `SIGNOFF PASS` (30 checks passed; rebuilt, levels and faults have nothing to judge, and record wrote
 `runs/signoff.csv`) with every project check passing and make exiting 0. `signoff run
 signoff/fde_eco2.toml --release` on that layout (run signoff-22) ended in `SIGNOFF PASS` with the record
-at 16 of 16, in 23 minutes. The commits after 24f82b7 change only documents and run records.
+at 16 of 16, in 23 minutes. The commits after 24f82b7 change documents, run records and `make ci`, and
+move the placement stage's reports from `flow/place.tcl` to `flow/place_report.tcl`, after which the
+placed database is byte for byte as before (run ci-1).
 
 **Release 1.3** is commit 1c50e56, recorded by commit 559a0c0 (runs signoff-19 and signoff-20). `make
 eco1` still builds its layout, and `signoff run signoff/fde_eco1.toml` judges it.
@@ -52,10 +54,11 @@ holds the base layers, pins, pin order, outline, clock tree and TopVia1 to TopMe
 removed, resized or moved. The new paths have at least 2.95 ns of setup and 0.65 ns of hold, and the
 block's worst paths are release 1.2's.
 
-CI (`make ci`) now also builds the legalized placement and holds it to the floorplan targets:
-utilization after placement, no cell on a macro or blockage, the spare clusters and their reach. The
-global placement database is not read there, because 1,566 of its cells still overlap macro edges (by
-0.13 um at the median) before legalization.
+CI (`make ci`) builds the legalized placement and holds it to the floorplan targets: utilization after
+placement, no cell on a macro or blockage, the spare clusters and their reach. The global placement
+database is not read there, because 1,566 of its cells still overlap macro edges (by 0.13 um at the
+median) before legalization. Its checks run side by side, beside the flow from synthesis to placement,
+which sets its time (see Open items).
 
 Release 1.3 added an interrupt on the weights-valid bits (IRQ_ENABLE[2] and IRQ_STATUS[2]) as the block's
 first metal-only ECO: 24 spare cells in four hclk clusters near the register file, on the Metal1 to
@@ -164,6 +167,10 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 
 ## Open items
 
+- CI misses the requirements' aim of 20 minutes: `make ci` took 21.0 minutes on eight cores and 20.3 on
+  fifteen (run ci-1, commit a5bfcd0), down from 38.8 on eight cores at 7bc8734. It must build the legalized
+  placement to check it, and the flow from synthesis to that database takes 18.5 to 20 minutes by itself;
+  the other checks run beside it in the idle scheduling class and end before it.
 - The ECO stage learns which spares are in the way by routing again, about six minutes a pass (two
   passes for releases 1.3 and 1.4). The base router ran Metal2 over spare outputs that had no net, and every o21ai
   spare near the register file is covered that way; a later base should keep spare outputs clear.
