@@ -79,6 +79,6 @@ Result
 
 Every check that CI ran before still runs, on the same databases and sources. make ci takes 21.0 minutes
 on eight cores and 20.3 on fifteen, against the aim of 20 minutes. The chain from synthesis to the
-placed database, which CI must build to check it, takes 18.5 to 20 minutes by itself on this machine,
-and sets the time. Nothing was run to shorten the chain itself, since every change to it would change
-the base layout.
+placed database, which CI must build to check it, took 18.5 minutes with nothing beside it (ci-1a) and
+20.1 to 20.8 minutes with the other checks beside it (ci-1c, ci-1d), and sets the time. Apart from moving the placement reports out of it, no change to the chain was tried,
+since its stages' settings and thread count make the base layout that the ECO releases stand on.
