@@ -1,7 +1,4 @@
 # Placement reports
-# Timing, electrical rules and congestion of the placed database, in a session of its own, so that the
-# stages and checks that read the database need not wait for them. The session is set up as flow/place.tcl
-# is, scan_en out of case analysis included, so the reports time the same paths.
 
 source flow/settings.tcl
 source flow/tech/cells.tcl
@@ -19,6 +16,9 @@ source flow/rc/layer_rc_fitted.tcl
 set_thread_count $thread_count
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
 set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top 0.3
+
+# Free the scan enable
+# Take scan_en out of case analysis, as flow/place.tcl does, so that the reports time the same paths.
 unset_case_analysis [get_ports scan_en]
 
 # Report timing
