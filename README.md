@@ -31,7 +31,7 @@ manifest of release 1.2's own final database in all 238,424 instances, ran the E
 signoff/fde_eco2.toml --release` on that layout (run signoff-22) ended in `SIGNOFF PASS` with the record
 at 16 of 16, in 23 minutes. The commits after 24f82b7 change documents, run records and `make ci`, and
 move the placement stage's reports from `flow/place.tcl` to `flow/place_report.tcl`, after which the
-placed database is byte for byte as before (run ci-1).
+placed database is byte for byte as before (run ci-1). `make signoff` was not run again after them.
 
 **Release 1.3** is commit 1c50e56, recorded by commit 559a0c0 (runs signoff-19 and signoff-20). `make
 eco1` still builds its layout, and `signoff run signoff/fde_eco1.toml` judges it.
