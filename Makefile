@@ -97,8 +97,8 @@ check: build/floorplan/$(TOP).odb build/place/$(TOP).odb build/scan/$(TOP).odb
 # The jobs run side by side. The chain from synthesis to build/place/fde.odb sets CI's time, so every other
 # job runs in the idle scheduling class (chrt --idle), which takes only the cores that the chain leaves free
 # and gives way at once when the chain's threads wake. Each job's output is printed whole when it ends.
-# CI takes 21 to 22 minutes on eight cores and 20.3 on fifteen (run ci-1), a miss of the requirements'
-# 20-minute aim: the chain took 18.5 minutes with nothing beside it, and 20.1 to 21.8 with the other jobs
+# CI takes 20 to 22 minutes on eight cores and 20.3 on fifteen (run ci-1), a miss of the requirements'
+# 20-minute aim: the chain took 18.5 minutes with nothing beside it, and 20.0 to 21.8 with the other jobs
 # beside it.
 CI_JOBS ?= 8
 CI_IDLE := chrt --idle 0

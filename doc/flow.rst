@@ -78,9 +78,9 @@ run, the floorplan check on the floorplan database and on the legalized placemen
 build/place/fde.odb, and the early sign-off on global placement). The floorplan check does not read the
 global placement database, because its cells still overlap the macros' edges until legalization. The checks
 run side by side, those that do not wait for the flow in the idle scheduling class, so that the chain from
-synthesis to the placed database keeps its cores. CI takes 21 to 22 minutes on eight cores and 20.3 on
+synthesis to the placed database keeps its cores. CI takes 20 to 22 minutes on eight cores and 20.3 on
 fifteen (run ci-1), which misses the requirements' aim of 20 minutes: that chain took 18.5 minutes with
-nothing beside it, and 20.1 to 21.8 with the other checks beside it.
+nothing beside it, and 20.0 to 21.8 with the other checks beside it.
 ``make signoff`` runs the whole flow and every check, which took 139 minutes on 15 cores in run signoff-17
 (152 in signoff-14).
 

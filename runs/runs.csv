@@ -92,3 +92,4 @@ ci-1b,".ci/run at 4af3a37 in a clean clone on eight cores, parts side by side, s
 ci-1c,".ci/run at a5bfcd0 in a clean clone on eight cores, side jobs in the idle scheduling class: 1,259 s, pass; placed database equal to ci-1a's",place,0.09 (placement estimate),0.00,n/a,0,not run,2007910,not reported
 ci-1d,".ci/run at a5bfcd0 in a clean clone on fifteen cores: 1,219 s, pass; placed database equal to ci-1a's",place,0.09 (placement estimate),0.00,n/a,0,not run,2007910,not reported
 ci-1e,".ci/run at 6093fba in a clean clone on eight cores, side jobs in the idle scheduling class: 1,323 s, pass; placed database equal to ci-1a's",place,0.09 (placement estimate),0.00,n/a,0,not run,2007910,not reported
+ci-1f,".ci/run at 620d145 in a clean clone on eight cores, side jobs in the idle scheduling class: 1,213 s, pass; placed database equal to ci-1a's",place,0.09 (placement estimate),0.00,n/a,0,not run,2007910,not reported

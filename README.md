@@ -167,11 +167,11 @@ lanes need 24 multipliers between them. The size is 2.1 times the plan; the outl
 
 ## Open items
 
-- CI misses the requirements' aim of 20 minutes: `make ci` took 21.0 and 22.0 minutes on eight cores
-  (run ci-1 at commits a5bfcd0 and 6093fba) and 20.3 on fifteen (a5bfcd0), down from 38.8 on eight cores
-  at 7bc8734. It must build the legalized placement to check it, and the flow from synthesis to that
-  database took 18.5 minutes with nothing beside it and 20.1 to 21.8 with the other checks beside it, in
-  the idle scheduling class, where they end first.
+- CI misses the requirements' aim of 20 minutes: `make ci` took 20.2 to 22.0 minutes on eight cores
+  (run ci-1 at commits a5bfcd0, 6093fba and 620d145) and 20.3 on fifteen (a5bfcd0), down from 38.8 on
+  eight cores at 7bc8734. It must build the legalized placement to check it, and the flow from synthesis
+  to that database took 18.5 minutes with nothing beside it and 20.0 to 21.8 with the other checks beside
+  it, in the idle scheduling class, where they end first.
 - The ECO stage learns which spares are in the way by routing again, about six minutes a pass (two
   passes for releases 1.3 and 1.4). The base router ran Metal2 over spare outputs that had no net, and every o21ai
   spare near the register file is covered that way; a later base should keep spare outputs clear.
